@@ -186,6 +186,8 @@ With ECC on, each 2 KB row holds seven parity groups. Group ``g = S[28:3]`` (26 
    * - parity slot
      - ``S[2:0]``
 
+With ECC on, eight data sectors take nine columns, so sectors from 0x1C000000 upward map to rows 2^23 and above. The command carries the 24-bit row, and whether such rows exist is the controller's concern.
+
 Byte ``4s + k`` of a parity sector is the check byte of 64-bit word ``k`` of the data sector in slot ``s``.
 
 With ECC on, the data bursts of a request go to its data column, and the engine reads and writes parity sectors as it needs. Every ECC-on command addresses either a data column or a parity column of the map above. The order of bursts to different columns is the engine's choice.
@@ -216,7 +218,7 @@ On a read, the syndrome is the stored check byte XOR the check byte of the store
      - as stored
      - uncorrectable
 
-A partial write reads and decodes the old sector, merges its enabled bytes into the corrected old data and encodes the result. A word whose old data was uncorrectable and whose eight bytes are not all enabled is written with the inverted check byte (the poison byte), so it reads as uncorrectable until it is written whole again. The write's response then sets that word's uncorrectable flag. A word whose old data was corrected and not fully overwritten sets its corrected flag. A full write always responds with zero flags.
+A partial write reads and decodes the old sector, merges its enabled bytes into the corrected old data and encodes the result. A word whose old data was uncorrectable and whose eight bytes are not all enabled is written with the inverted check byte (the poison byte), so it reads as uncorrectable until it is written whole again, as long as no further bit of the word flips. The write's response then sets that word's uncorrectable flag. A word whose old data was corrected and not fully overwritten sets its corrected flag. A full write always responds with zero flags.
 
 Configuration registers
 -----------------------

@@ -1,0 +1,111 @@
+Integration
+===========
+
+Snoqualmie-IECC is delivered as one hardened block, ``iecc``, that holds the ECC partition ``iecc_ecc`` as a hardened block of its own. You place one instance beside each GDDR6 channel controller. Interface gives the ports and registers, and Specification gives the design.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - view
+     - content
+     - per mode
+   * - GDS
+     - the final layout of both levels
+     - no
+   * - LEF
+     - the abstract of ``iecc``, with every signal pin on the north edge
+     - no
+   * - Liberty
+     - the timing model of ``iecc`` at SS and FF
+     - ``ecc_on``, ``ecc_off``, ``shift``
+   * - netlist
+     - the final netlists of ``iecc`` and ``iecc_ecc``
+     - no
+   * - SPEF
+     - the parasitics of both levels, from the kit's one set of extraction rules
+     - no
+   * - SDC
+     - the block's constraints
+     - ``ecc_on``, ``ecc_off``, ``shift``
+   * - UPF
+     - ``upf/iecc.upf``, the power intent below
+     - no
+
+Power intent
+------------
+
+.. list-table:: Domains
+   :header-rows: 1
+
+   * - domain
+     - supply
+     - contents
+     - states
+   * - top (``iecc``)
+     - VDD and VSS
+     - the always-on shell
+     - on
+   * - ``u_ecc``
+     - VDD_ECC and VSS
+     - both ECC channels, the ten macros and the memory BIST
+     - on, off
+
+VDD_ECC runs at the same voltage as VDD, so there are no level shifters. VSS is common to both domains and joined in metal inside the block, so you connect one VSS. Isolation is made of AND clamps in the always-on shell that hold every output of ``u_ecc`` at 0, enabled by the register that samples ``pwr_iso_en``. The block has no retention. The board regulator switches VDD_ECC, and the block contains no power switch.
+
+Bumps
+-----
+
+Bumps are on a 50 um pitch over the block. The north row carries VDD and VSS, and the other rows carry VDD_ECC and VSS, alternating. The block's IR budget assumes that every bump over it is connected.
+
+Pins
+----
+
+Every signal pin is on the north edge. Channel 0's pins are in the west half and channel 1's in the east half, mirrored. Within a channel, each of the 32 byte lanes holds its four data bytes side by side (request data, write data, read data, response data), and the address, tag, mask, flag and handshake pins stand at the middle of the half. The clock, reset, power-control and scan pins stand at the middle of the edge. The order follows the channel controller's interface, so the buses run straight across to the controller.
+
+Port budgets
+------------
+
+Every delay counts from the mean arrival of ``clk`` at the block's registers. Each input is driven by ``BUFx2_ASAP7_75t_R``, and each output drives 4 fF.
+
+.. list-table:: Port budgets in ``ecc_on`` and ``ecc_off``
+   :header-rows: 1
+
+   * - ports
+     - input delay, max
+     - output delay, max
+   * - ``fab*``
+     - 500 ps
+     - 500 ps
+   * - ``mc*``
+     - 440 ps
+     - 440 ps
+   * - ``pwr_*``
+     - 680 ps
+     - none
+
+The minimum delays are 0. ``rst_n``, ``scan_in``, ``scan_out`` and ``scan_en`` are budgeted in the block's SDC.
+
+Clock and resets
+----------------
+
+Provide one clock, ``clk``, at 800 MHz in operation and 100 MHz in scan shift. Both resets and ``pwr_iso_en`` must be synchronous to ``clk``. Each reset must stay low for at least the minimum length that Interface (Resets) gives. Hold ``scan_en`` at 0 except in scan test. Scan test needs VDD_ECC up, because chains 4 to 15 run through ``u_ecc``.
+
+Switching ECC off and on
+------------------------
+
+Follow Interface (Power sequence). In addition, drop VDD_ECC only after the first edge of ``clk`` that samples ``pwr_iso_en`` high. When you switch on, keep ``pwr_ecc_rst_n`` low for at least that minimum length with VDD_ECC stable and ``clk`` running before you drop ``pwr_iso_en``.
+
+What you must provide
+---------------------
+
+- A tag is not reused on a channel while a request with that tag waits for its response.
+- The controller executes each channel's commands in the order it accepts them, and returns read data in that order with the command's tag.
+- The controller takes one write data beat for each accepted write command, in command order.
+- ``pwr_iso_en`` changes only while no request is outstanding.
+- The controller is reset with ``rst_n``, because the block keeps no record of commands issued before ``rst_n``.
+- With ECC on, the fabric either stays below sector 0x1C000000 or the device has rows up to 9,586,980, because the top eighth of the address space maps to rows at and above 2^23.

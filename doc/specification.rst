@@ -1,0 +1,483 @@
+Specification
+=============
+
+Snoqualmie-IECC is the inline-ECC engine that sits beside one GDDR6 channel controller of a GPU. The GPU carries eight instances, one for each device, and each instance serves the device's two 16-bit channels. The DRAM has no ECC bits, so with ECC on the engine stores a (72,64) SEC-DED check byte for every 8 bytes of data in parity sectors inside the same 2 KB row. It caches those parity sectors on chip, and it merges partial writes with the corrected old data. Consumer parts run with ECC off. The board regulator then drops VDD_ECC and the block passes traffic straight through.
+
+Each channel takes one request and returns one sector a cycle, which is 25.6 GB/s at 800 MHz. The block is built in ASAP7 with about 50,000 cells and ten SRAM macros. What you see at the ports and in the configuration registers is given in Interface, and this document gives how the block is built to do it.
+
+Levels and power domains
+------------------------
+
+The block has two levels. Each is hardened and signed off on its own, and the top level holds the partition as a hardened block.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - level
+     - supply
+     - contents
+     - cells (estimate)
+   * - ``iecc`` (top)
+     - VDD, always on
+     - port registers, the ECC-off bypass, the isolation clamps, the configuration registers, the response merge, the channel guard, the reset and isolation-enable registers, and the partition instance ``u_ecc``
+     - 10,000
+   * - ``iecc_ecc`` (partition)
+     - VDD_ECC, switched
+     - both ECC channels (``u_ch0`` and ``u_ch1``), all ten SRAM macros and the memory BIST
+     - 40,000
+
+VDD_ECC runs at the same voltage as VDD, so no signal needs a level shifter. VSS is common to both domains and is joined in metal at the top level. The partition's outline is its fence, and it has its own power grid.
+
+Isolation is built from ordinary AND gates in the top level, behind the wrapper ``iso_clamp``. The clamps hold every partition output at 0 while the isolation-enable register is set. Zero is idle on every interface, because every valid bit is active high. The UPF (``upf/iecc.upf``) describes the same intent for the chip's integrator and does not drive the flow.
+
+Address map
+-----------
+
+The map is given in Interface (Address map). A 2 KB row has 64 columns of 32 bytes. With ECC on, it holds seven parity groups of eight data sectors and one parity sector, in columns 0 to 62, and column 63 is unused.
+
+The group number ``g = S[28:3]`` reaches 67,108,863, so the row ``g / 7`` reaches 9,586,980. That is above 2^23 (8,388,608), so the row needs 24 bits. With a 23-bit row, address 0x3_8000_0000 (S = 0x1C000000, row 2^23) would alias address 0. The sectors from S = 0x1C000000 upward are the top eighth of the space, and with ECC on they fall in rows that the ECC-off map never uses.
+
+The remap divides by 7 with a multiply by the constant ``ceil(2^29 / 7)`` = 76,695,845, and bits 52 to 29 of the product are ``g / 7``. The constant exceeds 2^29 / 7 by 3/7, so the product overstates ``g / 7`` by ``3g / (7 * 2^29)``. That is less than 1/7 for every group below 2^29 / 3, and the fraction of ``g / 7`` is at most 6/7, so the integer part is exact for all 26-bit groups. The remainder ``g % 7`` gives the columns. Stage 1 reduces the partial products to two rows in carry-save form, and stage 2 adds them with a parallel-prefix adder whose nodes each drive at most two nodes ("Fast problem-size-independent parallel prefix circuits", Introduction).
+
+The parity-cache index is ``g[7:0]`` and the line tag is ``g[25:8]``. Consecutive groups therefore take consecutive lines, and the 256 lines of a channel cover 64 KB of data sectors.
+
+Units
+-----
+
+Every unit is one module in its own file. The micro-architecture of the ECC channel is given in ECC channel.
+
+.. list-table:: Top level
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - port registers
+     - ``shell_ports``
+     - registers every bus port of both channels
+   * - bypass
+     - ``shell_bypass``
+     - with ECC off, turns each request into one burst at its ECC-off place and returns read data as the response
+   * - clamps
+     - ``iso_clamp``
+     - AND gates that hold every partition output at 0 while isolation is on and ``scan_en`` is low
+   * - configuration registers
+     - ``shell_cfg``
+     - serves configuration reads and writes in both modes, holds ``CTRL`` and drives the flush and BIST pulses
+   * - response merge
+     - ``shell_rsp``
+     - makes configuration replies, and write acknowledgements with ECC off, and takes turns with the partition's responses or the bypass read data through a small FIFO
+   * - channel guard
+     - ``shell_guard``
+     - while the partition is in reset, completes write commands owed their data and absorbs read data of commands issued before the reset
+   * - reset and isolation-enable registers
+     - in ``iecc``
+     - register ``rst_n``, ``pwr_ecc_rst_n`` and ``pwr_iso_en``
+   * - clock gate
+     - ``clock_gate``
+     - wraps ``ICGx1_ASAP7_75t_R``, with the test enable on ``scan_en``
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - ECC channel
+     - ``ecc_channel`` (``u_ch0``, ``u_ch1``)
+     - one for each DRAM channel, with the units below
+   * - memory BIST
+     - ``ecc_mbist``
+     - March C- on all ten macros through the wrappers' test ports
+   * - SRAM wrappers
+     - ``sram_256x128``, ``sram_256x32``, ``sram_64x256``, ``rf_64x64``
+     - the only path from logic to a macro, with the BIST multiplexers
+
+.. list-table:: ECC channel
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - address remap
+     - ``ecc_remap``, ``prefix_adder``
+     - row, data column, parity column, slot, index and tag, over two stages
+   * - codec
+     - ``ecc_encode``, ``ecc_decode``
+     - Hsiao (72,64) encoding of four words, and the syndrome, correction and flags over two stages
+   * - parity cache
+     - ``ecc_pcache``
+     - tag lookup, hit or miss, fill, eviction with write-back, and slot updates through a line buffer with forwarding
+   * - read-modify-write merger
+     - ``ecc_rmw``
+     - holds each partial write until its old sector returns, then corrects it, merges the bytes and re-encodes
+   * - pairing queue
+     - ``ecc_pairq``
+     - ``PAIRQ_DEPTH`` channel bursts with an oldest-ready pick, each parity burst ahead of its data bursts in the same open row, and the hold of a partial write whose parity line is in flight
+   * - read tracker
+     - ``ecc_rdtrack``
+     - the fabric tag and parity slot of every outstanding channel read, indexed by the command tag
+   * - response merge
+     - ``ecc_rsp``
+     - puts read data and write acknowledgements onto one response stream
+
+The engine chooses the command tags. It uses the tag of returning read data to route it as data for a read, a parity fill or the old data of a merge. It relies on the controller's order only between a parity read and the data reads issued after it.
+
+``PAIRQ_DEPTH`` is the block's size parameter. It sets how far the pairing queue looks ahead, not the peak rate.
+
+Request pipeline
+----------------
+
+A request goes through the stages below. The cycle is counted from the edge that transfers the request into the port register.
+
+.. list-table:: Request pipeline
+   :header-rows: 1
+
+   * - cycle
+     - level
+     - unit
+     - work
+   * - 0
+     - top
+     - ``shell_ports``
+     - request captured in the port register. Configuration requests are served here and go no further.
+   * - 1, 2
+     - partition
+     - ``ecc_remap``
+     - row, columns, slot, index and tag
+   * - 3
+     - partition
+     - ``ecc_pcache``
+     - tag RAM read, and read of the parity-data half that holds the slot
+   * - 4
+     - partition
+     - ``ecc_pcache``
+     - tag compare, and compare with the older requests
+   * - 5
+     - partition
+     - dispatch
+     - tracker, line buffer, merger and pairing queue as below
+
+At dispatch each request type goes its own way:
+
+- A read enters the tracker, with its slot on a hit, and its data burst enters the pairing queue.
+- A full write is encoded, its slot goes to the line buffer, and its data burst enters the pairing queue.
+- A partial write enters the merger, and the read of its old sector enters the pairing queue.
+- A miss allocates the line and marks it in flight. It queues a parity read ahead of the bursts that need it, and a write-back of the victim if the victim is dirty.
+
+Read-return pipeline
+--------------------
+
+Channel read data returns through the stages below. The cycle is counted from the edge that transfers the data on ``mcN_rd``.
+
+.. list-table:: Read-return pipeline
+   :header-rows: 1
+
+   * - cycle
+     - level
+     - work
+   * - 0
+     - top
+     - read data captured in the port register
+   * - 1
+     - partition
+     - tracker lookup by tag, and the syndrome
+   * - 2
+     - partition
+     - correction and flags into the partition's output register
+   * - 3
+     - top
+     - isolation clamp, bypass select and the response port register
+
+The response is valid in cycle 4 on an uncontended parity-cache hit, one cycle inside the limit that Interface (ECC path) states.
+
+Parity cache
+------------
+
+Each channel has 256 direct-mapped lines of one 32-byte parity sector. A line holds eight 32-bit slots, and slot ``s`` holds the four check bytes of data sector ``s`` of the group. Slots 0 to 3 are in one 256x128 macro and slots 4 to 7 in the other. The 18-bit tags are in the 256x32 macro. The valid and dirty bits of every line are flip-flops, cleared by either reset, so the tag RAM's contents never matter until a line is allocated. The tag RAM is read once for each request and written only on allocation.
+
+The line buffer holds the one parity line being updated. Slot writes to that line merge into it at one per cycle. A write to a different line moves the buffer into the write-back register, which writes each changed half back to its macro in a cycle when that half is idle. The new line's half comes from the write's own lookup in cycle 3.
+
+These rules keep the cache state exact between the pipeline stages:
+
+- The tag RAM is read in cycle 3 and written at dispatch in cycle 5. A request therefore compares its index with the two requests ahead of it, which were in cycles 4 and 5 when it read, and takes their newer tag, valid, dirty and in-flight state. A line is allocated once, and a dirty bit is never missed.
+- A read hit takes its slot from the line buffer or the write-back register when either holds a newer copy than the macro. A victim is taken from the line buffer when the buffer holds it.
+- The in-flight table holds every line with a fill or write-back outstanding, and every request checks it. A partial write whose parity line is in flight is held. The check and the hold complete in one cycle.
+- A fill merges under the line's written-slot mask, so slots written since the allocation survive. Reads that wait on a fill take their slot from it.
+- A line with a merge pending is pinned, and a miss on its index waits until the merged slot is written. A merged slot therefore never lands in a line of another tag.
+- A request to a sector that has a merge pending waits until the merged write has entered the pairing queue.
+
+If the old sector of a partial write has an uncorrectable word that the mask does not fully overwrite, that word is written with the poison check byte of Interface (Check code), and the write's response flags it.
+
+Macro port cycles
+~~~~~~~~~~~~~~~~~
+
+The macros are single-port, except the register file. The table gives the port cycles that each request takes on one channel.
+
+.. list-table:: Port cycles per request
+   :header-rows: 1
+
+   * - request
+     - tag RAM
+     - parity data
+     - merge data and register file
+   * - read, hit
+     - 1 read
+     - 1 read of the slot's half
+     - none
+   * - full write to the line in the line buffer
+     - 1 read
+     - 1 read of the slot's half
+     - none
+   * - full write to another line
+     - 1 read
+     - 1 read of the slot's half, and later 1 write of each half that the buffered line changed
+     - none
+   * - partial write
+     - 1 read
+     - 1 read of the slot's half at lookup, and the cycles of a full write when its merged slot is written
+     - 1 write and 1 read of each
+   * - miss, in addition
+     - 1 write
+     - 1 write of each half for the fill, and 1 read of each half for a dirty victim not in the line buffer
+     - none
+
+Every request takes one tag RAM cycle, so a channel accepts at most one request a cycle. Each half of the parity data serves one access a cycle. A mix of requests therefore runs at one a cycle when, between two changes of the buffered line, every half that the older line changed has a cycle in which no lookup reads it. Reads alone run at one a cycle, and so do full writes to one line with reads of any resident lines between them. Full writes that each go to a different line, with every slot in one half, take two cycles of that half each and run at one every two cycles. Interface (ECC path) gives these rates as the outside sees them. ``+test=stream`` measures the first, ``+test=mixed`` checks the second and ``+test=wstream`` measures the third.
+
+Memories
+--------
+
+All ten macros are in the partition, five in each channel, each behind a wrapper that adds the BIST multiplexers.
+
+.. list-table:: Macros of one channel
+   :header-rows: 1
+
+   * - use
+     - macro
+     - wrapper
+     - size (um)
+     - count
+   * - parity data, slots 0 to 3 and 4 to 7
+     - ``fakeram_256x128``
+     - ``sram_256x128``
+     - 16.72 x 84.0
+     - 2
+   * - parity tags
+     - ``fakeram7_256x32``
+     - ``sram_256x32``
+     - 8.36 x 42.0
+     - 1
+   * - merge data
+     - ``fakeram7_64x256``
+     - ``sram_64x256``
+     - 33.25 x 46.8
+     - 1
+   * - merge byte masks and addresses
+     - ``fakeregfile_64x64``, two ports, both on ``clk``
+     - ``rf_64x64``
+     - 8.36 x 28.0
+     - 1
+
+The ten macros take 9,900 um2. Each has all its signal pins on one long edge, on M4.
+
+The simulation models are the project's own, under ``rtl/models/``, with the kit's pin names. The kit ships only an empty stub for ``fakeram7_64x256``, its register-file model has the wrong ports, and its single-port model ORs the write data into the word. In the project's models, a single-port macro reads the old word and writes the new one at the same edge, and its read data holds while ``ce_in`` is low. The register file writes under its bit mask and reads the old word when both ports meet on one address.
+
+The macros' Liberty is typical only, so every timing and power figure that rests on it is an estimate. After the derates under Budgets, a macro's clock-to-output is about 340 ps at SS (an estimate). A macro read therefore feeds only a short compare or multiplexer before the next register.
+
+Clocking
+--------
+
+The block has one clock, ``clk``, and one clock port.
+
+.. list-table:: Clock
+   :header-rows: 1
+
+   * - item
+     - value
+   * - period in ``ecc_on`` and ``ecc_off``
+     - 1.25 ns (800 MHz)
+   * - period in ``shift``
+     - 10 ns (100 MHz)
+   * - uncertainty
+     - 30 ps for setup, 8 ps for hold
+   * - on-chip variation
+     - 5% early and late, on cells and nets
+   * - setup corner
+     - SS, 0.63 V, 100 C
+   * - hold corners
+     - SS, and FF at 0.77 V
+
+Clock gates are the integrated cell ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, and they gate only wide registers that load on an enable. The test enable is ``scan_en``, so every gated register is clocked during shift. Each level builds its own clock tree, and a project script times the two levels flat, because sign-off times the top against the partition's Liberty.
+
+Resets
+------
+
+Both resets are synchronous to ``clk``, because no ASAP7 scan flop has an asynchronous reset. Every flip-flop has a synchronous reset or none. Control state (valid bits, counters, state machines) is reset, and datapath registers that a valid bit qualifies are not.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - registered
+     - clears
+     - minimum length
+   * - ``rst_n``
+     - once in the top, then a second stage for the top's logic and, through the partition's reset register, for the partition
+     - both levels
+     - 2 cycles
+   * - ``pwr_ecc_rst_n``
+     - once in the top, then in the partition's reset register
+     - the partition alone
+     - 2 cycles
+
+Interface (Resets) gives when each reset acts and what it does at the ports. While the partition is in reset, the top answers every request that the partition had taken, and the channel guard completes owed write data with a zero-mask beat and absorbs the read data of commands issued before the reset.
+
+Modes
+-----
+
+Each level is timed in the modes below. The partition has only ``ecc_on`` and ``shift``, because it is unpowered in ``ecc_off``.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - use
+   * - ``ecc_on``
+     - isolation-enable register 0, ``CTRL.ECC_EN`` register 1, ``scan_en`` 0
+     - ECC traffic
+   * - ``ecc_off``
+     - isolation-enable register 1, ``scan_en`` 0
+     - bypass traffic with the partition unpowered
+   * - ``shift``
+     - ``scan_en`` 1
+     - scan shift
+
+The mode constants sit on the outputs of the isolation-enable and ECC-enable registers, not on ``pwr_iso_en``. The path from ``pwr_iso_en`` to its register therefore stays timed in both functional modes, and the port's 680 ps budget is checked. The clamps close while the isolation-enable register is set and ``scan_en`` is low. The bypass is selected while the isolation-enable register is set or ``CTRL.ECC_EN`` is clear.
+
+Switching ECC off and on
+------------------------
+
+ECC is switched by configuration and by the chip's power controller, never with traffic in flight. DRAM contents are not kept across a switch, because the two maps differ.
+
+To switch ECC off:
+
+1. Stop traffic on both channels.
+2. Write ``CMD.FLUSH``.
+3. Wait until ``STATUS`` shows both channels clean.
+4. Write ``CTRL`` to 0.
+5. Raise ``pwr_iso_en``. The clamps close from the first edge that samples it high.
+6. Drop VDD_ECC after that edge.
+
+To switch ECC on:
+
+1. Raise VDD_ECC with ``pwr_ecc_rst_n`` low.
+2. Once VDD_ECC is stable, keep ``pwr_ecc_rst_n`` low for at least its minimum length with ``clk`` running, so that the partition's outputs are idle before the clamps open.
+3. Drop ``pwr_iso_en``.
+4. Release ``pwr_ecc_rst_n``.
+5. Write ``CTRL.ECC_EN``.
+
+Scan
+----
+
+Scan is mux-D with the kit's ``SDFH`` flops, stitched in placement order. Each chain has about 1,000 flops. Chains 0 to 3 are in the top level and chains 4 to 15 in the partition, and no chain crosses the domain boundary. At 100 MHz a chain loads in about 10 us. ``SDFHx1`` has only a QN output, so a chain inverts at every flop.
+
+The isolation-enable register is itself a scan flop. Its shifting value would clamp the partition's scan outputs during shift, so the clamps are held open while ``scan_en`` is high. Scan therefore needs VDD_ECC up.
+
+Memory BIST
+-----------
+
+Writing ``CMD.BIST`` runs a March C- test on all ten macros at once. ``ecc_mbist`` drives one test bus to the five wrappers of each channel. The test bus writes or reads one word of every macro at an address, with every bit of the word at one value, and the wrapper compares the read word with the expected value in the next cycle and keeps a sticky fail flag. A 64-word macro ignores addresses of 64 and above. March C- makes ten accesses to each of 256 addresses, which sets the run time that Interface (Memory BIST) gives. While the test runs, the channel's request port does not accept and every valid and dirty bit is cleared. The results stand in ``STATUS``.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1 with the long edge north. Its size comes from the flop inventory of the units above (port registers, pairing-queue data, pipeline stages, tracker and line buffers).
+
+.. list-table:: Die derivation (estimate)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - flip-flops
+     - about 16,000 at 0.36 um2 a scan flop, 5,760 um2
+   * - other cells
+     - about 34,000 at about 0.08 um2, 2,720 um2
+   * - cells
+     - 8,480 um2, taken as 9,000 um2 because the clock tree and timing repair add cells after synthesis
+   * - macros
+     - 9,900 um2
+   * - utilization of the core by cells and macros
+     - 52%
+   * - core
+     - 36,350 um2, about 270 um by 135 um
+
+The outline is drawn from the first synthesis and from this inventory, and it is fixed at RTL freeze.
+
+Regions
+~~~~~~~
+
+An always-on strip about 15 um tall runs the full width along the north edge. It holds the port registers, clamps, bypass multiplexers and configuration registers, bit-sliced under their pins.
+
+The partition fills the rest, about 270 um by 120 um. Channel 0 is in the west half and channel 1 in the east half, mirrored. Each channel's five macros stand on the south edge of its half in pairs that face each other pin to pin across a logic channel at least 10 um wide. The two 256x128 macros stand at the outer corner, flush with the core edges, with the line-update logic between them. The 256x32 faces the 64x256 across the lookup and merge logic, and the register file stands beside the 64x256. The macro row is about 110 um wide and 84 um tall in each half. The pairing queue and the read-return logic sit above the macros, under the north pins.
+
+Pins
+~~~~
+
+Every bus pin is on the north edge, because the block sits beside a reused channel controller and follows its pin order. The clock, reset, power-control and scan pins stand on the same edge. The two channels have 2,410 bus pins, and with the other pins there are 2,447 signal pins. The north edge has 5,625 M5 tracks at 48 nm, so the pins fit on every second track in about 235 um.
+
+Channel 0's pins are in the west half and channel 1's in the east half. Within a channel, each of the 32 byte lanes holds its four data bytes side by side, in the order request data, write data, read data, response data. Address, tag, mask, flags and handshakes stand between the lanes at the middle of each half. The clock, reset, power-control and scan pins stand at the middle of the edge, between the two channels. The partition's north pins line up under the top-level pins they connect to, so each wire runs straight down through the strip.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7 at both levels. The partition's grid runs from M1 to M7, and its supply pins are its M7 straps. The top level builds the M8 and M9 mesh over the whole die, and the VDD and VSS grid of the strip. The top joins the partition's VSS to its own in metal.
+
+Bumps are on a 50 um pitch. The north row, over the strip, carries VDD and VSS. The other rows carry VDD_ECC and VSS, alternating. The bump points are the top level's power sources. The partition's sources are the points where the top's M8 straps cross its M7 straps, because current enters the partition there. The power density is about 2 W/mm2 (an estimate).
+
+Budgets
+-------
+
+.. list-table:: Budgets
+   :header-rows: 1
+
+   * - budget
+     - value
+     - derivation
+   * - static IR drop
+     - 1.8% at the top, 0.6% in the partition, on each supply at the workload's power
+     - The requirement is 3% at 1.25 times the power of the partial-write storm. Static drop is linear in current, so that is 2.4% at the storm's own power, which is the power that sign-off measures. Macro power is scaled alike, to 4.8 mW for each 256x128 or 64x256 and 1.6 mW for each smaller macro. The drops of the two levels add, so 2.4% is split between them. The early IR estimate checks both shares at the first placement.
+   * - placed cells
+     - 50,000 over both levels
+     - ``PAIRQ_DEPTH`` is the only lever, 16 planned and 12 to 24 accepted. It is set once after the first synthesis to bring the count nearest 50,000. Sign-off's cell limit of each level is twice its estimate.
+   * - SLVT cells
+     - at most 28% of cells
+     - measured by a project script
+   * - placed setup at SS
+     - worst slack of -62 ps or better (5% of the period) by the end of the trial netlist
+     - with scan flops, clock gates, on-chip variation and uncertainty in
+   * - macro derates
+     - 50% late at SS, 30% early at FF
+     - The macros have only a typical view, and sign-off's 10% derate on such a view would hide about 100 ps of clock-to-output at SS. The kit's cells run 1.4 to 1.5 times their typical delay at SS and about 0.7 times at FF, so the SDC derates the macros towards each corner, with this reason beside the command.
+
+Figures set at the first synthesis
+----------------------------------
+
+.. list-table:: Figures from the first synthesis
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - placed cells, both levels
+     - set at the first synthesis
+   * - ``PAIRQ_DEPTH``
+     - set at the first synthesis
+   * - die outline
+     - set at the first synthesis
+
+Verification
+------------
+
+The self-checking testbench is written from Interface and this document. Its runs are ``+test=workload`` (the partial-write storm, with both channels at full offered rate, half the writes partial and half the parity lookups missing, which also gives the activity for power), ``stream``, ``wstream``, ``mixed``, ``hazards``, ``errors``, ``bypass``, ``config``, ``reset_ecc``, ``reset_all``, ``reset_both`` and ``random``. The protocol between the parity cache, the merger and the pairing queue is model-checked before its RTL is written. Protocol models gives what the models check, what they leave out and what they found.
+
+The project's own scripts cover the scan flush through every chain, the four-state simulation of the final netlist through a switch-off and switch-on, the BIST on the final netlist, flat timing across both levels, the Vt mix and the floorplan rules. Design review lists each finding against the plan with the test or run that covers it.
