@@ -1,0 +1,23 @@
+// 64x256 single-port SRAM model
+
+module fakeram7_64x256 (
+    output reg  [255:0] rd_out,
+    input  wire [5:0]   addr_in,
+    input  wire         we_in,
+    input  wire [255:0] wd_in,
+    input  wire         clk,
+    input  wire         ce_in
+);
+
+    reg [255:0] mem [0:63];
+
+    // Read the old word and write the new one at the same edge
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in)
+                mem[addr_in] <= wd_in;
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule

@@ -1,0 +1,23 @@
+// 256x128 single-port SRAM model
+
+module fakeram_256x128 (
+    output reg  [127:0] rd_out,
+    input  wire [7:0]   addr_in,
+    input  wire         we_in,
+    input  wire [127:0] wd_in,
+    input  wire         clk,
+    input  wire         ce_in
+);
+
+    reg [127:0] mem [0:255];
+
+    // Read the old word and write the new one at the same edge
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in)
+                mem[addr_in] <= wd_in;
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule
