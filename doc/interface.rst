@@ -6,7 +6,7 @@ Snoqualmie-IECC sits between the GPU fabric and one GDDR6 channel controller and
 Conventions
 -----------
 
-Every interface uses valid and ready. A transfer takes place at a rising edge of ``clk`` where valid and ready are both high. A sender that raises valid keeps valid and its payload unchanged until the transfer. A receiver may raise or drop ready at any time. Every valid and ready output is driven from a flip-flop, so no output depends on an input in the same cycle.
+Every interface uses valid and ready. A transfer takes place at a rising edge of ``clk`` where valid and ready are both high. A sender that raises valid keeps valid and its payload unchanged until the transfer. A receiver may raise or drop ready at any time. No output depends on an input in the same cycle. Valid and payload outputs come straight from flip-flops, and a ready output is a function of flip-flops alone.
 
 ``N`` is the channel number, 0 or 1. The two channels are independent. Each has its own DRAM channel and its own address space, so requests of different channels never meet on an address.
 
@@ -154,7 +154,7 @@ Ports
      - 16
      - scan chain outputs
 
-The controller must execute the commands of one channel in the order it accepts them, and must return read data in that order with the command's tag. The write data beats of a channel follow the order of its write commands, one beat for each write command. The engine never sends a write data beat before the command it belongs to has been accepted, and the controller must accept beats for commands it has accepted.
+The controller must execute the commands of one channel in the order it accepts them, and must return read data in that order with the command's tag. The write data beats of a channel follow the order of its write commands, one beat for each write command. The engine never sends a write data beat before the command it belongs to, though the two can transfer at the same edge, and the controller must accept beats for commands it has accepted.
 
 Request types
 -------------
@@ -218,12 +218,12 @@ On a read, the syndrome is the stored check byte XOR the check byte of the store
      - as stored
      - uncorrectable
 
-A partial write reads and decodes the old sector, merges its enabled bytes into the corrected old data and encodes the result. A word whose old data was uncorrectable and whose eight bytes are not all enabled is written with the inverted check byte (the poison byte), so it reads as uncorrectable until it is written whole again, as long as no further bit of the word flips. The write's response then sets that word's uncorrectable flag. A word whose old data was corrected and not fully overwritten sets its corrected flag. A full write always responds with zero flags.
+A partial write reads and decodes the old sector, merges its enabled bytes into the corrected old data, encodes the result and writes the whole sector back. A word whose old data was uncorrectable and whose eight bytes are not all enabled is written with the inverted check byte (the poison byte), so it reads as uncorrectable until it is written whole again, as long as no further bit of the word flips. The write's response then sets that word's uncorrectable flag. A word whose old data was corrected and not fully overwritten sets its corrected flag. A full write always responds with zero flags. A read never writes corrected data or check bytes back, so a corrected error is reported again by every read until the sector is written.
 
 Configuration registers
 -----------------------
 
-Configuration requests are served in the always-on shell in both modes, and they never reach the DRAM. A configuration write's response has zero data and zero flags. Unlisted register numbers read as zero and ignore writes.
+Configuration requests are served in the always-on shell in both modes, also while the ECC domain is in reset or running its BIST, and they never reach the DRAM. Address bits other than 7 to 2 are ignored. Every configuration response has zero flags, and a write's response has zero data. Unlisted register numbers and unlisted bits read as zero and ignore writes.
 
 .. list-table:: Registers (``addr[7:2]``)
    :header-rows: 1
@@ -258,7 +258,7 @@ A channel is clean when it holds no request, no queued burst, no outstanding rea
 
 If both channels write ``CTRL`` at the same edge, the value from channel 1 is kept. Writes of ``CMD`` from both channels at one edge act as one write of the OR of their values.
 
-A write of ``CTRL`` is held until neither channel has a request waiting for its response and both ECC channels hold nothing in flight (the ECC channels are not waited for while isolation is on). While it is held, neither request port accepts. It then takes effect for every later request. DRAM contents written under one setting are not readable under the other, because the maps differ.
+A write of ``CTRL`` is held until neither channel has a request waiting for its response and both ECC channels hold nothing in flight (the ECC channels are not waited for while isolation is on). While it is held, neither request port accepts. It then takes effect for every later request. A request that the other channel accepts at the same edge as the ``CTRL`` write still uses the old setting. DRAM contents written under one setting are not readable under the other, because the maps differ.
 
 The ECC path is used while ``ECC_EN`` is 1 and isolation is off. Otherwise every request takes the bypass path.
 
@@ -298,7 +298,7 @@ Resets
 
 Both resets are synchronous to ``clk`` and are registered in the shell. A reset acts on the logic from the second rising edge after the first edge that samples it low, and releases it at the second edge after the first edge that samples it high. Its minimum length is 2 cycles. While the logic behind a port is in reset, that port's ready and valid outputs are low, and no transfer takes place.
 
-``rst_n`` resets the whole block. Every outstanding request is dropped with no response, ``CTRL`` returns to 0, and the block comes out of reset on the bypass path.
+``rst_n`` resets the whole block, and the controller must be reset with it, because write commands still owed a beat and reads in flight are dropped. Every outstanding request is dropped with no response, ``CTRL`` returns to 0, and the block comes out of reset on the bypass path.
 
 ``pwr_ecc_rst_n`` resets the ECC domain alone. The bypass path, the configuration registers and the response ports keep working. With ECC on, the request ports do not accept while the domain is in reset. A request that the ECC domain had taken and not answered gets one response from the shell, with zero data and all four uncorrectable flags set (``fabN_rsp_err`` = ``0xAA``). Every other request is answered normally. Toward the controller, the shell completes every write command still owed its data beat with a beat of zero mask, and takes and drops the read data of every read command issued before the reset, so that a reused command tag never meets stale data. Parity lines held in the domain are lost, so sectors written before the reset can read as uncorrectable until they are written again.
 

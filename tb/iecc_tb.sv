@@ -1,0 +1,1808 @@
+// Snoqualmie-IECC testbench
+
+`timescale 1ns / 1ps
+
+module iecc_tb;
+  import iecc_ref_pkg::*;
+
+  localparam int MAX_CYCLES = 60000;
+  localparam int DRAIN_LIMIT = 8000;
+  localparam int ERROR_LIMIT = 40;
+
+  localparam int PROFILE_STREAM = 0;
+  localparam int PROFILE_WSTREAM = 1;
+  localparam int PROFILE_MIXED = 2;
+  localparam int PROFILE_STORM = 3;
+  localparam int PROFILE_RANDOM = 4;
+  localparam int PROFILE_BYPASS = 5;
+  localparam int PROFILE_RESET = 6;
+  localparam int PROFILE_PARTIAL = 7;
+
+  localparam logic [25:0] MIXED_GROUP = 26'd5;
+  localparam logic [25:0] STORM_HOT_BASE = 26'h1000;
+  localparam logic [25:0] KNOWN_BASE = 26'h200;
+  localparam logic [25:0] SCRATCH_BASE = 26'h300;
+  localparam logic [25:0] ERROR_BASE = 26'h400;
+
+  typedef struct packed {
+    logic [1:0] op;
+    logic [33:0] addr;
+    logic [255:0] data;
+    logic [31:0] mask;
+    logic hint;
+  } stimulus_t;
+
+  // clock and resets
+  logic clk;
+  logic rst_n;
+  logic pwr_ecc_rst_n;
+  logic pwr_iso_en;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic [63:0] now;
+  logic [2:0] block_reset_history;
+  logic [2:0] ecc_reset_history;
+  logic live;
+  real period_ns;
+  logic [63:0] seed;
+  string test_name;
+
+  // channel 0
+  logic         fab0_req_valid;
+  logic         fab0_req_ready;
+  logic [1:0]   fab0_req_op;
+  logic [33:0]  fab0_req_addr;
+  logic [7:0]   fab0_req_tag;
+  logic [255:0] fab0_req_data;
+  logic [31:0]  fab0_req_mask;
+  logic         fab0_req_hint;
+  logic         fab0_rsp_valid;
+  logic         fab0_rsp_ready;
+  logic [7:0]   fab0_rsp_tag;
+  logic [255:0] fab0_rsp_data;
+  logic [7:0]   fab0_rsp_err;
+  logic         mc0_cmd_valid;
+  logic         mc0_cmd_ready;
+  logic         mc0_cmd_write;
+  logic [23:0]  mc0_cmd_row;
+  logic [5:0]   mc0_cmd_col;
+  logic [7:0]   mc0_cmd_tag;
+  logic         mc0_wd_valid;
+  logic         mc0_wd_ready;
+  logic [255:0] mc0_wd_data;
+  logic [31:0]  mc0_wd_mask;
+  logic         mc0_rd_valid;
+  logic         mc0_rd_ready;
+  logic [255:0] mc0_rd_data;
+  logic [7:0]   mc0_rd_tag;
+
+  // channel 1
+  logic         fab1_req_valid;
+  logic         fab1_req_ready;
+  logic [1:0]   fab1_req_op;
+  logic [33:0]  fab1_req_addr;
+  logic [7:0]   fab1_req_tag;
+  logic [255:0] fab1_req_data;
+  logic [31:0]  fab1_req_mask;
+  logic         fab1_req_hint;
+  logic         fab1_rsp_valid;
+  logic         fab1_rsp_ready;
+  logic [7:0]   fab1_rsp_tag;
+  logic [255:0] fab1_rsp_data;
+  logic [7:0]   fab1_rsp_err;
+  logic         mc1_cmd_valid;
+  logic         mc1_cmd_ready;
+  logic         mc1_cmd_write;
+  logic [23:0]  mc1_cmd_row;
+  logic [5:0]   mc1_cmd_col;
+  logic [7:0]   mc1_cmd_tag;
+  logic         mc1_wd_valid;
+  logic         mc1_wd_ready;
+  logic [255:0] mc1_wd_data;
+  logic [31:0]  mc1_wd_mask;
+  logic         mc1_rd_valid;
+  logic         mc1_rd_ready;
+  logic [255:0] mc1_rd_data;
+  logic [7:0]   mc1_rd_tag;
+
+  iecc dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fab0_req_valid (fab0_req_valid),
+    .fab0_req_ready (fab0_req_ready),
+    .fab0_req_op    (fab0_req_op),
+    .fab0_req_addr  (fab0_req_addr),
+    .fab0_req_tag   (fab0_req_tag),
+    .fab0_req_data  (fab0_req_data),
+    .fab0_req_mask  (fab0_req_mask),
+    .fab0_rsp_valid (fab0_rsp_valid),
+    .fab0_rsp_ready (fab0_rsp_ready),
+    .fab0_rsp_tag   (fab0_rsp_tag),
+    .fab0_rsp_data  (fab0_rsp_data),
+    .fab0_rsp_err   (fab0_rsp_err),
+    .mc0_cmd_valid  (mc0_cmd_valid),
+    .mc0_cmd_ready  (mc0_cmd_ready),
+    .mc0_cmd_write  (mc0_cmd_write),
+    .mc0_cmd_row    (mc0_cmd_row),
+    .mc0_cmd_col    (mc0_cmd_col),
+    .mc0_cmd_tag    (mc0_cmd_tag),
+    .mc0_wd_valid   (mc0_wd_valid),
+    .mc0_wd_ready   (mc0_wd_ready),
+    .mc0_wd_data    (mc0_wd_data),
+    .mc0_wd_mask    (mc0_wd_mask),
+    .mc0_rd_valid   (mc0_rd_valid),
+    .mc0_rd_ready   (mc0_rd_ready),
+    .mc0_rd_data    (mc0_rd_data),
+    .mc0_rd_tag     (mc0_rd_tag),
+    .fab1_req_valid (fab1_req_valid),
+    .fab1_req_ready (fab1_req_ready),
+    .fab1_req_op    (fab1_req_op),
+    .fab1_req_addr  (fab1_req_addr),
+    .fab1_req_tag   (fab1_req_tag),
+    .fab1_req_data  (fab1_req_data),
+    .fab1_req_mask  (fab1_req_mask),
+    .fab1_rsp_valid (fab1_rsp_valid),
+    .fab1_rsp_ready (fab1_rsp_ready),
+    .fab1_rsp_tag   (fab1_rsp_tag),
+    .fab1_rsp_data  (fab1_rsp_data),
+    .fab1_rsp_err   (fab1_rsp_err),
+    .mc1_cmd_valid  (mc1_cmd_valid),
+    .mc1_cmd_ready  (mc1_cmd_ready),
+    .mc1_cmd_write  (mc1_cmd_write),
+    .mc1_cmd_row    (mc1_cmd_row),
+    .mc1_cmd_col    (mc1_cmd_col),
+    .mc1_cmd_tag    (mc1_cmd_tag),
+    .mc1_wd_valid   (mc1_wd_valid),
+    .mc1_wd_ready   (mc1_wd_ready),
+    .mc1_wd_data    (mc1_wd_data),
+    .mc1_wd_mask    (mc1_wd_mask),
+    .mc1_rd_valid   (mc1_rd_valid),
+    .mc1_rd_ready   (mc1_rd_ready),
+    .mc1_rd_data    (mc1_rd_data),
+    .mc1_rd_tag     (mc1_rd_tag),
+    .pwr_iso_en     (pwr_iso_en),
+    .pwr_ecc_rst_n  (pwr_ecc_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  iecc_fabric fab0 (
+    .clk                 (clk),
+    .live                (live),
+    .block_reset_history (block_reset_history),
+    .seed                (seed ^ 64'h0F0F_0000_0000_0001),
+    .now                 (now),
+    .req_valid           (fab0_req_valid),
+    .req_ready           (fab0_req_ready),
+    .req_op              (fab0_req_op),
+    .req_addr            (fab0_req_addr),
+    .req_tag             (fab0_req_tag),
+    .req_data            (fab0_req_data),
+    .req_mask            (fab0_req_mask),
+    .req_hint            (fab0_req_hint),
+    .rsp_valid           (fab0_rsp_valid),
+    .rsp_ready           (fab0_rsp_ready),
+    .rsp_tag             (fab0_rsp_tag),
+    .rsp_data            (fab0_rsp_data),
+    .rsp_err             (fab0_rsp_err)
+  );
+
+  iecc_fabric fab1 (
+    .clk                 (clk),
+    .live                (live),
+    .block_reset_history (block_reset_history),
+    .seed                (seed ^ 64'h0F0F_0000_0000_0002),
+    .now                 (now),
+    .req_valid           (fab1_req_valid),
+    .req_ready           (fab1_req_ready),
+    .req_op              (fab1_req_op),
+    .req_addr            (fab1_req_addr),
+    .req_tag             (fab1_req_tag),
+    .req_data            (fab1_req_data),
+    .req_mask            (fab1_req_mask),
+    .req_hint            (fab1_req_hint),
+    .rsp_valid           (fab1_rsp_valid),
+    .rsp_ready           (fab1_rsp_ready),
+    .rsp_tag             (fab1_rsp_tag),
+    .rsp_data            (fab1_rsp_data),
+    .rsp_err             (fab1_rsp_err)
+  );
+
+  iecc_dram dram0 (
+    .clk                 (clk),
+    .live                (live),
+    .block_reset_history (block_reset_history),
+    .seed                (seed ^ 64'h0D0D_0000_0000_0001),
+    .now                 (now),
+    .cmd_valid           (mc0_cmd_valid),
+    .cmd_ready           (mc0_cmd_ready),
+    .cmd_write           (mc0_cmd_write),
+    .cmd_row             (mc0_cmd_row),
+    .cmd_col             (mc0_cmd_col),
+    .cmd_tag             (mc0_cmd_tag),
+    .wd_valid            (mc0_wd_valid),
+    .wd_ready            (mc0_wd_ready),
+    .wd_data             (mc0_wd_data),
+    .wd_mask             (mc0_wd_mask),
+    .rd_valid            (mc0_rd_valid),
+    .rd_ready            (mc0_rd_ready),
+    .rd_data             (mc0_rd_data),
+    .rd_tag              (mc0_rd_tag)
+  );
+
+  iecc_dram dram1 (
+    .clk                 (clk),
+    .live                (live),
+    .block_reset_history (block_reset_history),
+    .seed                (seed ^ 64'h0D0D_0000_0000_0002),
+    .now                 (now),
+    .cmd_valid           (mc1_cmd_valid),
+    .cmd_ready           (mc1_cmd_ready),
+    .cmd_write           (mc1_cmd_write),
+    .cmd_row             (mc1_cmd_row),
+    .cmd_col             (mc1_cmd_col),
+    .cmd_tag             (mc1_cmd_tag),
+    .wd_valid            (mc1_wd_valid),
+    .wd_ready            (mc1_wd_ready),
+    .wd_data             (mc1_wd_data),
+    .wd_mask             (mc1_wd_mask),
+    .rd_valid            (mc1_rd_valid),
+    .rd_ready            (mc1_rd_ready),
+    .rd_data             (mc1_rd_data),
+    .rd_tag              (mc1_rd_tag)
+  );
+
+  iecc_scoreboard sb (
+    .clk                 (clk),
+    .live                (live),
+    .block_reset_history (block_reset_history),
+    .ecc_reset_history   (ecc_reset_history),
+    .now                 (now),
+    .pwr_iso_en          (pwr_iso_en),
+    .fab0_req_valid      (fab0_req_valid),
+    .fab0_req_ready      (fab0_req_ready),
+    .fab0_req_op         (fab0_req_op),
+    .fab0_req_addr       (fab0_req_addr),
+    .fab0_req_tag        (fab0_req_tag),
+    .fab0_req_data       (fab0_req_data),
+    .fab0_req_mask       (fab0_req_mask),
+    .fab0_req_hint       (fab0_req_hint),
+    .fab0_rsp_valid      (fab0_rsp_valid),
+    .fab0_rsp_ready      (fab0_rsp_ready),
+    .fab0_rsp_tag        (fab0_rsp_tag),
+    .fab0_rsp_data       (fab0_rsp_data),
+    .fab0_rsp_err        (fab0_rsp_err),
+    .mc0_cmd_valid       (mc0_cmd_valid),
+    .mc0_cmd_ready       (mc0_cmd_ready),
+    .mc0_cmd_write       (mc0_cmd_write),
+    .mc0_cmd_row         (mc0_cmd_row),
+    .mc0_cmd_col         (mc0_cmd_col),
+    .mc0_cmd_tag         (mc0_cmd_tag),
+    .mc0_wd_valid        (mc0_wd_valid),
+    .mc0_wd_ready        (mc0_wd_ready),
+    .mc0_wd_data         (mc0_wd_data),
+    .mc0_wd_mask         (mc0_wd_mask),
+    .mc0_rd_valid        (mc0_rd_valid),
+    .mc0_rd_ready        (mc0_rd_ready),
+    .mc0_rd_data         (mc0_rd_data),
+    .mc0_rd_tag          (mc0_rd_tag),
+    .fab1_req_valid      (fab1_req_valid),
+    .fab1_req_ready      (fab1_req_ready),
+    .fab1_req_op         (fab1_req_op),
+    .fab1_req_addr       (fab1_req_addr),
+    .fab1_req_tag        (fab1_req_tag),
+    .fab1_req_data       (fab1_req_data),
+    .fab1_req_mask       (fab1_req_mask),
+    .fab1_req_hint       (fab1_req_hint),
+    .fab1_rsp_valid      (fab1_rsp_valid),
+    .fab1_rsp_ready      (fab1_rsp_ready),
+    .fab1_rsp_tag        (fab1_rsp_tag),
+    .fab1_rsp_data       (fab1_rsp_data),
+    .fab1_rsp_err        (fab1_rsp_err),
+    .mc1_cmd_valid       (mc1_cmd_valid),
+    .mc1_cmd_ready       (mc1_cmd_ready),
+    .mc1_cmd_write       (mc1_cmd_write),
+    .mc1_cmd_row         (mc1_cmd_row),
+    .mc1_cmd_col         (mc1_cmd_col),
+    .mc1_cmd_tag         (mc1_cmd_tag),
+    .mc1_wd_valid        (mc1_wd_valid),
+    .mc1_wd_ready        (mc1_wd_ready),
+    .mc1_wd_data         (mc1_wd_data),
+    .mc1_wd_mask         (mc1_wd_mask),
+    .mc1_rd_valid        (mc1_rd_valid),
+    .mc1_rd_ready        (mc1_rd_ready),
+    .mc1_rd_data         (mc1_rd_data),
+    .mc1_rd_tag          (mc1_rd_tag)
+  );
+
+  // test state
+  int errors;
+  logic [63:0] random_state;
+  logic generator_on[2];
+  int generator_profile[2];
+  int generator_depth;
+  int sweep[2];
+  logic finishing;
+
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b0;
+    pwr_ecc_rst_n = 1'b0;
+    pwr_iso_en = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    now = '0;
+    block_reset_history = 3'b111;
+    ecc_reset_history = 3'b111;
+    live = 1'b0;
+    errors = 0;
+    generator_on[0] = 1'b0;
+    generator_on[1] = 1'b0;
+    generator_profile[0] = PROFILE_RANDOM;
+    generator_profile[1] = PROFILE_RANDOM;
+    generator_depth = 4;
+    sweep[0] = 0;
+    sweep[1] = 0;
+    finishing = 1'b0;
+    handshake_after_edge = '0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    if (!$value$plusargs("seed=%d", seed)) seed = 64'd1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    random_state = random_seed(seed, 64'h7E57);
+  end
+
+  // clock
+  initial begin
+    #(period_ns / 2.0);
+    forever begin
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // The logic acts on a reset from the second edge after the first edge that samples it.
+  always @(posedge clk) begin
+    now <= now + 64'd1;
+    block_reset_history <= {block_reset_history[1:0], rst_n};
+    ecc_reset_history <= {ecc_reset_history[1:0], pwr_ecc_rst_n};
+    if (!block_reset_history[1]) live <= 1'b1;
+  end
+
+  // Check that no valid or ready output follows an input within a cycle; the bench changes inputs at the falling edge.
+  logic [9:0] handshake_outputs;
+  logic [9:0] handshake_after_edge;
+
+  assign handshake_outputs = {fab0_req_ready, fab0_rsp_valid, mc0_cmd_valid, mc0_wd_valid, mc0_rd_ready,
+                              fab1_req_ready, fab1_rsp_valid, mc1_cmd_valid, mc1_wd_valid, mc1_rd_ready};
+
+  always @(posedge clk) begin
+    #(period_ns / 100.0);
+    handshake_after_edge = handshake_outputs;
+  end
+
+  always @(negedge clk) begin
+    #(period_ns / 100.0);
+    if (live && handshake_outputs != handshake_after_edge) begin
+      fail($sformatf("valid or ready outputs changed between clock edges: 0x%03h after the edge, 0x%03h now",
+                     handshake_after_edge, handshake_outputs));
+    end
+  end
+
+  // error reporting
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", now, text);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + sb.errors + dram0.errors + dram1.errors;
+  endfunction
+
+  // reference vectors
+  logic [223:0] address_vectors[0:1023];
+  logic [159:0] codec_vectors[0:1023];
+  logic [879:0] merge_vectors[0:255];
+
+  // Test sequences and their steps, kept as class methods so that each is compiled once
+  class Bench;
+
+    function logic [63:0] random64();
+      return random_next(random_state);
+    endfunction
+
+    function int random_below(int limit);
+      return 32'(random64() % 64'(limit));
+    endfunction
+
+    function logic [255:0] random_data();
+      return {random64(), random64(), random64(), random64()};
+    endfunction
+
+    // Return a partial mask: sometimes zero, sometimes whole words, mostly scattered bytes
+    function logic [31:0] random_partial_mask();
+      logic [31:0] mask;
+      case (random_below(8))
+        0: mask = '0;
+        1: mask = 32'h0000_00FF << (8 * random_below(4));
+        2: mask = 32'h0000_0001 << random_below(32);
+        3: mask = ~(32'h0000_00FF << (8 * random_below(4)));
+        default: mask = 32'(random64()) & 32'(random64() >> 7);
+      endcase
+      if (mask == FULL_MASK) mask = 32'hFFFF_FFFE;
+      return mask;
+    endfunction
+
+    task tick(int cycles = 1);
+      repeat (cycles) @(posedge clk);
+      #(period_ns / 50.0);
+    endtask
+
+    function int push(int ch, stimulus_t stimulus);
+      if (ch == 0) return fab0.push(stimulus.op, stimulus.addr, stimulus.data, stimulus.mask, stimulus.hint);
+      return fab1.push(stimulus.op, stimulus.addr, stimulus.data, stimulus.mask, stimulus.hint);
+    endfunction
+
+    function int queued(int ch);
+      return ch == 0 ? fab0.pending() : fab1.pending();
+    endfunction
+
+    function int accepted_count(int ch);
+      return ch == 0 ? fab0.accepted : fab1.accepted;
+    endfunction
+
+    function fabric_record_t record_of(int ch, int ticket);
+      return ch == 0 ? fab0.record_of(ticket) : fab1.record_of(ticket);
+    endfunction
+
+    function logic answered(int ch, int ticket);
+      fabric_record_t record;
+      record = record_of(ch, ticket);
+      return record.answered;
+    endfunction
+
+    function logic taken(int ch, int ticket);
+      fabric_record_t record;
+      record = record_of(ch, ticket);
+      return record.accepted;
+    endfunction
+
+    function logic [255:0] response_data(int ch, int ticket);
+      fabric_record_t record;
+      record = record_of(ch, ticket);
+      return record.data;
+    endfunction
+
+    function logic [63:0] response_cycle(int ch, int ticket);
+      fabric_record_t record;
+      record = record_of(ch, ticket);
+      return record.answer_cycle;
+    endfunction
+
+    function logic [63:0] accept_cycle(int ch, int ticket);
+      fabric_record_t record;
+      record = record_of(ch, ticket);
+      return record.accept_cycle;
+    endfunction
+
+    function logic fabric_busy(int ch);
+      return ch == 0 ? fab0.busy() : fab1.busy();
+    endfunction
+
+    function logic [255:0] dram_peek(int ch, logic [23:0] row, logic [5:0] col);
+      return ch == 0 ? dram0.peek(row, col) : dram1.peek(row, col);
+    endfunction
+
+    function void dram_flip(int ch, logic [23:0] row, logic [5:0] col, int bit_index);
+      if (ch == 0) dram0.flip(row, col, bit_index);
+      else dram1.flip(row, col, bit_index);
+    endfunction
+
+    function logic dram_idle(int ch);
+      return ch == 0 ? dram0.idle() : dram1.idle();
+    endfunction
+
+    function void set_controller(int ch, int ready_pct, int beat_pct, int data_pct, int latency_min,
+                                           int latency_max);
+      if (ch == 0) begin
+        dram0.cmd_ready_pct = ready_pct;
+        dram0.wd_ready_pct = beat_pct;
+        dram0.rd_valid_pct = data_pct;
+        dram0.latency_min = latency_min;
+        dram0.latency_max = latency_max;
+      end else begin
+        dram1.cmd_ready_pct = ready_pct;
+        dram1.wd_ready_pct = beat_pct;
+        dram1.rd_valid_pct = data_pct;
+        dram1.latency_min = latency_min;
+        dram1.latency_max = latency_max;
+      end
+    endfunction
+
+    function void set_fabric(int ch, int ready_pct, int gap_pct);
+      if (ch == 0) begin
+        fab0.rsp_ready_pct = ready_pct;
+        fab0.gap_pct = gap_pct;
+      end else begin
+        fab1.rsp_ready_pct = ready_pct;
+        fab1.gap_pct = gap_pct;
+      end
+    endfunction
+
+    function void set_both(int ready_pct, int beat_pct, int data_pct, int latency_min, int latency_max,
+                                     int rsp_pct, int gap_pct);
+      for (int ch = 0; ch < 2; ch++) begin
+        set_controller(ch, ready_pct, beat_pct, data_pct, latency_min, latency_max);
+        set_fabric(ch, rsp_pct, gap_pct);
+      end
+    endfunction
+
+    function stimulus_t request(logic [1:0] op, logic [33:0] addr, logic [255:0] data, logic [31:0] mask,
+                                          logic hint = 1'b0);
+      stimulus_t stimulus;
+      stimulus.op = op;
+      stimulus.addr = addr;
+      stimulus.data = data;
+      stimulus.mask = mask;
+      stimulus.hint = hint;
+      return stimulus;
+    endfunction
+
+    function void read(int ch, logic [28:0] sector, logic hint = 1'b0);
+      void'(push(ch, request(OP_READ, sector_addr(sector), '0, '0, hint)));
+    endfunction
+
+    function void write(int ch, logic [28:0] sector, logic [255:0] data, logic [31:0] mask = FULL_MASK);
+      void'(push(ch, request(OP_WRITE, sector_addr(sector), data, mask)));
+    endfunction
+
+    task wait_response(int ch, int ticket);
+      int waited;
+      waited = 0;
+      while (!answered(ch, ticket)) begin
+        tick();
+        waited++;
+        if (waited > DRAIN_LIMIT) begin
+          fail($sformatf("channel %0d: no response to request %0d after %0d cycles", ch, ticket, waited));
+          return;
+        end
+      end
+    endtask
+
+    task cfg_write(int ch, logic [5:0] number, logic [31:0] value);
+      int ticket;
+      ticket = push(ch, request(OP_CFG_WRITE, register_addr(number), 256'(value), '0));
+      wait_response(ch, ticket);
+    endtask
+
+    task cfg_read(int ch, logic [5:0] number, output logic [31:0] value);
+      int ticket;
+      ticket = push(ch, request(OP_CFG_READ, register_addr(number), '0, '0));
+      wait_response(ch, ticket);
+      value = response_data(ch, ticket)[31:0];
+    endtask
+
+    // Wait until every request of both channels is answered
+    task wait_idle(string where = "");
+      int waited;
+      waited = 0;
+      while (fabric_busy(0) || fabric_busy(1) || sb.outstanding(0) != 0 || sb.outstanding(1) != 0) begin
+        tick();
+        waited++;
+        if (waited > DRAIN_LIMIT) begin
+          fail($sformatf("requests still unanswered after %0d cycles %s (channel 0 %0d, channel 1 %0d)", waited, where,
+                         sb.outstanding(0), sb.outstanding(1)));
+          return;
+        end
+      end
+    endtask
+
+    task enable_ecc(logic on);
+      logic [31:0] value;
+      cfg_write(0, REG_CTRL, 32'(on));
+      cfg_read(1, REG_CTRL, value);
+      $display("[%0d] CTRL.ECC_EN = %0d", now, on);
+    endtask
+
+    // Compare the DRAM with the model for every touched group: data, and check bytes in parity sectors
+    function void check_dram(int ch);
+      int groups;
+      int compared;
+      int mismatches;
+      logic [25:0] group;
+      logic [28:0] sector;
+      on_place_t place;
+      logic [255:0] data;
+      logic [255:0] parity;
+      ecc_entry_t entry;
+      groups = sb.build_group_list(ch);
+      compared = 0;
+      mismatches = 0;
+      for (int g = 0; g < groups; g++) begin
+        group = sb.group_at(g);
+        for (int slot = 0; slot < 8; slot++) begin
+          sector = {group, 3'(slot)};
+          entry = sb.ecc_expect(ch, sector);
+          if (!entry.known) continue;
+          place = on_place(sector);
+          data = dram_peek(ch, place.row, place.data_col);
+          parity = dram_peek(ch, place.row, place.parity_col);
+          for (int k = 0; k < 4; k++) begin
+            if (entry.loose[k]) continue;
+            compared++;
+            if (data[64 * k +: 64] != entry.data[64 * k +: 64] || parity[32 * slot + 8 * k +: 8] != entry.check[8 * k +: 8]) begin
+              mismatches++;
+              if (mismatches <= 8) begin
+                fail($sformatf("channel %0d: DRAM after a clean status, sector 0x%07h word %0d: data %016h check %02h, expected %016h %02h",
+                               ch, sector, k, data[64 * k +: 64], parity[32 * slot + 8 * k +: 8], entry.data[64 * k +: 64],
+                               entry.check[8 * k +: 8]));
+              end
+            end
+          end
+        end
+      end
+      if (mismatches > 8) fail($sformatf("channel %0d: %0d DRAM words differ from the model", ch, mismatches));
+      $display("[%0d] channel %0d DRAM check: %0d groups, %0d words compared, %0d differ", now, ch, groups, compared, mismatches);
+    endfunction
+
+    // Flush, wait for both channels clean, then hold the DRAM to the model
+    task flush_and_check();
+      logic [31:0] status;
+      int polls;
+      wait_idle("before a flush");
+      cfg_write(0, REG_CMD, 32'h1);
+      polls = 0;
+      do begin
+        cfg_read(1, REG_STATUS, status);
+        polls++;
+        if (polls > 400) begin
+          fail($sformatf("STATUS 0x%08h: both channels not clean after a flush", status));
+          return;
+        end
+      end while (!(status[2] && status[3]));
+      $display("[%0d] flushed, both channels clean after %0d polls", now, polls);
+      for (int ch = 0; ch < 2; ch++) begin
+        check_dram(ch);
+        sb.mark_clean(ch);
+      end
+    endtask
+
+    // Poll STATUS until the BIST has shown running and then done; return the last cycle it was seen running
+    task wait_bist(int poll_channel, logic [63:0] started, output logic [63:0] last_running);
+      logic [31:0] status;
+      logic [63:0] asked;
+      int polls;
+      last_running = '0;
+      polls = 0;
+      do begin
+        asked = now;
+        cfg_read(poll_channel, REG_STATUS, status);
+        polls++;
+        if (polls > 40) begin
+          fail($sformatf("STATUS 0x%08h: the BIST never showed running", status));
+          return;
+        end
+      end while (!status[4]);
+      polls = 0;
+      while (status[4] || !status[5]) begin
+        if (status[4]) last_running = asked;
+        tick(10);
+        asked = now;
+        cfg_read(poll_channel, REG_STATUS, status);
+        polls++;
+        if (polls > 800) begin
+          fail($sformatf("STATUS 0x%08h: the BIST did not finish", status));
+          return;
+        end
+      end
+      if (status[6] || status[25:16] != '0) fail($sformatf("STATUS 0x%08h: the BIST reports failing macros", status));
+      $display("[%0d] BIST done about %0d cycles after its start, STATUS 0x%08h", now, now - started, status);
+    endtask
+
+    // Run the memory BIST and check that every macro passed
+    task run_bist(int start_channel = 0, int poll_channel = 1);
+      logic [63:0] started;
+      logic [63:0] last_running;
+      wait_idle("before the BIST");
+      started = now;
+      cfg_write(start_channel, REG_CMD, 32'h2);
+      wait_bist(poll_channel, started, last_running);
+    endtask
+
+    // Read back known sectors of every touched group
+    task readback(int limit);
+      queue_readback(limit);
+      wait_idle("after a read-back");
+    endtask
+
+    function void queue_readback(int limit);
+      int groups;
+      int sent;
+      logic [28:0] sector;
+      for (int ch = 0; ch < 2; ch++) begin
+        groups = sb.build_group_list(ch);
+        sent = 0;
+        for (int g = 0; g < groups && sent < limit; g++) begin
+          for (int slot = 0; slot < 8; slot++) begin
+            sector = {sb.group_at(g), 3'(slot)};
+            if (sb.ecc_known(ch, sector) && sent < limit) begin
+              read(ch, sector);
+              sent++;
+            end
+          end
+        end
+        $display("[%0d] channel %0d: read back %0d sectors of %0d groups", now, ch, sent, groups);
+      end
+    endfunction
+
+    // Write known data to whole groups
+    task fill_groups(logic [25:0] base, int count);
+      queue_fill(base, count);
+      wait_idle("after a fill");
+    endtask
+
+    function void queue_fill(logic [25:0] base, int count);
+      for (int g = 0; g < count; g++) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          write(0, {base + 26'(g), 3'(slot)}, random_data());
+          write(1, {base + 26'(g), 3'(slot)}, random_data());
+        end
+      end
+    endfunction
+
+    // Make parity lines resident by reading one sector of each group
+    task warm_groups(logic [25:0] base, int count);
+      for (int g = 0; g < count; g++) begin
+        read(0, {base + 26'(g), 3'd0});
+        read(1, {base + 26'(g), 3'd0});
+      end
+      wait_idle("after warming");
+    endtask
+
+    // traffic
+    function stimulus_t make_stimulus(int ch);
+      stimulus_t stimulus;
+      logic [25:0] group;
+      logic [28:0] sector;
+      int pick;
+      stimulus = request(OP_READ, '0, '0, '0);
+      pick = random_below(100);
+      case (generator_profile[ch])
+        PROFILE_STREAM: begin
+          stimulus = request(OP_READ, sector_addr(29'(sweep[ch] % 512)), '0, '0, 1'b1);
+          sweep[ch]++;
+        end
+        PROFILE_WSTREAM: begin
+          group = 26'(sweep[ch] % 128);
+          sweep[ch]++;
+          stimulus = request(OP_WRITE, sector_addr({group, 3'(random_below(8))}), random_data(), FULL_MASK);
+        end
+        PROFILE_MIXED: begin
+          if (pick < 50) stimulus = request(OP_WRITE, sector_addr({MIXED_GROUP, 3'(random_below(8))}), random_data(), FULL_MASK);
+          else stimulus = request(OP_READ, sector_addr(29'(random_below(512))), '0, '0);
+        end
+        PROFILE_STORM: begin
+          if (random_below(2) == 0) group = STORM_HOT_BASE + 26'(random_below(64));
+          else group = {18'(random64()), 8'(64 + random_below(192))};
+          sector = {group, 3'(random_below(8))};
+          if (pick < 25) stimulus = request(OP_READ, sector_addr(sector), '0, '0);
+          else if (pick < 62) stimulus = request(OP_WRITE, sector_addr(sector), random_data(), random_partial_mask());
+          else stimulus = request(OP_WRITE, sector_addr(sector), random_data(), FULL_MASK);
+        end
+        PROFILE_RANDOM: begin
+          group = {16'd0, 2'(random_below(3)), 8'(8'h10 + random_below(8))};
+          sector = {group, 3'(random_below(8))};
+          if (pick < 40) stimulus = request(OP_READ, sector_addr(sector), '0, '0);
+          else if (pick < 66) stimulus = request(OP_WRITE, sector_addr(sector), random_data(), FULL_MASK);
+          else if (pick < 94) stimulus = request(OP_WRITE, sector_addr(sector), random_data(), random_partial_mask());
+          else stimulus = request(OP_CFG_READ, register_addr(6'(random_below(5))), '0, '0);
+        end
+        PROFILE_BYPASS: begin
+          case (random_below(8))
+            0: sector = 29'h1FFF_FFFF;
+            1: sector = 29'h1C00_0000;
+            2: sector = 29'h1BFF_FFFF;
+            3: sector = 29'h0000_003F + 29'(64 * random_below(4));
+            default: sector = 29'(random_below(96));
+          endcase
+          if (pick < 35) stimulus = request(OP_READ, sector_addr(sector), '0, '0);
+          else if (pick < 60) stimulus = request(OP_WRITE, sector_addr(sector), random_data(), FULL_MASK);
+          else if (pick < 80) stimulus = request(OP_WRITE, sector_addr(sector), random_data(), random_partial_mask());
+          else stimulus = request(OP_CFG_READ, register_addr(6'(random_below(5))), '0, '0);
+        end
+        PROFILE_PARTIAL: begin
+          sector = {STORM_HOT_BASE + 26'(random_below(64)), 3'(random_below(8))};
+          stimulus = request(OP_WRITE, sector_addr(sector), random_data(), random_partial_mask());
+        end
+        PROFILE_RESET: begin
+          if (pick < 50) begin
+            stimulus = request(OP_READ, sector_addr({KNOWN_BASE + 26'(random_below(16)), 3'(random_below(8))}), '0, '0);
+          end else begin
+            sector = {SCRATCH_BASE + 26'(random_below(32)), 3'(random_below(8))};
+            if (pick < 75) stimulus = request(OP_WRITE, sector_addr(sector), random_data(), FULL_MASK);
+            else stimulus = request(OP_WRITE, sector_addr(sector), random_data(), random_partial_mask());
+          end
+        end
+        default: begin
+        end
+      endcase
+      return stimulus;
+    endfunction
+
+    // Keep a channel's request queue filled while its generator is on
+    task generator(int ch);
+      int ticket;
+      forever begin
+        if (generator_on[ch] && queued(ch) < generator_depth) begin
+          ticket = push(ch, make_stimulus(ch));
+        end else begin
+          tick();
+        end
+      end
+    endtask
+
+    function void traffic(logic on, int profile);
+      for (int ch = 0; ch < 2; ch++) begin
+        generator_on[ch] = on;
+        generator_profile[ch] = profile;
+      end
+    endfunction
+
+    task stop_traffic(string where = "");
+      traffic(1'b0, generator_profile[0]);
+      wait_idle(where);
+    endtask
+
+    // Measure accepted requests per 1,000 cycles of a window on the slower channel
+    task measure(int cycles, output int rate, output int rate0, output int rate1);
+      int start0;
+      int start1;
+      start0 = accepted_count(0);
+      start1 = accepted_count(1);
+      tick(cycles);
+      rate0 = (accepted_count(0) - start0) * 1000 / cycles;
+      rate1 = (accepted_count(1) - start1) * 1000 / cycles;
+      rate = rate0 < rate1 ? rate0 : rate1;
+    endtask
+
+    // resets
+    task pulse_reset(logic block, logic ecc, int cycles);
+      $display("[%0d] %s%s%s low for %0d cycles", now, block ? "rst_n" : "", block && ecc ? " and " : "",
+               ecc ? "pwr_ecc_rst_n" : "", cycles);
+      if (block) rst_n = 1'b0;
+      if (ecc) pwr_ecc_rst_n = 1'b0;
+      tick(cycles);
+      rst_n = 1'b1;
+      pwr_ecc_rst_n = 1'b1;
+    endtask
+
+    // Power up with the ECC domain in reset; with domain_up, bring it up as the power sequence says
+    task start(logic domain_up);
+      $display("[%0d] test %s, seed %0d, clock %0.3f ns", now, test_name, seed, period_ns);
+      tick(6);
+      rst_n = 1'b1;
+      tick(4);
+      if (domain_up) begin
+        pwr_iso_en = 1'b0;
+        tick(4);
+        pwr_ecc_rst_n = 1'b1;
+        tick(6);
+      end
+      if (domain_up) $display("[%0d] out of reset, ECC domain up", now);
+      else $display("[%0d] out of reset, ECC domain down", now);
+    endtask
+
+    task check_vectors();
+      on_place_t on;
+      off_place_t off;
+      word_result_t word;
+      merge_result_t merged;
+      logic [223:0] address_line;
+      logic [159:0] codec_line;
+      logic [879:0] merge_line;
+      int count;
+      int misses;
+      for (int i = 0; i < 1024; i++) begin
+        address_vectors[i] = '1;
+        codec_vectors[i] = '1;
+      end
+      for (int i = 0; i < 256; i++) merge_vectors[i] = '1;
+      $readmemh("tests/cases/address_map.hex", address_vectors);
+      $readmemh("tests/cases/codec_word.hex", codec_vectors);
+      $readmemh("tests/cases/codec_merge.hex", merge_vectors);
+      misses = 0;
+
+      count = 0;
+      for (int i = 0; i < 1024 && address_vectors[i] != '1; i++) begin
+        address_line = address_vectors[i];
+        on = on_place(address_line[220:192]);
+        off = off_place(address_line[220:192]);
+        count++;
+        if (32'(on.row) != address_line[191:160] || 32'(on.data_col) != address_line[159:128]
+            || 32'(on.parity_col) != address_line[127:96] || 32'(on.slot) != address_line[95:64]
+            || 32'(off.row) != address_line[63:32] || 32'(off.col) != address_line[31:0]) begin
+          misses++;
+          fail($sformatf("address vector %0d (sector 0x%07h) disagrees with the bench's map", i, address_line[220:192]));
+        end
+      end
+      if (count == 0) fail("no address vectors read from tests/cases/address_map.hex");
+      $display("address vectors: %0d checked", count);
+
+      count = 0;
+      for (int i = 0; i < 1024 && codec_vectors[i] != '1; i++) begin
+        codec_line = codec_vectors[i];
+        word = decode_word(codec_line[151:88], codec_line[87:80]);
+        count++;
+        if (encode_word(codec_line[151:88]) != codec_line[79:72] || word.data != codec_line[71:8]
+            || {word.uncorrectable, word.corrected} != codec_line[1:0]) begin
+          misses++;
+          fail($sformatf("codec vector %0d disagrees with the bench's decoder", i));
+        end
+      end
+      if (count == 0) fail("no codec vectors read from tests/cases/codec_word.hex");
+      $display("codec vectors: %0d checked", count);
+
+      count = 0;
+      for (int i = 0; i < 256 && merge_vectors[i] != '1; i++) begin
+        merge_line = merge_vectors[i];
+        merged = merge(merge_line[871:616], merge_line[615:584], merge_line[583:328], merge_line[327:296]);
+        count++;
+        if (merged.data != merge_line[295:40] || merged.check != merge_line[39:8] || merged.flags != merge_line[7:0]) begin
+          misses++;
+          fail($sformatf("merge vector %0d disagrees with the bench's merge", i));
+        end
+      end
+      if (count == 0) fail("no merge vectors read from tests/cases/codec_merge.hex");
+      $display("merge vectors: %0d checked, %0d disagree in all", count, misses);
+    endtask
+
+    // tests
+    task test_stream();
+      int rate;
+      int rate0;
+      int rate1;
+      start(1'b1);
+      enable_ecc(1'b1);
+      set_both(100, 100, 100, 12, 12, 100, 0);
+      warm_groups(26'd0, 64);
+      $display("[%0d] reads over 64 resident parity lines on both channels", now);
+      traffic(1'b1, PROFILE_STREAM);
+      tick(400);
+      measure(2000, rate, rate0, rate1);
+      stop_traffic("after the read stream");
+      $display("[%0d] channel 0 %0d, channel 1 %0d reads per 1000 cycles; hit latency at most %0d cycles over %0d reads",
+               now, rate0, rate1, sb.hit_latency_max, sb.hit_latency_count);
+      $display("FIGURE read_sectors_per_kcycle %0d", rate);
+      if (rate < 1000) fail($sformatf("read stream ran at %0d per 1000 cycles, below one request a cycle", rate));
+      if (sb.hit_latency_count == 0) fail("no read hit latency was measured");
+      flush_and_check();
+    endtask
+
+    task test_wstream();
+      int rate;
+      int rate0;
+      int rate1;
+      start(1'b1);
+      enable_ecc(1'b1);
+      set_both(100, 100, 100, 12, 12, 100, 0);
+      warm_groups(26'd0, 128);
+      $display("[%0d] full writes, each to another of 128 resident parity lines", now);
+      traffic(1'b1, PROFILE_WSTREAM);
+      tick(400);
+      measure(2000, rate, rate0, rate1);
+      stop_traffic("after the write stream");
+      $display("[%0d] channel 0 %0d, channel 1 %0d writes per 1000 cycles", now, rate0, rate1);
+      $display("FIGURE write_sectors_per_kcycle %0d", rate);
+      if (rate < 500) fail($sformatf("write stream ran at %0d per 1000 cycles, below one request every two cycles", rate));
+      flush_and_check();
+      readback(256);
+    endtask
+
+    task test_mixed();
+      int rate;
+      int rate0;
+      int rate1;
+      start(1'b1);
+      enable_ecc(1'b1);
+      set_both(100, 100, 100, 12, 12, 100, 0);
+      warm_groups(26'd0, 64);
+      $display("[%0d] full writes to one parity line with reads of resident lines between them", now);
+      traffic(1'b1, PROFILE_MIXED);
+      tick(400);
+      measure(2000, rate, rate0, rate1);
+      stop_traffic("after the mixed stream");
+      $display("[%0d] channel 0 %0d, channel 1 %0d requests per 1000 cycles", now, rate0, rate1);
+      $display("FIGURE mixed_sectors_per_kcycle %0d", rate);
+      if (rate < 1000) fail($sformatf("mixed stream ran at %0d per 1000 cycles, below one request a cycle", rate));
+      flush_and_check();
+      readback(128);
+    endtask
+
+    task test_workload();
+      int rate;
+      int rate0;
+      int rate1;
+      int commands0;
+      int commands1;
+      real start_ns;
+      real end_ns;
+      start(1'b1);
+      enable_ecc(1'b1);
+      set_both(100, 100, 100, 16, 16, 100, 0);
+      warm_groups(STORM_HOT_BASE, 64);
+      $display("[%0d] partial-write storm on both channels", now);
+      generator_depth = 8;
+      traffic(1'b1, PROFILE_STORM);
+      tick(200);
+      start_ns = $realtime;
+      commands0 = dram0.commands;
+      commands1 = dram1.commands;
+      measure(4000, rate, rate0, rate1);
+      end_ns = $realtime;
+      commands0 = dram0.commands - commands0;
+      commands1 = dram1.commands - commands1;
+      stop_traffic("after the storm");
+      $display("[%0d] storm: channel 0 %0d, channel 1 %0d requests per 1000 cycles; %0d and %0d bursts in 4000 cycles", now,
+               rate0, rate1, commands0, commands1);
+      $display("FIGURE workload_requests_per_kcycle %0d", rate);
+      $display("FIGURE workload_bursts_per_kcycle %0d", (commands0 < commands1 ? commands0 : commands1) / 4);
+      $display("FIGURE workload_partial_writes %0d", sb.accepted_partials[0] + sb.accepted_partials[1]);
+      $display("FIGURE storm_start_ns %0d", int'(start_ns));
+      $display("FIGURE storm_end_ns %0d", int'(end_ns));
+      generator_depth = 4;
+
+      // Measure partial writes alone over resident lines
+      $display("[%0d] partial writes over 64 resident parity lines", now);
+      traffic(1'b1, PROFILE_PARTIAL);
+      tick(200);
+      commands0 = dram0.commands;
+      commands1 = dram1.commands;
+      measure(1000, rate, rate0, rate1);
+      commands0 = dram0.commands - commands0;
+      commands1 = dram1.commands - commands1;
+      stop_traffic("after the partial writes");
+      $display("[%0d] partial writes: channel 0 %0d, channel 1 %0d per 1000 cycles, %0d and %0d bursts", now, rate0, rate1,
+               commands0, commands1);
+      $display("FIGURE partial_write_sectors_per_kcycle %0d", rate);
+      flush_and_check();
+      run_bist();
+      readback(256);
+    endtask
+
+    task test_hazards();
+      logic [25:0] group_a;
+      logic [25:0] group_b;
+      logic [28:0] edge_sectors[6];
+      start(1'b1);
+      enable_ecc(1'b1);
+      set_both(100, 100, 100, 10, 20, 100, 0);
+
+      $display("[%0d] case R1: first touch of a group with a dirty victim, then reads and writes over the missing group", now);
+      for (int ch = 0; ch < 2; ch++) begin
+        group_a = 26'h020;
+        group_b = 26'h120;
+        for (int slot = 0; slot < 8; slot++) write(ch, {group_a, 3'(slot)}, random_data());
+        read(ch, {group_b, 3'd0});
+        write(ch, {group_b, 3'd1}, random_data());
+        read(ch, {group_b, 3'd1});
+        write(ch, {group_b, 3'd2}, random_data(), 32'h0F0F_00FF);
+        read(ch, {group_b, 3'd2});
+        read(ch, {group_b, 3'd3});
+        write(ch, {group_b, 3'd0}, random_data());
+        read(ch, {group_b, 3'd0});
+        write(ch, {group_b, 3'd7}, random_data(), 32'h0000_0001);
+        read(ch, {group_b, 3'd7});
+        group_a = 26'h033;
+        read(ch, {group_a, 3'd0});
+        write(ch, {group_a, 3'd0}, random_data());
+        read(ch, {group_a, 3'd0});
+        write(ch, {group_a, 3'd1}, random_data(), 32'hFF00_FF00);
+        read(ch, {group_a, 3'd1});
+        for (int slot = 2; slot < 8; slot++) read(ch, {group_a, 3'(slot)});
+      end
+      wait_idle("in case R1");
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int slot = 0; slot < 8; slot++) read(ch, {26'h020, 3'(slot)});
+        for (int slot = 0; slot < 8; slot++) read(ch, {26'h120, 3'(slot)});
+      end
+      wait_idle("in case R1");
+      flush_and_check();
+
+      $display("[%0d] case R2: back-to-back requests to one cache index, same and different tags", now);
+      for (int ch = 0; ch < 2; ch++) begin
+        read(ch, 29'h28);
+        read(ch, 29'h29);
+        write(ch, {26'h045, 3'd2}, random_data());
+        read(ch, {26'h145, 3'd0});
+        read(ch, {26'h046, 3'd0});
+        read(ch, {26'h146, 3'd0});
+        read(ch, {26'h046, 3'd1});
+        write(ch, {26'h146, 3'd2}, random_data());
+        read(ch, {26'h046, 3'd3});
+        write(ch, {26'h046, 3'd4}, random_data());
+        read(ch, {26'h146, 3'd2});
+        write(ch, {26'h047, 3'd0}, random_data());
+        write(ch, {26'h047, 3'd1}, random_data());
+        read(ch, {26'h047, 3'd0});
+        write(ch, {26'h047, 3'd0}, random_data(), 32'h00FF_FF00);
+        read(ch, {26'h047, 3'd0});
+        write(ch, {26'h247, 3'd5}, random_data());
+        write(ch, {26'h047, 3'd5}, random_data());
+        read(ch, {26'h247, 3'd5});
+        read(ch, {26'h050, 3'd0});
+        read(ch, {26'h250, 3'd4});
+        read(ch, {26'h150, 3'd0});
+        read(ch, {26'h150, 3'd6});
+        write(ch, {26'h051, 3'd1}, random_data(), 32'h0000_00FF);
+        read(ch, {26'h151, 3'd4});
+        read(ch, {26'h251, 3'd2});
+        read(ch, {26'h051, 3'd1});
+      end
+      wait_idle("in case R2");
+      for (int ch = 0; ch < 2; ch++) begin
+        read(ch, {26'h045, 3'd2});
+        read(ch, {26'h047, 3'd5});
+      end
+      wait_idle("in case R2");
+      flush_and_check();
+
+      $display("[%0d] case R3: W(0x500), W(0x600), R(0x500), and an eviction right after a slot write", now);
+      for (int ch = 0; ch < 2; ch++) begin
+        read(ch, 29'h28);
+        read(ch, 29'h30);
+      end
+      wait_idle("in case R3");
+      for (int ch = 0; ch < 2; ch++) begin
+        write(ch, 29'h28, random_data());
+        write(ch, 29'h30, random_data());
+        read(ch, 29'h28);
+        read(ch, 29'h30);
+        write(ch, {26'h048, 3'd3}, random_data());
+        read(ch, {26'h148, 3'd0});
+        write(ch, {26'h049, 3'd1}, random_data());
+        write(ch, {26'h049, 3'd2}, random_data());
+        read(ch, {26'h149, 3'd0});
+        read(ch, {26'h049, 3'd1});
+        read(ch, {26'h049, 3'd2});
+      end
+      wait_idle("in case R3");
+      for (int ch = 0; ch < 2; ch++) read(ch, {26'h048, 3'd3});
+      wait_idle("in case R3");
+      flush_and_check();
+
+      $display("[%0d] case R4: a partial write followed by a conflicting miss", now);
+      for (int ch = 0; ch < 2; ch++) read(ch, {26'h04B, 3'd0});
+      wait_idle("in case R4");
+      for (int ch = 0; ch < 2; ch++) begin
+        write(ch, {26'h04A, 3'd1}, random_data(), 32'h0000_FFF0);
+        read(ch, {26'h14A, 3'd0});
+        write(ch, {26'h14A, 3'd2}, random_data());
+        write(ch, {26'h04B, 3'd1}, random_data(), 32'h8000_0001);
+        read(ch, {26'h14B, 3'd0});
+        read(ch, {26'h04B, 3'd1});
+        write(ch, {26'h04C, 3'd1}, random_data(), 32'h0F0F_0F0F);
+        write(ch, {26'h04C, 3'd2}, random_data(), 32'h0000_0000);
+        write(ch, {26'h14C, 3'd0}, random_data());
+        write(ch, {26'h04C, 3'd1}, random_data(), 32'hF0F0_F0F0);
+        read(ch, {26'h04C, 3'd1});
+      end
+      wait_idle("in case R4");
+      for (int ch = 0; ch < 2; ch++) begin
+        read(ch, {26'h04A, 3'd1});
+        read(ch, {26'h04C, 3'd2});
+        read(ch, {26'h14A, 3'd2});
+      end
+      wait_idle("in case R4");
+      flush_and_check();
+
+      $display("[%0d] case R10: sectors at the top of the map", now);
+      edge_sectors[0] = 29'h0000_0000;
+      edge_sectors[1] = 29'h1C00_0000;
+      edge_sectors[2] = 29'h1BFF_FFFF;
+      edge_sectors[3] = 29'h1FFF_FFFF;
+      edge_sectors[4] = 29'h1C00_0007;
+      edge_sectors[5] = 29'h1FFF_FFF8;
+      for (int ch = 0; ch < 2; ch++) begin
+        foreach (edge_sectors[i]) write(ch, edge_sectors[i], random_data());
+        foreach (edge_sectors[i]) read(ch, edge_sectors[i]);
+        write(ch, edge_sectors[3], random_data(), 32'h00FF_00FF);
+        read(ch, edge_sectors[3]);
+        read(ch, edge_sectors[0]);
+      end
+      wait_idle("in case R10");
+      flush_and_check();
+
+      $display("[%0d] parity lines invalidated by the BIST, every case read back from DRAM", now);
+      run_bist();
+      readback(512);
+      flush_and_check();
+    endtask
+
+    // Flip bits in the DRAM and in the model alike
+    function void flip_data(int ch, logic [28:0] sector, int bit_index);
+      on_place_t place;
+      place = on_place(sector);
+      dram_flip(ch, place.row, place.data_col, bit_index);
+      sb.inject_data(ch, sector, bit_index);
+    endfunction
+
+    function void flip_check(int ch, logic [28:0] sector, int bit_index);
+      on_place_t place;
+      place = on_place(sector);
+      dram_flip(ch, place.row, place.parity_col, 32 * int'(place.slot) + bit_index);
+      sb.inject_check(ch, sector, bit_index);
+    endfunction
+
+    task test_errors();
+      logic [25:0] base;
+      start(1'b1);
+      enable_ecc(1'b1);
+      set_both(100, 100, 100, 10, 20, 100, 0);
+      base = ERROR_BASE;
+      fill_groups(base, 8);
+      flush_and_check();
+      run_bist();
+
+      $display("[%0d] single and double errors in data and parity sectors", now);
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int k = 0; k < 4; k++) flip_data(ch, {base, 3'd0}, 64 * k + 7 * k + 3 + ch);
+        flip_data(ch, {base, 3'd1}, 69);
+        flip_data(ch, {base, 3'd1}, 104);
+        flip_check(ch, {base, 3'd2}, 19);
+        flip_check(ch, {base, 3'd3}, 1);
+        flip_check(ch, {base, 3'd3}, 6);
+        flip_data(ch, {base, 3'd4}, 200);
+        flip_check(ch, {base, 3'd4}, 24);
+        flip_data(ch, {base, 3'd5}, 0);
+        flip_data(ch, {base, 3'd5}, 1);
+        flip_data(ch, {base, 3'd5}, 2);
+        for (int slot = 0; slot < 8; slot++) flip_data(ch, {base + 26'd2, 3'(slot)}, 64 * (slot % 4) + 8 * slot + ch);
+        for (int slot = 0; slot < 8; slot++) flip_check(ch, {base + 26'd3, 3'(slot)}, 8 * (slot % 4) + slot);
+        flip_check(ch, {base + 26'd4, 3'd0}, 31);
+        flip_check(ch, {base + 26'd4, 3'd0}, 30);
+      end
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int slot = 0; slot < 6; slot++) read(ch, {base, 3'(slot)});
+        for (int slot = 0; slot < 8; slot++) read(ch, {base + 26'd2, 3'(slot)});
+        for (int slot = 0; slot < 8; slot++) read(ch, {base + 26'd3, 3'(slot)});
+        read(ch, {base + 26'd4, 3'd0});
+      end
+      wait_idle("after error reads");
+
+      $display("[%0d] case R9: partial writes over corrected and uncorrectable words", now);
+      for (int ch = 0; ch < 2; ch++) begin
+        flip_data(ch, {base + 26'd1, 3'd0}, 2);
+        flip_data(ch, {base + 26'd1, 3'd0}, 33);
+        flip_data(ch, {base + 26'd1, 3'd1}, 130);
+        flip_data(ch, {base + 26'd1, 3'd1}, 150);
+        flip_data(ch, {base + 26'd1, 3'd2}, 70);
+        flip_check(ch, {base + 26'd1, 3'd3}, 29);
+        flip_data(ch, {base + 26'd1, 3'd4}, 9);
+        flip_data(ch, {base + 26'd1, 3'd5}, 250);
+        flip_data(ch, {base + 26'd1, 3'd5}, 251);
+        flip_data(ch, {base + 26'd1, 3'd6}, 60);
+        flip_data(ch, {base + 26'd1, 3'd6}, 61);
+      end
+      for (int ch = 0; ch < 2; ch++) begin
+        write(ch, {base + 26'd1, 3'd0}, random_data(), 32'h0000_FF0F);
+        read(ch, {base + 26'd1, 3'd0});
+        write(ch, {base + 26'd1, 3'd1}, random_data(), 32'h00FF_0000);
+        read(ch, {base + 26'd1, 3'd1});
+        write(ch, {base + 26'd1, 3'd2}, random_data(), 32'h0000_00FF);
+        read(ch, {base + 26'd1, 3'd2});
+        write(ch, {base + 26'd1, 3'd3}, random_data(), 32'h0000_0000);
+        read(ch, {base + 26'd1, 3'd3});
+        write(ch, {base + 26'd1, 3'd4}, random_data());
+        read(ch, {base + 26'd1, 3'd4});
+        write(ch, {base + 26'd1, 3'd5}, random_data(), 32'h0000_0000);
+        read(ch, {base + 26'd1, 3'd5});
+        write(ch, {base + 26'd1, 3'd6}, random_data(), 32'h7F00_0000);
+        write(ch, {base + 26'd1, 3'd6}, random_data(), 32'h0000_0001);
+        read(ch, {base + 26'd1, 3'd6});
+      end
+      wait_idle("after the partial writes");
+
+      $display("[%0d] a data error under a resident parity line", now);
+      for (int ch = 0; ch < 2; ch++) begin
+        flip_data(ch, {base + 26'd5, 3'd0}, 100);
+        flip_data(ch, {base + 26'd5, 3'd1}, 100);
+        flip_data(ch, {base + 26'd5, 3'd1}, 101);
+      end
+      for (int ch = 0; ch < 2; ch++) begin
+        read(ch, {base + 26'd5, 3'd2});
+      end
+      wait_idle("after warming group 5");
+      for (int ch = 0; ch < 2; ch++) begin
+        read(ch, {base + 26'd5, 3'd0});
+        read(ch, {base + 26'd5, 3'd1});
+      end
+      wait_idle("after resident error reads");
+
+      $display("[%0d] errors and poison after a flush and invalidation: read from DRAM again", now);
+      flush_and_check();
+      run_bist();
+      readback(128);
+
+      $display("[%0d] whole writes clear the errors", now);
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int slot = 0; slot < 8; slot++) write(ch, {base + 26'd1, 3'(slot)}, random_data());
+        for (int slot = 0; slot < 8; slot++) read(ch, {base + 26'd1, 3'(slot)});
+        write(ch, {base, 3'd0}, random_data());
+        read(ch, {base, 3'd0});
+      end
+      wait_idle("after the repairs");
+      flush_and_check();
+    endtask
+
+    task test_bypass();
+      int rate;
+      int rate0;
+      int rate1;
+      logic [31:0] value;
+      start(1'b0);
+      set_both(90, 80, 90, 6, 24, 85, 10);
+      $display("[%0d] ECC domain down, isolation on: writes, reads and configuration reads interleaved", now);
+      cfg_read(0, REG_STATUS, value);
+      cfg_read(1, REG_ID, value);
+      traffic(1'b1, PROFILE_BYPASS);
+      tick(1500);
+      stop_traffic("after bypass traffic");
+      cfg_write(1, REG_CTRL, 32'h1);
+      $display("[%0d] CTRL.ECC_EN set while isolation is on: still the bypass", now);
+      traffic(1'b1, PROFILE_BYPASS);
+      tick(600);
+      stop_traffic("after bypass traffic with ECC_EN set");
+      cfg_write(1, REG_CTRL, 32'h0);
+
+      $display("[%0d] bypass rate with the controller keeping up", now);
+      set_both(100, 100, 100, 8, 8, 100, 0);
+      traffic(1'b1, PROFILE_STREAM);
+      tick(100);
+      measure(1000, rate, rate0, rate1);
+      stop_traffic("after the bypass read stream");
+      $display("[%0d] bypass reads: channel 0 %0d, channel 1 %0d per 1000 cycles", now, rate0, rate1);
+      if (rate < 1000) fail($sformatf("bypass reads ran at %0d per 1000 cycles, below one request a cycle", rate));
+      traffic(1'b1, PROFILE_WSTREAM);
+      tick(100);
+      measure(1000, rate, rate0, rate1);
+      stop_traffic("after the bypass write stream");
+      $display("[%0d] bypass writes: channel 0 %0d, channel 1 %0d per 1000 cycles", now, rate0, rate1);
+      if (rate < 1000) fail($sformatf("bypass writes ran at %0d per 1000 cycles, below one request a cycle", rate));
+
+      $display("[%0d] power up the ECC domain and run ECC traffic", now);
+      pwr_iso_en = 1'b0;
+      tick(4);
+      pwr_ecc_rst_n = 1'b1;
+      tick(6);
+      enable_ecc(1'b1);
+      set_both(90, 80, 90, 6, 24, 85, 10);
+      traffic(1'b1, PROFILE_RANDOM);
+      tick(800);
+      stop_traffic("after ECC traffic");
+      flush_and_check();
+
+      $display("[%0d] power down the ECC domain and return to the bypass", now);
+      enable_ecc(1'b0);
+      pwr_iso_en = 1'b1;
+      tick(4);
+      pwr_ecc_rst_n = 1'b0;
+      tick(6);
+      cfg_read(0, REG_STATUS, value);
+      traffic(1'b1, PROFILE_BYPASS);
+      tick(800);
+      stop_traffic("after the last bypass traffic");
+    endtask
+
+    // Present one configuration write on each channel so that both transfer at one edge
+    task same_edge_write(logic [5:0] number, logic [31:0] value0, logic [31:0] value1);
+      int ticket0;
+      int ticket1;
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        wait_idle("before a same-edge write");
+        while (!(fab0_req_ready && fab1_req_ready)) tick();
+        ticket0 = push(0, request(OP_CFG_WRITE, register_addr(number), 256'(value0), '0));
+        ticket1 = push(1, request(OP_CFG_WRITE, register_addr(number), 256'(value1), '0));
+        wait_response(0, ticket0);
+        wait_response(1, ticket1);
+        if (accept_cycle(0, ticket0) == accept_cycle(1, ticket1)) begin
+          $display("[%0d] register %0d written by both channels at one edge: 0x%08h and 0x%08h", now, number, value0, value1);
+          return;
+        end
+        $display("[%0d] register %0d writes taken at different edges, trying again", now, number);
+      end
+      fail("could not place two configuration writes at one edge");
+    endtask
+
+    task test_config();
+      logic [31:0] value;
+      logic [63:0] last_running;
+      int ticket;
+      int polls;
+      start(1'b1);
+      set_both(100, 100, 100, 10, 10, 100, 0);
+
+      $display("[%0d] registers after reset", now);
+      for (int ch = 0; ch < 2; ch++) begin
+        cfg_read(ch, REG_ID, value);
+        cfg_read(ch, REG_CTRL, value);
+        cfg_read(ch, REG_CMD, value);
+        cfg_read(ch, REG_STATUS, value);
+        cfg_read(ch, 6'd4, value);
+        cfg_read(ch, 6'd17, value);
+        cfg_read(ch, 6'd63, value);
+      end
+      cfg_write(0, 6'd5, 32'hFFFF_FFFF);
+      cfg_write(1, 6'd63, 32'hFFFF_FFFF);
+      cfg_write(0, REG_ID, 32'h0);
+      cfg_write(1, REG_STATUS, 32'hFFFF_FFFF);
+      for (int ch = 0; ch < 2; ch++) begin
+        cfg_read(ch, 6'd5, value);
+        cfg_read(ch, 6'd63, value);
+        cfg_read(ch, REG_ID, value);
+        cfg_read(ch, REG_CTRL, value);
+      end
+
+      $display("[%0d] both channels write CTRL at one edge", now);
+      same_edge_write(REG_CTRL, 32'h0, 32'h1);
+      cfg_read(0, REG_CTRL, value);
+      same_edge_write(REG_CTRL, 32'h1, 32'h0);
+      cfg_read(1, REG_CTRL, value);
+      same_edge_write(REG_CTRL, 32'h1, 32'h1);
+      cfg_read(0, REG_CTRL, value);
+
+      $display("[%0d] CTRL writes with traffic in flight", now);
+      fill_groups(KNOWN_BASE, 16);
+      set_both(80, 70, 80, 30, 40, 90, 0);
+      for (int turn = 0; turn < 2; turn++) begin
+        traffic(1'b1, PROFILE_RESET);
+        tick(200);
+        generator_on[1] = 1'b0;
+        while (queued(1) != 0) tick();
+        ticket = push(0, request(OP_CFG_WRITE, register_addr(REG_CTRL), 256'(turn == 0 ? 0 : 1), '0));
+        while (!taken(0, ticket)) tick();
+        $display("[%0d] CTRL = %0d accepted with requests in flight", now, turn == 0 ? 0 : 1);
+        generator_on[1] = 1'b1;
+        tick(300);
+        stop_traffic("after a CTRL write in flight");
+      end
+      set_both(100, 100, 100, 10, 10, 100, 0);
+
+      $display("[%0d] both channels write CMD at one edge", now);
+      fill_groups(SCRATCH_BASE, 16);
+      same_edge_write(REG_CMD, 32'h1, 32'h0);
+      polls = 0;
+      do begin
+        cfg_read(1, REG_STATUS, value);
+        polls++;
+        if (polls > 400) fail($sformatf("STATUS 0x%08h: not clean after CMD.FLUSH from channel 0", value));
+      end while (!(value[2] && value[3]) && polls <= 400);
+      for (int ch = 0; ch < 2; ch++) begin
+        check_dram(ch);
+        sb.mark_clean(ch);
+      end
+      last_running = now;
+      same_edge_write(REG_CMD, 32'h0, 32'h2);
+      wait_bist(0, last_running, last_running);
+
+      $display("[%0d] clean status with a request held in channel 0", now);
+      set_controller(0, 0, 100, 100, 10, 10);
+      read(0, {KNOWN_BASE, 3'd1});
+      tick(30);
+      cfg_read(1, REG_STATUS, value);
+      if (value[2]) fail($sformatf("STATUS 0x%08h shows channel 0 clean while it holds a read", value));
+      if (!value[3]) fail($sformatf("STATUS 0x%08h shows idle channel 1 not clean", value));
+      set_controller(0, 100, 100, 100, 10, 10);
+      wait_idle("after the held read");
+      tick(20);
+      cfg_read(1, REG_STATUS, value);
+      if (!value[2]) fail($sformatf("STATUS 0x%08h shows channel 0 not clean after its read", value));
+
+      $display("[%0d] BIST with a read waiting on channel 0", now);
+      cfg_write(0, REG_CMD, 32'h2);
+      polls = 0;
+      do begin
+        cfg_read(1, REG_STATUS, value);
+        polls++;
+      end while (!value[4] && polls < 40);
+      ticket = push(0, request(OP_READ, sector_addr({KNOWN_BASE, 3'd2}), '0, '0));
+      wait_bist(1, now, last_running);
+      wait_response(0, ticket);
+      if (last_running == '0) fail("the BIST was not seen running after the read was presented");
+      if (response_cycle(0, ticket) <= last_running) begin
+        fail($sformatf("read answered at cycle %0d while the BIST was running at cycle %0d", response_cycle(0, ticket),
+                       last_running));
+      end
+      $display("[%0d] read during the BIST answered at cycle %0d, BIST last seen running at cycle %0d", now,
+               response_cycle(0, ticket), last_running);
+      readback(128);
+
+      $display("[%0d] STATUS with isolation on and the ECC domain down", now);
+      flush_and_check();
+      enable_ecc(1'b0);
+      pwr_iso_en = 1'b1;
+      tick(4);
+      pwr_ecc_rst_n = 1'b0;
+      tick(8);
+      cfg_read(0, REG_STATUS, value);
+      if (!value[0] || !value[1]) fail($sformatf("STATUS 0x%08h does not show isolation on and the domain in reset", value));
+      cfg_write(0, REG_CTRL, 32'h1);
+      read(0, {KNOWN_BASE, 3'd3});
+      write(1, {KNOWN_BASE, 3'd3}, random_data());
+      read(1, {KNOWN_BASE, 3'd3});
+      wait_idle("under isolation");
+      cfg_write(0, REG_CTRL, 32'h0);
+      pwr_iso_en = 1'b0;
+      tick(4);
+      pwr_ecc_rst_n = 1'b1;
+      tick(8);
+      cfg_read(1, REG_STATUS, value);
+      if (value[0] || value[1]) fail($sformatf("STATUS 0x%08h still shows isolation or the domain in reset", value));
+      enable_ecc(1'b1);
+      for (int ch = 0; ch < 2; ch++) begin
+        write(ch, {SCRATCH_BASE + 26'd40, 3'd0}, random_data());
+        read(ch, {SCRATCH_BASE + 26'd40, 3'd0});
+      end
+      wait_idle("at the end");
+      flush_and_check();
+    endtask
+
+    task test_reset_ecc();
+      logic [31:0] value;
+      int lost;
+      int ticket;
+      start(1'b1);
+      enable_ecc(1'b1);
+      set_both(100, 100, 100, 10, 10, 100, 0);
+      fill_groups(KNOWN_BASE, 16);
+      flush_and_check();
+
+      for (int turn = 0; turn < 4; turn++) begin
+        $display("[%0d] ECC traffic, then pwr_ecc_rst_n alone at its minimum length (turn %0d)", now, turn);
+        set_both(80, 50, 80, 20, 40, 80, 0);
+        traffic(1'b1, PROFILE_RESET);
+        tick(150 + 37 * turn);
+
+        // Hold write data back, or lengthen reads, so that the reset finds beats owed and reads outstanding
+        if (turn % 2 == 1) begin
+          set_controller(0, 90, 0, 80, 20, 40);
+          set_controller(1, 90, 0, 80, 20, 40);
+        end
+        if (turn >= 2) begin
+          set_controller(0, 90, turn == 3 ? 0 : 50, 80, 60, 80);
+          set_controller(1, 90, turn == 3 ? 0 : 50, 80, 60, 80);
+        end
+        tick(40);
+        pulse_reset(1'b0, 1'b1, 2);
+        tick(3);
+        set_both(80, 50, 80, 20, 40, 80, 0);
+        tick(150);
+        stop_traffic("after an ECC-domain reset");
+        for (int waited = 0; waited < 2000 && !(dram_idle(0) && dram_idle(1)); waited++) tick();
+        if (!dram_idle(0) || !dram_idle(1)) fail("controller still owed write data or read data taken after the ECC-domain reset");
+        flush_and_check();
+      end
+      lost = sb.lost_answers[0] + sb.lost_answers[1];
+      $display("[%0d] %0d requests answered as lost, %0d guard beats of zero mask", now, lost,
+               dram0.zero_mask_beats + dram1.zero_mask_beats);
+      if (lost == 0) fail("no request was answered as lost across four ECC-domain resets in mid-traffic");
+
+      $display("[%0d] an access in the first cycle after the ECC-domain reset", now);
+      set_both(100, 100, 100, 10, 10, 100, 0);
+      pwr_ecc_rst_n = 1'b0;
+      tick(2);
+      pwr_ecc_rst_n = 1'b1;
+      read(0, {KNOWN_BASE + 26'd3, 3'd5});
+      write(1, {SCRATCH_BASE + 26'd50, 3'd1}, random_data());
+      read(1, {SCRATCH_BASE + 26'd50, 3'd1});
+      read(1, {KNOWN_BASE + 26'd4, 3'd6});
+      wait_idle("after the first access");
+      $display("[%0d] first accesses after the reset answered (accepted at cycles %0d and %0d)", now,
+               fab0.last_accept_cycle, fab1.last_accept_cycle);
+
+      $display("[%0d] bypass traffic and STATUS across an ECC-domain reset", now);
+      flush_and_check();
+      enable_ecc(1'b0);
+      set_both(90, 80, 90, 6, 20, 90, 0);
+      traffic(1'b1, PROFILE_BYPASS);
+      tick(100);
+      pulse_reset(1'b0, 1'b1, 2);
+      tick(100);
+      pwr_ecc_rst_n = 1'b0;
+      tick(10);
+      ticket = push(1, request(OP_CFG_READ, register_addr(REG_STATUS), '0, '0));
+      wait_response(1, ticket);
+      value = response_data(1, ticket)[31:0];
+      if (!value[1]) fail($sformatf("STATUS 0x%08h does not show the ECC domain in reset", value));
+      tick(50);
+      pwr_ecc_rst_n = 1'b1;
+      tick(100);
+      stop_traffic("after bypass traffic over an ECC-domain reset");
+      cfg_read(0, REG_STATUS, value);
+      if (value[1]) fail($sformatf("STATUS 0x%08h still shows the ECC domain in reset", value));
+
+      $display("[%0d] known groups read back with ECC on", now);
+      enable_ecc(1'b1);
+      set_both(100, 100, 100, 10, 10, 100, 0);
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int g = 0; g < 16; g++) read(ch, {KNOWN_BASE + 26'(g), 3'(g % 8)});
+      end
+      wait_idle("after the read-back");
+      flush_and_check();
+    endtask
+
+    task test_reset_all();
+      logic [31:0] value;
+      int dropped;
+      start(1'b1);
+      set_both(100, 100, 100, 10, 10, 100, 0);
+      write(0, 29'h7000, random_data());
+      write(1, 29'h7000, random_data());
+      wait_idle("after the setup writes");
+
+      $display("[%0d] bypass traffic, then rst_n alone at its minimum length", now);
+      set_both(80, 60, 80, 10, 30, 80, 0);
+      traffic(1'b1, PROFILE_BYPASS);
+      tick(300);
+      generator_on[0] = 1'b0;
+      generator_on[1] = 1'b0;
+      pulse_reset(1'b1, 1'b0, 2);
+      read(0, 29'h7000);
+      cfg_read(1, REG_CTRL, value);
+      stop_traffic("after rst_n in bypass traffic");
+      dropped = sb.dropped[0] + sb.dropped[1];
+      $display("[%0d] %0d requests dropped by the reset", now, dropped);
+      if (dropped == 0) fail("no request was outstanding at rst_n in mid-traffic");
+
+      $display("[%0d] ECC traffic, then rst_n alone at its minimum length", now);
+      enable_ecc(1'b1);
+      set_both(100, 100, 100, 10, 10, 100, 0);
+      fill_groups(KNOWN_BASE, 8);
+      set_both(80, 60, 80, 20, 40, 80, 0);
+      traffic(1'b1, PROFILE_RESET);
+      tick(300);
+      generator_on[0] = 1'b0;
+      generator_on[1] = 1'b0;
+      pulse_reset(1'b1, 1'b0, 2);
+      cfg_read(1, REG_CTRL, value);
+      read(0, 29'h7000);
+      stop_traffic("after rst_n in ECC traffic");
+      for (int waited = 0; waited < 100 && !(dram_idle(0) && dram_idle(1)); waited++) tick();
+
+      $display("[%0d] ECC on again after the block reset", now);
+      enable_ecc(1'b1);
+      set_both(90, 80, 90, 10, 30, 90, 0);
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int slot = 0; slot < 8; slot++) write(ch, {SCRATCH_BASE + 26'd60, 3'(slot)}, random_data(), slot % 2 == 0 ? FULL_MASK : 32'h0000_FFFF);
+        for (int slot = 0; slot < 8; slot++) read(ch, {SCRATCH_BASE + 26'd60, 3'(slot)});
+      end
+      wait_idle("after ECC traffic");
+      flush_and_check();
+      run_bist();
+      readback(64);
+    endtask
+
+    task test_reset_both();
+      logic [31:0] value;
+      int ticket;
+      set_both(85, 70, 85, 6, 30, 85, 0);
+      start(1'b1);
+      for (int phase = 0; phase < 12; phase++) begin
+        enable_ecc(1'b1);
+        traffic(1'b1, PROFILE_RESET);
+        tick(40 + random_below(80));
+        ticket = push(0, request(OP_WRITE, sector_addr({SCRATCH_BASE + 26'(phase), 3'd0}), random_data(), FULL_MASK));
+        while (!taken(0, ticket)) tick();
+        tick(phase);
+        generator_on[0] = 1'b0;
+        generator_on[1] = 1'b0;
+        $display("[%0d] phase %0d: both resets %0d cycles after a write was accepted", now, phase, phase);
+        pulse_reset(1'b1, 1'b1, 2);
+        cfg_read(1, REG_CTRL, value);
+        read(0, {KNOWN_BASE, 3'(phase % 8)});
+        stop_traffic("after both resets");
+      end
+      $display("[%0d] %0d requests dropped over 12 resets", now, sb.dropped[0] + sb.dropped[1]);
+      enable_ecc(1'b1);
+      set_both(100, 100, 100, 10, 10, 100, 0);
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int slot = 0; slot < 8; slot++) write(ch, {SCRATCH_BASE + 26'd70, 3'(slot)}, random_data());
+        for (int slot = 0; slot < 8; slot++) read(ch, {SCRATCH_BASE + 26'd70, 3'(slot)});
+      end
+      wait_idle("after the last phase");
+      flush_and_check();
+    endtask
+
+    task test_random();
+      start(1'b1);
+      enable_ecc(1'b1);
+      set_both(70, 60, 70, 2, 30, 70, 20);
+      $display("[%0d] random traffic with back-pressure on every port", now);
+      traffic(1'b1, PROFILE_RANDOM);
+      for (int part = 0; part < 4; part++) begin
+        tick(3000);
+        $display("[%0d] flush with traffic in flight; %0d and %0d requests so far", now, accepted_count(0), accepted_count(1));
+        cfg_write(0, REG_CMD, 32'h1);
+      end
+      stop_traffic("after random traffic");
+      flush_and_check();
+      run_bist();
+      readback(1024);
+      flush_and_check();
+    endtask
+
+  endclass
+
+  // run
+  initial begin
+    Bench bench;
+    bench = new;
+    fork
+      bench.generator(0);
+      bench.generator(1);
+    join_none
+    bench.check_vectors();
+    case (test_name)
+      "workload": bench.test_workload();
+      "stream": bench.test_stream();
+      "wstream": bench.test_wstream();
+      "mixed": bench.test_mixed();
+      "hazards": bench.test_hazards();
+      "errors": bench.test_errors();
+      "bypass": bench.test_bypass();
+      "config": bench.test_config();
+      "reset_ecc": bench.test_reset_ecc();
+      "reset_all": bench.test_reset_all();
+      "reset_both": bench.test_reset_both();
+      "random": bench.test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench.wait_idle("at the end");
+    finish();
+  end
+
+  task automatic finish();
+    int total;
+    finishing = 1'b1;
+    repeat (50) @(posedge clk);
+    for (int ch = 0; ch < 2; ch++) begin
+      $display("channel %0d: %0d accepted (%0d reads, %0d writes, %0d partial), %0d answered, %0d as lost, %0d dropped; bursts %0d data, %0d parity, %0d bypass",
+               ch, sb.accepted[ch], sb.accepted_reads[ch], sb.accepted_writes[ch], sb.accepted_partials[ch], sb.answered[ch],
+               sb.lost_answers[ch], sb.dropped[ch], sb.data_bursts[ch], sb.parity_bursts[ch], sb.bypass_bursts[ch]);
+    end
+    $display("%0d ECC reads checked against the model", sb.checked_reads);
+    $display("controller 0: %0d commands queued, %0d read beats waiting, %0d write beats owed; ports cmd %0d/%0d wd %0d/%0d rd %0d/%0d req %0d/%0d rsp %0d/%0d",
+             dram0.command_queue.size(), dram0.return_queue.size(), dram0.owed, mc0_cmd_valid, mc0_cmd_ready, mc0_wd_valid,
+             mc0_wd_ready, mc0_rd_valid, mc0_rd_ready, fab0_req_valid, fab0_req_ready, fab0_rsp_valid, fab0_rsp_ready);
+    $display("controller 1: %0d commands queued, %0d read beats waiting, %0d write beats owed; ports cmd %0d/%0d wd %0d/%0d rd %0d/%0d req %0d/%0d rsp %0d/%0d",
+             dram1.command_queue.size(), dram1.return_queue.size(), dram1.owed, mc1_cmd_valid, mc1_cmd_ready, mc1_wd_valid,
+             mc1_wd_ready, mc1_rd_valid, mc1_rd_ready, fab1_req_valid, fab1_req_ready, fab1_rsp_valid, fab1_rsp_ready);
+    $display("FIGURE cycles %0d", now);
+    total = total_errors();
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", total);
+      $error("testbench found %0d errors", total);
+    end
+    $finish;
+  endtask
+
+  // Stop a run that has gone wrong or hung
+  initial begin
+    forever begin
+      repeat (100) @(posedge clk);
+      if (!finishing && total_errors() >= ERROR_LIMIT) begin
+        $display("stopping after %0d errors", total_errors());
+        finish();
+      end
+      if (!finishing && now > 64'(MAX_CYCLES)) begin
+        fail($sformatf("watchdog: the run passed %0d cycles", MAX_CYCLES));
+        finish();
+      end
+    end
+  end
+
+endmodule
