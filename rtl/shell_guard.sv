@@ -1,0 +1,81 @@
+// Channel guard
+
+module shell_guard (
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic       ecc_path,
+    input  logic       ecc_in_reset,
+
+    // controller transfers
+    input  logic       cmd_read_accept,
+    input  logic       rd_accept,
+    input  logic [7:0] write_owed,
+
+    // write data register
+    input  logic       wd_free,
+    output logic       guard_beat,
+
+    // read data register
+    output logic [1:0] rd_lane,
+    output logic       rd_drop,
+
+    output logic       guard_busy,
+    output logic       guard_next
+);
+
+    logic [8:0] reads_q;
+    logic [8:0] reads_d;
+    logic [7:0] beats_q;
+    logic [7:0] beats_d;
+    logic       read_sent;
+    logic       read_done;
+    logic       drop;
+
+    // Drop every beat that arrives for a read issued before the reset
+    assign drop = (guard_busy | ecc_in_reset) & (reads_q != 9'd0);
+
+    assign rd_lane[0] = ecc_path;
+    assign rd_lane[1] = ~ecc_path;
+    assign rd_drop    = drop;
+
+    // partition reads that the controller has taken and not yet answered
+    assign read_sent = cmd_read_accept & ecc_path;
+    assign read_done = rd_accept & (drop | ecc_path);
+
+    always_comb begin
+        reads_d = reads_q;
+        if (read_sent & ~read_done) begin
+            reads_d = reads_q + 9'd1;
+        end else if (read_done & ~read_sent) begin
+            reads_d = reads_q - 9'd1;
+        end
+    end
+
+    // Owe one zero-mask beat for every write command the controller holds at the reset.
+    // The write data register is flushed in the reset, so the beats start once it ends.
+    assign guard_beat = guard_busy & (beats_q != 8'd0) & wd_free & ~ecc_in_reset;
+
+    always_comb begin
+        beats_d = beats_q;
+        if (ecc_in_reset & ecc_path) begin
+            beats_d = write_owed;
+        end else if (guard_beat) begin
+            beats_d = beats_q - 8'd1;
+        end
+    end
+
+    assign guard_next = (ecc_in_reset | guard_busy) & ((reads_d != 9'd0) | (beats_d != 8'd0));
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reads_q    <= '0;
+            beats_q    <= '0;
+            guard_busy <= 1'b0;
+        end else begin
+            reads_q    <= reads_d;
+            beats_q    <= beats_d;
+            guard_busy <= guard_next;
+        end
+    end
+
+endmodule
