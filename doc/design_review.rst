@@ -1,7 +1,9 @@
 Design review
 =============
 
-The plan in Specification was checked against the requirements before any design work. Each finding below was shown with a concrete case, and each has a fix in the plan and a test or run that covers it. The testbench is being written, so none of its runs exists yet. The scan flush simulation and the four-state simulation are not written yet.
+The plan in Specification was checked against the requirements before any design work. Each finding below was shown with a concrete case, and each has a fix in the plan and a test or run that covers it. The fixes are given as they were built.
+
+A run named ``+test=...`` is a run of the testbench, and a case named after a finding (case R1, for example) is the part of the run that prints that name. The message model is ``models/iecc_messages.m`` and the pipeline model is ``models/iecc_pipeline.m``, both run by ``make model``. The scan flush simulation and the four-state switch-off simulation of the final netlist are not written yet. The early IR estimate and the early sign-off checks are flow runs at placement. The full sign-off checks run on the routed levels, and ``make signoff``, which rebuilds both levels to GDS for them, is not built yet. The figures of every run stand in the run records, not here.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -15,80 +17,80 @@ The plan in Specification was checked against the requirements before any design
    * - R1
      - function
      - A read or full write to a line whose fill is outstanding sees the tag as a hit and decodes with the victim's slot. A full write that misses puts its slot in the line buffer, and the returning fill overwrites it with the old DRAM slot.
-     - Every request checks the in-flight table. A fill merges under a written-slot mask, and reads that wait on a fill take their slot from it.
-     - pipeline model, ``+test=hazards`` (being written)
+     - Every lookup checks the in-flight table. A fill merges under the written-slot mask, and a read of a slot not written since the allocation takes it from the raw fill. A miss on an index whose line is in flight waits until the fill has merged.
+     - ``+test=hazards``, case R1 (first touch of a group with a dirty victim, then reads and writes over the missing group), and the message and pipeline models
    * - R2
      - function
      - Reads of 0x500 and 0x520 one cycle apart both miss, because the tag is read in cycle 3 and written in cycle 5, so two fills and two write-backs are queued. A write that dirties a line in cycle 5 is missed by a read one cycle behind it, which then evicts the line as clean.
-     - Each request compares its index with the two requests ahead of it and takes their newer tag, valid, dirty and in-flight state.
-     - pipeline model, ``+test=hazards`` (being written)
+     - An operation in cycle 4 compares its index with the two operations that dispatch after its tag read, and takes their newer tag, valid, dirty and in-flight state.
+     - ``+test=hazards``, case R2 (back-to-back requests to one cache index, same and different tags), and the pipeline model
    * - R3
      - function
      - A read that follows writes to lines 5 and 6 takes line 5's slot from the macro while the newer copy is on its way to the macro and no longer in the line buffer. A victim write-back can also miss slots still in the buffer.
-     - A write-back register holds the half being written. Reads forward from it and from the line buffer, and a victim is taken from the buffer when the buffer holds it.
-     - pipeline model, ``+test=hazards`` (being written)
+     - A write-back register holds the line being written for one cycle. Operations forward from it and from the line buffer, in cycle 4 and again at dispatch, and a victim is taken from the buffer when the buffer holds it.
+     - ``+test=hazards``, case R3 (W(0x500), W(0x600), R(0x500), and an eviction right after a slot write), and the pipeline model
    * - R4
      - function
      - A partial write's old-sector read is outstanding when a miss on the same index evicts its line. The merged slot then lands in the new line of another tag, or the old line's DRAM parity is never updated.
-     - A line with a merge pending is pinned, and a miss on its index waits until the merged slot is written.
-     - message model, including deadlock, and ``+test=hazards`` (being written)
+     - A line with a merge pending is pinned. A request to another line of its index waits until the merged write has left cycle 2.
+     - ``+test=hazards``, case R4 (a partial write followed by a conflicting miss), the message model, including deadlock, and the pipeline model
    * - R5
      - rate
      - Single-port macros cannot serve a read and a write to a new line in one cycle. The mix R, W(C), R, W(E) at one request a cycle needs three port cycles of one macro in two cycles.
-     - Valid and dirty bits are flip-flops, the tag RAM is written only on allocation, a read reads one half, and a write-back register drains changed halves in idle cycles. Specification states which mixes run at one request a cycle.
-     - ``+test=stream``, ``+test=wstream``, ``+test=mixed`` (being written)
+     - Valid and dirty bits are flip-flops, the tag RAM is written only on allocation, and a read reads one half. A write-back register writes the changed halves, at the cost of one cycle for each change of the buffered line. Specification states which mixes run at one request a cycle.
+     - ``+test=stream``, ``+test=wstream`` and ``+test=mixed``. The pipeline model checks that the port waits keep the data exact, and no model measures rate.
    * - R6
      - function, sign-off
      - The tag macro is never cleared, so after power-up or a partition reset the first lookup reads unknown or stale valid bits and decodes with the wrong slot.
      - Valid and dirty bits are flip-flops cleared by either reset, so the tag RAM's contents are masked until allocation.
-     - four-state switch-off simulation of the final netlist (not written yet), and ``+test=reset_ecc``, ``+test=reset_all``, ``+test=reset_both`` (being written)
+     - The four-state switch-off simulation of the final netlist, which is not written yet. ``+test=bypass`` (power up the ECC domain and run ECC traffic), and ``+test=reset_ecc`` (an access in the first cycle after the ECC-domain reset), ``+test=reset_all`` and ``+test=reset_both``. ``tb/run_bench.sh`` runs the testbench on Verilator, which has no unknown value, so only the four-state simulation can show an unknown tag word. No model.
    * - R7
      - function
      - With ECC off, a write or a configuration read gets no response, because write acknowledgements and configuration replies come only from the unpowered partition.
      - The top level's response merge makes configuration replies always, and write acknowledgements with ECC off, and takes turns with the bypass read data.
-     - ``+test=bypass``, ``+test=config`` (being written), and the four-state switch-off simulation of the final netlist (not written yet)
+     - ``+test=bypass`` (ECC domain down, isolation on, with writes, reads and configuration reads interleaved), ``+test=config`` (``STATUS`` with isolation on and the ECC domain down), and the four-state switch-off simulation of the final netlist, which is not written yet. No model.
    * - R8
      - function
      - A partition reset in mid-traffic leaves a write command owed its data, so the controller stalls, and a reused command tag meets the stale read data of a command issued before the reset.
-     - The channel guard completes owed write data with a zero-mask beat and absorbs the read data of commands issued before the reset. Interface states the outcome of fabric requests that the partition held.
-     - ``+test=reset_ecc``, ``+test=reset_both`` (being written)
+     - The channel guard counts at the controller pins. It completes every owed write command with a zero-mask beat and drops the read data of commands issued before the reset. The response merge answers every request that the partition held, from a vector of one bit for each fabric tag, and Interface states that outcome.
+     - ``+test=reset_ecc`` (four turns of ECC traffic with ``pwr_ecc_rst_n`` alone at its minimum length, which check the lost-request answers, the zero-mask beats and the dropped read data), and ``+test=reset_both``. No model.
    * - R9
      - function
      - A partial write whose old sector has an uncorrectable word that the mask does not fully cover is re-encoded as clean, so the error becomes silent.
      - That word is written with a poison check byte that decodes as uncorrectable, and the write's response flags it.
-     - ``+test=errors`` (being written)
+     - ``+test=errors``, case R9 (partial writes over corrected and uncorrectable words), and its read of every sector from DRAM after a flush and invalidation. No model.
    * - R10
      - function
      - The row ``g / 7`` reaches 9,586,980, which needs 24 bits. With a 23-bit row, address 0x3_8000_0000 aliases address 0.
      - ``mcN_cmd_row`` is 24 bits wide.
-     - ``+test=random`` with the sectors 0x1BFFFFFF, 0x1C000000 and 0x1FFFFFFF (being written)
+     - ``+test=hazards``, case R10 (sectors at the top of the map, among them 0x1BFFFFFF, 0x1C000000 and 0x1FFFFFFF), the address vectors of the reference model that every run checks at its start, and the formal proof of the remap. No model.
    * - R11
      - sign-off
      - The partition, fed from the bump points through a grid that ends at M7, drops about 7.8% against its share of 0.6%.
      - The partition's power sources are the points where the top's M8 straps cross its M7 straps. The bumps feed the top.
-     - early IR estimate at the first placement of both levels, and signoff's ir check at both levels
+     - The early IR estimate of each level (``make ir-partition``, ``make ir-top``), a flow run at placement, and signoff's ir check at both levels.
    * - R12
      - sign-off
      - Case analysis on ``pwr_iso_en`` defines both functional modes, so the port's 680 ps budget is never timed.
      - The mode constants sit on the outputs of the isolation-enable and ECC-enable registers, so the port stays timed in ``ecc_on`` and ``ecc_off``.
-     - signoff's timing check at the top level, early and full
+     - signoff's early check of the top level in ``ecc_on`` and ``ecc_off``, a flow run at placement that fails on an unconstrained path, and its full timing check, which holds the port to its budget.
    * - R13
      - milestone
      - About 16,000 flip-flops make the cell area about 9,000 um2, not 7,500 um2, so a core of 260 um by 130 um sits near 56% utilization.
      - The outline is drawn from the first synthesis and the flop inventory, near 270 um by 135 um.
-     - floorplan check (CI), utilization
+     - The floorplan check (``make check-floorplan``, in CI) on utilization.
    * - R14
      - milestone
      - Two 256x128 macros and one 256x32 stacked at the outer edge need 210 um of height in a partition about 115 um tall.
      - The five macros of each channel stand on the south edge in pairs that face each other pin to pin across a logic channel.
-     - floorplan check (CI), macro orientation, pin edges and channels
+     - The floorplan check (``make check-floorplan``, in CI) on macro orientation, pin edges and logic channels.
    * - R15
      - function
      - In shift mode the isolation-enable register is a scan flop, so its shifting value clamps the partition's scan outputs and the chain flush fails.
      - The clamps are held open while ``scan_en`` is high.
-     - scan flush simulation through every chain of both levels (not written yet)
+     - The scan flush simulation through every chain of both levels, which is not written yet.
    * - R16
      - margin
      - The macros' Liberty is typical only, and the kit's cells are 1.4 to 1.5 times slower at SS, so sign-off's 10% derate hides about 100 ps of macro clock-to-output.
      - The SDC derates the macros by 50% late at SS and 30% early at FF, with the reason beside the command.
-     - signoff's timing check with the project's SDC
+     - signoff's full timing check with the project's SDC. The derate stands in ``constraints/sram_derate.tcl``, and its reason beside the command of ``constraints/iecc_ecc_interfaces.sdc`` that reads it.

@@ -6,7 +6,7 @@ Snoqualmie-IECC is delivered as one hardened block, ``iecc``, that holds the ECC
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+The Makefile is to build every view from a clean checkout; today it builds the partition's abstract and timing views, and the full hand-off set is not built yet.
 
 .. list-table:: Views
    :header-rows: 1
@@ -55,7 +55,7 @@ Power intent
      - both ECC channels, the ten macros and the memory BIST
      - on, off
 
-VDD_ECC runs at the same voltage as VDD, so there are no level shifters. VSS is common to both domains and joined in metal inside the block, so you connect one VSS. Isolation is made of AND clamps in the always-on shell that hold every output of ``u_ecc`` at 0, enabled by the register that samples ``pwr_iso_en``. The block has no retention. The board regulator switches VDD_ECC, and the block contains no power switch.
+VDD_ECC runs at the same voltage as VDD, so there are no level shifters. VSS is common to both domains and joined in metal inside the block, so you connect one VSS. Isolation is one kit AND gate (``AND2x2_ASAP7_75t_R``) in the always-on shell for each output of ``u_ecc``. The gates hold every output at 0 while the register that samples ``pwr_iso_en`` is set, and they are held open while ``scan_en`` is high. The block has no retention. The board regulator switches VDD_ECC, and the block contains no power switch.
 
 Bumps
 -----
@@ -66,6 +66,11 @@ Pins
 ----
 
 Every signal pin is on the north edge. Channel 0's pins are in the west half and channel 1's in the east half, mirrored. Within a channel, each of the 32 byte lanes holds its four data bytes side by side (request data, write data, read data, response data), and the address, tag, mask, flag and handshake pins stand at the middle of the half. The clock, reset, power-control and scan pins stand at the middle of the edge. The order follows the channel controller's interface, so the buses run straight across to the controller.
+
+Port registers
+--------------
+
+Every bus port has a two-entry register slice in the always-on shell, so every valid, payload and ready output comes straight from a flip-flop. A fabric request port takes configuration requests in both modes. A request that waits at the head of the port's slice holds the one behind it.
 
 Port budgets
 ------------
@@ -95,17 +100,27 @@ Clock and resets
 
 Provide one clock, ``clk``, at 800 MHz in operation and 100 MHz in scan shift. Both resets and ``pwr_iso_en`` must be synchronous to ``clk``. Each reset must stay low for at least the minimum length that Interface (Resets) gives. Hold ``scan_en`` at 0 except in scan test. Scan test needs VDD_ECC up, because chains 4 to 15 run through ``u_ecc``.
 
+A reset of the ECC domain alone (``pwr_ecc_rst_n``) in ECC traffic has the outcome that Interface (Resets) gives. At the controller ports you see three things. Commands and beats of the ECC domain that the controller has not yet taken are discarded and never issued. Each write command that the controller took without its beat gets a beat with a zero mask. The read data of read commands that the controller took before the reset is accepted and dropped. The shell counts these commands at the block's controller pins, so it relies on the controller to answer every read command it has taken.
+
 Switching ECC off and on
 ------------------------
 
 Follow Interface (Power sequence). In addition, drop VDD_ECC only after the first edge of ``clk`` that samples ``pwr_iso_en`` high. When you switch on, keep ``pwr_ecc_rst_n`` low for at least that minimum length with VDD_ECC stable and ``clk`` running before you drop ``pwr_iso_en``.
 
+``CMD.FLUSH`` writes back and invalidates every dirty parity line, so reads after a flush fetch their parity lines from DRAM again.
+
+Memory BIST
+-----------
+
+While the BIST runs, ECC requests wait in the request port register, and the request port stays open for configuration requests, so you can poll ``STATUS``. A configuration request that arrives behind a waiting ECC request on the same channel waits with it until the test ends, so poll from a channel that has no ECC request waiting.
+
 What you must provide
 ---------------------
 
-- A tag is not reused on a channel while a request with that tag waits for its response.
+- A tag is not reused on a channel while a request with that tag waits for its response, because the shell keeps one bit for each tag to answer the requests lost in an ECC-domain reset.
 - The controller executes each channel's commands in the order it accepts them, and returns read data in that order with the command's tag.
 - The controller takes one write data beat for each accepted write command, in command order.
+- For reads at one a cycle with ECC on, the controller returns each read's data within the latency that ECC channel (Capacities) gives.
 - ``pwr_iso_en`` changes only while no request is outstanding.
 - The controller is reset with ``rst_n``, because the block keeps no record of commands issued before ``rst_n``.
 - With ECC on, the fabric either stays below sector 0x1C000000 or the device has rows up to 9,586,980, because the top eighth of the address space maps to rows at and above 2^23.

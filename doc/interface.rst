@@ -223,7 +223,7 @@ A partial write reads and decodes the old sector, merges its enabled bytes into 
 Configuration registers
 -----------------------
 
-Configuration requests are served in the always-on shell in both modes, also while the ECC domain is in reset or running its BIST, and they never reach the DRAM. Address bits other than 7 to 2 are ignored. Every configuration response has zero flags, and a write's response has zero data. Unlisted register numbers and unlisted bits read as zero and ignore writes.
+Configuration requests are served in the always-on shell in both modes, also while the ECC domain is in reset or running its BIST, and they never reach the DRAM. Requests of one channel are taken in order, so a configuration request that follows an ECC-path request waits until that request has entered the ECC domain. Address bits other than 7 to 2 are ignored. Every configuration response has zero flags, and a write's response has zero data. Unlisted register numbers and unlisted bits read as zero and ignore writes.
 
 .. list-table:: Registers (``addr[7:2]``)
    :header-rows: 1

@@ -28,7 +28,7 @@ The block has two levels. Each is hardened and signed off on its own, and the to
 
 VDD_ECC runs at the same voltage as VDD, so no signal needs a level shifter. VSS is common to both domains and is joined in metal at the top level. The partition's outline is its fence, and it has its own power grid.
 
-Isolation is built from ordinary AND gates in the top level, behind the wrapper ``iso_clamp``. The clamps hold every partition output at 0 while the isolation-enable register is set. Zero is idle on every interface, because every valid bit is active high. The UPF (``upf/iecc.upf``) describes the same intent for the chip's integrator and does not drive the flow.
+Isolation is built in the top level from one kit AND gate (``AND2x2_ASAP7_75t_R``) for each clamped bit, placed by the wrapper ``iso_clamp`` so that synthesis keeps every clamp as a gate. The clamps cover 604 outputs of each channel and 29 outputs of channel status, BIST results and scan, 1,237 bits in all. They hold every partition output at 0 while the isolation-enable register is set and ``scan_en`` is low. Zero is idle on every interface, because every valid bit is active high. The UPF (``upf/iecc.upf``) describes the same intent for the chip's integrator and does not drive the flow.
 
 Address map
 -----------
@@ -39,7 +39,7 @@ The group number ``g = S[28:3]`` reaches 67,108,863, so the row ``g / 7`` reache
 
 The remap divides by 7 with a multiply by the constant ``ceil(2^29 / 7)`` = 76,695,845, and bits 52 to 29 of the product are ``g / 7``. The constant exceeds 2^29 / 7 by 3/7, so the product overstates ``g / 7`` by ``3g / (7 * 2^29)``. That is less than 1/7 for every group below 2^29 / 3, and the fraction of ``g / 7`` is at most 6/7, so the integer part is exact for all 26-bit groups. The remainder ``g % 7`` gives the columns. Stage 1 reduces the partial products to two rows in carry-save form, and stage 2 adds them with a parallel-prefix adder whose nodes each drive at most two nodes ("Fast problem-size-independent parallel prefix circuits", Introduction).
 
-The parity-cache index is ``g[7:0]`` and the line tag is ``g[25:8]``. Consecutive groups therefore take consecutive lines, and the 256 lines of a channel cover 64 KB of data sectors.
+The parity-cache index is ``g[7:0]``. Consecutive groups therefore take consecutive lines, and the 256 lines of a channel cover 64 KB of data sectors. The tag RAM holds the row and parity column of the line's group instead of ``g[25:8]``, because together they name the group exactly and give the address of its write-back.
 
 Units
 -----
@@ -53,23 +53,23 @@ Every unit is one module in its own file. The micro-architecture of the ECC chan
      - module
      - function
    * - port registers
-     - ``shell_ports``
-     - registers every bus port of both channels
+     - ``shell_ports``, ``reg_slice``
+     - a two-entry register slice on every bus port of both channels
    * - bypass
      - ``shell_bypass``
      - with ECC off, turns each request into one burst at its ECC-off place and returns read data as the response
    * - clamps
      - ``iso_clamp``
-     - AND gates that hold every partition output at 0 while isolation is on and ``scan_en`` is low
+     - one kit AND gate for each partition output
    * - configuration registers
      - ``shell_cfg``
      - serves configuration reads and writes in both modes, holds ``CTRL`` and drives the flush and BIST pulses
    * - response merge
      - ``shell_rsp``
-     - makes configuration replies, and write acknowledgements with ECC off, and takes turns with the partition's responses or the bypass read data through a small FIFO
+     - makes configuration replies, write acknowledgements with ECC off and the answers to requests lost in a partition reset, and takes turns with the partition's responses or the bypass read data
    * - channel guard
      - ``shell_guard``
-     - while the partition is in reset, completes write commands owed their data and absorbs read data of commands issued before the reset
+     - after a partition reset, completes the write commands owed their data and drops the read data of commands issued before the reset
    * - reset and isolation-enable registers
      - in ``iecc``
      - register ``rst_n``, ``pwr_ecc_rst_n`` and ``pwr_iso_en``
@@ -101,62 +101,72 @@ Every unit is one module in its own file. The micro-architecture of the ECC chan
      - function
    * - address remap
      - ``ecc_remap``, ``prefix_adder``
-     - row, data column, parity column, slot, index and tag, over two stages
+     - row, data column, parity column, slot, index and line tag, over two stages
    * - codec
      - ``ecc_encode``, ``ecc_decode``
      - Hsiao (72,64) encoding of four words, and the syndrome, correction and flags over two stages
    * - parity cache
      - ``ecc_pcache``
-     - tag lookup, hit or miss, fill, eviction with write-back, and slot updates through a line buffer with forwarding
+     - valid and dirty bits, tag lookup, line buffer, write-back register, in-flight table, fill buffers and the flush walk
    * - read-modify-write merger
      - ``ecc_rmw``
-     - holds each partial write until its old sector returns, then corrects it, merges the bytes and re-encodes
+     - holds each partial write until its old sector returns, then merges the bytes into the corrected old data
    * - pairing queue
      - ``ecc_pairq``
-     - ``PAIRQ_DEPTH`` channel bursts with an oldest-ready pick, each parity burst ahead of its data bursts in the same open row, and the hold of a partial write whose parity line is in flight
+     - ``PAIRQ_DEPTH`` channel bursts and their write data, issued oldest first among those that may go, with each parity read ahead of the data bursts of its group, and the hold of a partial write whose parity line is in flight
    * - read tracker
      - ``ecc_rdtrack``
-     - the fabric tag and parity slot of every outstanding channel read, indexed by the command tag
+     - the fabric tag and parity slot of every outstanding data read and old-sector read, indexed by the command tag
    * - response merge
      - ``ecc_rsp``
-     - puts read data and write acknowledgements onto one response stream
+     - the acknowledgement queue, and read data and acknowledgements onto one response stream
 
 The engine chooses the command tags. It uses the tag of returning read data to route it as data for a read, a parity fill or the old data of a merge. It relies on the controller's order only between a parity read and the data reads issued after it.
 
-``PAIRQ_DEPTH`` is the block's size parameter. It sets how far the pairing queue looks ahead, not the peak rate.
+``PAIRQ_DEPTH`` is the block's size parameter. It sets how far the pairing queue looks ahead, not the peak rate. ECC channel (Capacities) gives the size of every other table of a channel, and a request waits in cycle 2 while a resource that it needs is taken.
+
+Always-on shell
+---------------
+
+Every bus port of both channels has a two-entry register slice (``reg_slice``), a head register and a skid register. Each of the two loads through its own clock gate, and the head takes either the input or the skid register through one AND-OR gate a bit. The slice's ready output is a register. The request slice sorts each request into a lane as it is captured (configuration, bypass or partition), and the read-data slice into the partition or bypass lane. A request that waits at the head of the slice holds the one behind it.
+
+The bypass multiplexers are AND-OR gates, one a bit. The partition's side is enabled by the ECC-path select, and the bypass side by the valid of the bypass lane, which is never set with ECC on. With ECC on, the command and write-data registers take the clamped partition outputs, and with ECC off they take the bypass request.
+
+The response merge of each channel keeps a vector of 256 bits, one for each fabric tag. A bit is set when the partition takes a request with that tag and cleared when the partition answers it. After a partition reset, the merge answers every tag still set with the lost-request response of Interface (Resets), one tag at a time, and the partition lane of the request register waits until the vector is empty. Configuration replies and the write acknowledgements of ECC off go through an eight-entry queue, whose entry is reserved when the request is taken. The queue and the lost-request answers take turns with the main source, which is the partition's responses with ECC on and the bypass read data with ECC off.
+
+The channel guard counts at the controller pins. It counts the partition's read commands that the controller has taken on ``mcN_cmd`` and not yet answered on ``mcN_rd``, and the write-data register counts the write commands that the controller has taken ahead of their beats. While the partition is in reset, the shell discards the partition's commands, beats and read data that are still in its controller-side registers, so a command that the controller has not taken is never issued. The guard drops read beats from the start of the reset until no read of the partition is outstanding. Once the reset ends, it sends one zero-mask beat for each owed write command. The partition is kept off the command and write-data registers until the guard is done, and the bypass waits for it too.
 
 Request pipeline
 ----------------
 
-A request goes through the stages below. The cycle is counted from the edge that transfers the request into the port register.
+A request goes through the stages below. Cycle 0 is the cycle in which the request stands at the head of the request port register and is transferred to the channel at its end.
 
 .. list-table:: Request pipeline
    :header-rows: 1
 
    * - cycle
      - level
-     - unit
      - work
    * - 0
-     - top
-     - ``shell_ports``
-     - request captured in the port register. Configuration requests are served here and go no further.
-   * - 1, 2
+     - top, then partition
+     - request in the port register. Configuration requests are served here and go no further. The channel makes the first remap step.
+   * - 1
      - partition
-     - ``ecc_remap``
-     - row, columns, slot, index and tag
+     - remap division
+   * - 2
+     - partition
+     - arbitration and waits. The operation that goes on reads the tag RAM and takes its resources.
    * - 3
      - partition
-     - ``ecc_pcache``
-     - tag RAM read, and read of the parity-data half that holds the slot
+     - tag RAM output registered, and the parity data read
    * - 4
      - partition
-     - ``ecc_pcache``
-     - tag compare, and compare with the older requests
+     - tag compare, valid, dirty and in-flight state, and the parity data captured with forwarding
    * - 5
      - partition
      - dispatch
-     - tracker, line buffer, merger and pairing queue as below
+
+Only cycle 2 stalls, so every condition that can stop an operation is decided there. Merged writes, fills and cleans enter the pipeline in cycle 2 as operations of their own, and every change of the parity cache is made by an operation at dispatch. ECC channel (Request pipeline) gives the arbitration, the waits and the resources that cycle 2 decides.
 
 At dispatch each request type goes its own way:
 
@@ -194,55 +204,33 @@ The response is valid in cycle 4 on an uncontended parity-cache hit, one cycle i
 Parity cache
 ------------
 
-Each channel has 256 direct-mapped lines of one 32-byte parity sector. A line holds eight 32-bit slots, and slot ``s`` holds the four check bytes of data sector ``s`` of the group. Slots 0 to 3 are in one 256x128 macro and slots 4 to 7 in the other. The 18-bit tags are in the 256x32 macro. The valid and dirty bits of every line are flip-flops, cleared by either reset, so the tag RAM's contents never matter until a line is allocated. The tag RAM is read once for each request and written only on allocation.
+Each channel has 256 direct-mapped lines of one 32-byte parity sector. A line holds eight 32-bit slots, and slot ``s`` holds the four check bytes of data sector ``s`` of the group. Slots 0 to 3 are in one 256x128 macro and slots 4 to 7 in the other. The 256x32 macro holds the row and parity column of each line. The valid and dirty bits of every line are flip-flops, cleared by either reset and by the BIST, so the tag RAM's contents never matter until a line is allocated. The tag RAM is read by every operation except a fill, and written only on allocation.
 
-The line buffer holds the one parity line being updated. Slot writes to that line merge into it at one per cycle. A write to a different line moves the buffer into the write-back register, which writes each changed half back to its macro in a cycle when that half is idle. The new line's half comes from the write's own lookup in cycle 3.
+The line buffer holds the one parity line being updated. Slot writes and fills to that line merge into it at one per cycle. A write or fill to a different line moves the buffer into the write-back register and loads the new line from the operation's own lookup. The write-back register writes each changed half to its macro at the next edge, and that edge is taken from the requests, so every write-back drain costs one cycle. A read or partial write reads only the half that holds its slot, unless its index may hold a dirty victim. Every other operation, writes included, reads both halves.
 
 These rules keep the cache state exact between the pipeline stages:
 
-- The tag RAM is read in cycle 3 and written at dispatch in cycle 5. A request therefore compares its index with the two requests ahead of it, which were in cycles 4 and 5 when it read, and takes their newer tag, valid, dirty and in-flight state. A line is allocated once, and a dirty bit is never missed.
-- A read hit takes its slot from the line buffer or the write-back register when either holds a newer copy than the macro. A victim is taken from the line buffer when the buffer holds it.
-- The in-flight table holds every line with a fill or write-back outstanding, and every request checks it. A partial write whose parity line is in flight is held. The check and the hold complete in one cycle.
-- A fill merges under the line's written-slot mask, so slots written since the allocation survive. Reads that wait on a fill take their slot from it.
-- A line with a merge pending is pinned, and a miss on its index waits until the merged slot is written. A merged slot therefore never lands in a line of another tag.
-- A request to a sector that has a merge pending waits until the merged write has entered the pairing queue.
+- An operation in cycle 4 compares its index with the two operations that dispatch after its tag read, and takes their newer tag, valid, dirty, in-flight and written-slot state. A line is therefore allocated once, and a dirty bit is never missed.
+- An operation takes its parity data from the line buffer or the write-back register when either holds its line, once in cycle 4 and again at dispatch. A victim is taken from the line buffer when the buffer holds it.
+- The in-flight table holds every line with a fill outstanding, and every lookup checks it. The check against every entry is made in cycle 4. A partial write whose parity line is in flight is held in the pairing queue from its dispatch, before its old-sector read can issue, until the fill has merged.
+- A fill merges under the line's written-slot mask, so slots written since the allocation survive. A read on a line in flight takes its slot from the line if the slot was written since the allocation, and from the raw fill otherwise, as decided at dispatch.
+- A miss on an index whose line is in flight waits until the fill has merged.
+- A request to a sector that has a merge pending, or to another line of that sector's index, waits until the merged write has left cycle 2. A line with a merge pending is therefore pinned, and a merged slot never lands in a line of another tag.
+- A request to a group whose write-back is still queued waits until the write-back has gone to the command register.
+- No burst passes an older burst to the same column when either is a write, and no data burst passes the queued parity read of its group.
+
+ECC channel (Waits in cycle 2) gives the exact conditions, and ECC channel (Protocol model decisions) the rules that the message model fixed.
+
+A flush walks the 256 indices of each channel, and writes back and invalidates every dirty line. It walks again while any line is dirty, so a line that was in flight or pinned during one walk is cleaned by a later one.
 
 If the old sector of a partial write has an uncorrectable word that the mask does not fully overwrite, that word is written with the poison check byte of Interface (Check code), and the write's response flags it.
 
 Macro port cycles
 ~~~~~~~~~~~~~~~~~
 
-The macros are single-port, except the register file. The table gives the port cycles that each request takes on one channel.
+The parity macros are single-port, and the register file has one read port and one write port. ECC channel (Macro port schedule) counts the port cycles of every operation. Every operation except a fill reads the tag RAM, so a channel accepts at most one request a cycle. The tag write of an allocation and every write-back drain each take one cycle from the requests.
 
-.. list-table:: Port cycles per request
-   :header-rows: 1
-
-   * - request
-     - tag RAM
-     - parity data
-     - merge data and register file
-   * - read, hit
-     - 1 read
-     - 1 read of the slot's half
-     - none
-   * - full write to the line in the line buffer
-     - 1 read
-     - 1 read of the slot's half
-     - none
-   * - full write to another line
-     - 1 read
-     - 1 read of the slot's half, and later 1 write of each half that the buffered line changed
-     - none
-   * - partial write
-     - 1 read
-     - 1 read of the slot's half at lookup, and the cycles of a full write when its merged slot is written
-     - 1 write and 1 read of each
-   * - miss, in addition
-     - 1 write
-     - 1 write of each half for the fill, and 1 read of each half for a dirty victim not in the line buffer
-     - none
-
-Every request takes one tag RAM cycle, so a channel accepts at most one request a cycle. Each half of the parity data serves one access a cycle. A mix of requests therefore runs at one a cycle when, between two changes of the buffered line, every half that the older line changed has a cycle in which no lookup reads it. Reads alone run at one a cycle, and so do full writes to one line with reads of any resident lines between them. Full writes that each go to a different line, with every slot in one half, take two cycles of that half each and run at one every two cycles. Interface (ECC path) gives these rates as the outside sees them. ``+test=stream`` measures the first, ``+test=mixed`` checks the second and ``+test=wstream`` measures the third.
+Reads therefore run at one a cycle, and so do full writes to one line with reads of any resident lines between them. Full writes that each go to a different line change the buffered line every time and run at one every two cycles. Interface (ECC path) gives these rates as the outside sees them. ``+test=stream`` measures the first, ``+test=mixed`` checks the second and ``+test=wstream`` measures the third.
 
 Memories
 --------
@@ -262,7 +250,7 @@ All ten macros are in the partition, five in each channel, each behind a wrapper
      - ``sram_256x128``
      - 16.72 x 84.0
      - 2
-   * - parity tags
+   * - row and parity column of each line
      - ``fakeram7_256x32``
      - ``sram_256x32``
      - 8.36 x 42.0
@@ -272,13 +260,13 @@ All ten macros are in the partition, five in each channel, each behind a wrapper
      - ``sram_64x256``
      - 33.25 x 46.8
      - 1
-   * - merge byte masks and addresses
+   * - merge byte masks, rows and data columns
      - ``fakeregfile_64x64``, two ports, both on ``clk``
      - ``rf_64x64``
      - 8.36 x 28.0
      - 1
 
-The ten macros take 9,900 um2. Each has all its signal pins on one long edge, on M4.
+The ten macros take 9,900 um2. Each has all its signal pins on one long edge, on M4. The merge data macro and the register file are addressed by the merge's tracker entry, so each uses 16 of its 64 entries.
 
 The simulation models are the project's own, under ``rtl/models/``, with the kit's pin names. The kit ships only an empty stub for ``fakeram7_64x256``, its register-file model has the wrong ports, and its single-port model ORs the write data into the word. In the project's models, a single-port macro reads the old word and writes the new one at the same edge, and its read data holds while ``ce_in`` is low. The register file writes under its bit mask and reads the old word when both ports meet on one address.
 
@@ -307,7 +295,7 @@ The block has one clock, ``clk``, and one clock port.
    * - hold corners
      - SS, and FF at 0.77 V
 
-Clock gates are the integrated cell ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, and they gate only wide registers that load on an enable. The test enable is ``scan_en``, so every gated register is clocked during shift. Each level builds its own clock tree, and a project script times the two levels flat, because sign-off times the top against the partition's Liberty.
+Clock gates are the integrated cell ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, and they gate only wide registers that load on an enable, such as the head and skid registers of every port slice. The test enable is ``scan_en``, so every gated register is clocked during shift. Each level builds its own clock tree, and a project script times the two levels flat, because sign-off times the top against the partition's Liberty.
 
 Resets
 ------
@@ -330,7 +318,7 @@ Both resets are synchronous to ``clk``, because no ASAP7 scan flop has an asynch
      - the partition alone
      - 2 cycles
 
-Interface (Resets) gives when each reset acts and what it does at the ports. While the partition is in reset, the top answers every request that the partition had taken, and the channel guard completes owed write data with a zero-mask beat and absorbs the read data of commands issued before the reset.
+Interface (Resets) gives when each reset acts and what it does at the ports. Always-on shell gives how the top answers the requests that the partition held at a partition reset, and how the channel guard clears the controller ports.
 
 Modes
 -----
@@ -353,7 +341,7 @@ Each level is timed in the modes below. The partition has only ``ecc_on`` and ``
      - ``scan_en`` 1
      - scan shift
 
-The mode constants sit on the outputs of the isolation-enable and ECC-enable registers, not on ``pwr_iso_en``. The path from ``pwr_iso_en`` to its register therefore stays timed in both functional modes, and the port's 680 ps budget is checked. The clamps close while the isolation-enable register is set and ``scan_en`` is low. The bypass is selected while the isolation-enable register is set or ``CTRL.ECC_EN`` is clear.
+The mode constants sit on the outputs of the isolation-enable and ECC-enable registers, not on ``pwr_iso_en``. The path from ``pwr_iso_en`` to its register therefore stays timed in both functional modes, and the port's 680 ps budget is checked. The bypass is selected while the isolation-enable register is set or ``CTRL.ECC_EN`` is clear.
 
 Switching ECC off and on
 ------------------------
@@ -387,7 +375,7 @@ The isolation-enable register is itself a scan flop. Its shifting value would cl
 Memory BIST
 -----------
 
-Writing ``CMD.BIST`` runs a March C- test on all ten macros at once. ``ecc_mbist`` drives one test bus to the five wrappers of each channel. The test bus writes or reads one word of every macro at an address, with every bit of the word at one value, and the wrapper compares the read word with the expected value in the next cycle and keeps a sticky fail flag. A 64-word macro ignores addresses of 64 and above. March C- makes ten accesses to each of 256 addresses, which sets the run time that Interface (Memory BIST) gives. While the test runs, the channel's request port does not accept and every valid and dirty bit is cleared. The results stand in ``STATUS``.
+Writing ``CMD.BIST`` runs a March C- test on all ten macros at once. ``ecc_mbist`` drives one test bus to the five wrappers of each channel. The test bus writes or reads one word of every macro at an address, with every bit of the word at one value, and the wrapper compares the read word with the expected value in the next cycle and keeps a sticky fail flag. A 64-word macro ignores addresses of 64 and above. March C- makes ten accesses to each of 256 addresses, which sets the run time that Interface (Memory BIST) gives. While the test runs, each channel holds its ``req_ready`` low, clears every valid and dirty bit, and empties its line buffer and write-back register. The shell holds ECC requests in the partition lane of the request register, and the request port stays open for configuration requests, so you can poll ``STATUS`` during the test. A configuration request that arrives behind a held ECC request on the same channel waits with it. The results stand in ``STATUS``.
 
 Floorplan
 ---------
@@ -417,9 +405,9 @@ The outline is drawn from the first synthesis and from this inventory, and it is
 Regions
 ~~~~~~~
 
-An always-on strip about 15 um tall runs the full width along the north edge. It holds the port registers, clamps, bypass multiplexers and configuration registers, bit-sliced under their pins.
+An always-on strip runs the full width along the north edge. It is at least 15 um tall, and taller when the shell of the first synthesis needs more room at 50% utilization. It holds the port register slices, clamps, bypass multiplexers and configuration registers, bit-sliced under their pins.
 
-The partition fills the rest, about 270 um by 120 um. Channel 0 is in the west half and channel 1 in the east half, mirrored. Each channel's five macros stand on the south edge of its half in pairs that face each other pin to pin across a logic channel at least 10 um wide. The two 256x128 macros stand at the outer corner, flush with the core edges, with the line-update logic between them. The 256x32 faces the 64x256 across the lookup and merge logic, and the register file stands beside the 64x256. The macro row is about 110 um wide and 84 um tall in each half. The pairing queue and the read-return logic sit above the macros, under the north pins.
+The partition fills the rest of the core. Channel 0 is in the west half and channel 1 in the east half, mirrored. Each channel's five macros stand on the south edge of its half in pairs that face each other pin to pin across a logic channel at least 10 um wide. The two 256x128 macros stand at the outer corner, flush with the core edges, with the line-update logic between them. The 256x32 faces the 64x256 across the lookup and merge logic, and the register file stands beside the 64x256. The macro row is about 110 um wide and 84 um tall in each half. The pairing queue and the read-return logic sit above the macros, under the north pins.
 
 Pins
 ~~~~
@@ -478,6 +466,6 @@ Figures set at the first synthesis
 Verification
 ------------
 
-The self-checking testbench is written from Interface and this document. Its runs are ``+test=workload`` (the partial-write storm, with both channels at full offered rate, half the writes partial and half the parity lookups missing, which also gives the activity for power), ``stream``, ``wstream``, ``mixed``, ``hazards``, ``errors``, ``bypass``, ``config``, ``reset_ecc``, ``reset_all``, ``reset_both`` and ``random``. The protocol between the parity cache, the merger and the pairing queue is model-checked before its RTL is written. Protocol models gives what the models check, what they leave out and what they found.
+The self-checking testbench is written from Interface and this document, and Testbench (``tb/README.rst``) describes it. Its runs are ``+test=workload`` (the partial-write storm, with both channels at full offered rate, half the writes partial and half the parity lookups missing, which also gives the activity for power), ``stream``, ``wstream``, ``mixed``, ``hazards``, ``errors``, ``bypass``, ``config``, ``reset_ecc``, ``reset_all``, ``reset_both`` and ``random``. The protocol between the parity cache, the merger and the pairing queue is model-checked in Murphi by two models, a message model (``models/iecc_messages.m``) and a pipeline model (``models/iecc_pipeline.m``), which ``make model`` runs. Protocol models gives what the models check, what they leave out and what they found.
 
-The project's own scripts cover the scan flush through every chain, the four-state simulation of the final netlist through a switch-off and switch-on, the BIST on the final netlist, flat timing across both levels, the Vt mix and the floorplan rules. Design review lists each finding against the plan with the test or run that covers it.
+The project's own checks that exist are the floorplan check (``make check-floorplan``), the flow gate after global placement, the early IR estimates of both levels, the formal proofs of the codec and the remap (``tests/formal``), and the unit test of the SRAM wrappers and the memory BIST on RTL. The scan flush through every chain, the four-state simulation of the final netlist through a switch-off and switch-on, the BIST on the final netlist, flat timing across both levels and the script that counts the Vt mix are not written yet. Design review lists each finding against the plan with the test or run that covers it.
