@@ -6,7 +6,7 @@ Snoqualmie-IECC is delivered as one hardened block, ``iecc``, that holds the ECC
 Hand-off views
 --------------
 
-The Makefile is to build every view from a clean checkout; today it builds the partition's abstract and timing views, and the full hand-off set is not built yet.
+Today the Makefile builds the partition's abstract and timing views from a clean checkout. The full hand-off set is not built yet.
 
 .. list-table:: Views
    :header-rows: 1
