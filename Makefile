@@ -1,0 +1,142 @@
+# Snoqualmie-IECC build
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+NUM_CORES ?= 8
+export NUM_CORES
+export TMPDIR ?= /tmp
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the flow's command line. DFFHQx4 is
+# left out because it has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS="$(DONT_USE)"
+PARTITION_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/iecc_ecc/config.mk
+TOP_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/iecc/config.mk
+PARTITION_RESULTS = build/flow/iecc_ecc/results/asap7/iecc_ecc/base
+TOP_RESULTS = build/flow/iecc/results/asap7/iecc/base
+VIEWS = build/flow/iecc_ecc/views
+
+# The top level takes the partition's views from this stage of the partition
+PARTITION_STAGE ?= 3_place
+
+.PHONY: help ci model prove signoff floorplan-size pin-order views check-floorplan
+help:
+	@echo "make ci                  what CI runs"
+	@echo "make partition-STAGE     partition flow up to STAGE (synth floorplan place cts route finish)"
+	@echo "make top-STAGE           top-level flow up to STAGE, after the partition's views"
+	@echo "make views               the partition's timing views and abstract from $(PARTITION_STAGE)"
+	@echo "make floorplan-size      die and core of both levels from their first synthesis"
+	@echo "make check-floorplan     the floorplan and scan targets on the placed levels"
+	@echo "make power-sources       the sign-off power sources of both levels from their grids"
+	@echo "make ir-partition ir-top the early IR estimates of the placed levels"
+	@echo "make model | prove | signoff"
+
+# partition stages
+.PHONY: partition-synth partition-floorplan partition-place partition-global-place partition-cts partition-route partition-finish
+partition-synth:
+	$(PARTITION_FLOW) synth
+partition-floorplan:
+	$(PARTITION_FLOW) floorplan
+partition-global-place:
+	$(PARTITION_FLOW) 3_3_place_gp
+partition-place:
+	$(PARTITION_FLOW) place
+partition-cts:
+	$(PARTITION_FLOW) cts
+partition-route:
+	$(PARTITION_FLOW) route
+partition-finish:
+	$(PARTITION_FLOW) finish
+
+# Write each corner's view in a session of its own, then the abstract with the slow one
+views: $(VIEWS)/iecc_ecc_slow.lib $(VIEWS)/iecc_ecc_typ.lib $(VIEWS)/iecc_ecc_fast.lib
+$(VIEWS)/iecc_ecc_typ.lib: $(PARTITION_RESULTS)/$(PARTITION_STAGE).odb scripts/write_views.tcl
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=typ 'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(LEVEL_SLOW_LIBS)' \
+	    VIEWS_SOURCE=$(PARTITION_STAGE) VIEWS_DIR=$(CURDIR)/$(VIEWS) RUN_LOG_NAME_STEM=views_typ
+$(VIEWS)/iecc_ecc_fast.lib: $(PARTITION_RESULTS)/$(PARTITION_STAGE).odb scripts/write_views.tcl
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=fast \
+	    VIEWS_SOURCE=$(PARTITION_STAGE) VIEWS_DIR=$(CURDIR)/$(VIEWS) RUN_LOG_NAME_STEM=views_fast
+$(VIEWS)/iecc_ecc_slow.lib $(VIEWS)/iecc_ecc.lef &: $(PARTITION_RESULTS)/$(PARTITION_STAGE).odb scripts/write_views.tcl
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=slow \
+	    VIEWS_SOURCE=$(PARTITION_STAGE) VIEWS_DIR=$(CURDIR)/$(VIEWS) RUN_LOG_NAME_STEM=views_slow
+$(PARTITION_RESULTS)/$(PARTITION_STAGE).odb:
+	$(PARTITION_FLOW) $(PARTITION_STAGE)
+
+# top-level stages
+.PHONY: top-synth top-floorplan top-place top-global-place top-cts top-route top-finish
+top-synth: views
+	$(TOP_FLOW) synth
+top-floorplan: views
+	$(TOP_FLOW) floorplan
+top-global-place: views
+	$(TOP_FLOW) 3_3_place_gp
+top-place: views
+	$(TOP_FLOW) place
+top-cts: views
+	$(TOP_FLOW) cts
+top-route: views
+	$(TOP_FLOW) route
+top-finish: views
+	$(TOP_FLOW) finish
+
+# floorplan inputs
+floorplan-size: partition-synth top-synth
+	python3 scripts/floorplan_size.py build/flow/iecc_ecc/reports/asap7/iecc_ecc/base/synth_stat.txt \
+	    build/flow/iecc/reports/asap7/iecc/base/synth_stat.txt flow/floorplan.mk
+pin-order:
+	python3 scripts/pin_order.py flow/pin_order.txt
+
+# Power sources of both levels from their grids, and the early IR estimates at placement
+.PHONY: power-sources ir-partition ir-top
+power-sources:
+	python3 scripts/power_sources.py $(PARTITION_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
+ir-partition:
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/early_ir.tcl IR_STAGE=3_place CORNERS=typ \
+	    'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(LEVEL_SLOW_LIBS)' IR_DIR=$(CURDIR)/build/flow/iecc_ecc/ir \
+	    IR_SOURCES=$(CURDIR)/signoff/iecc_ecc.sources.toml IR_LIMIT_PCT=0.6 RUN_LOG_NAME_STEM=early_ir
+ir-top:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/early_ir.tcl IR_STAGE=3_place CORNERS=typ \
+	    'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(VIEWS)/iecc_ecc_typ.lib' IR_DIR=$(CURDIR)/build/flow/iecc/ir \
+	    IR_BLOCK_POWER=$$(cat build/flow/iecc_ecc/ir/power.txt) \
+	    IR_SOURCES=$(CURDIR)/signoff/iecc.sources.toml IR_LIMIT_PCT=1.8 RUN_LOG_NAME_STEM=early_ir
+
+# Placed timing at the slow corner alone, for triage
+.PHONY: timing-partition timing-top
+timing-partition:
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/timing_paths.tcl TIMING_STAGE=3_place CORNERS=slow RUN_LOG_NAME_STEM=timing_3_place
+timing-top:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/timing_paths.tcl TIMING_STAGE=3_place CORNERS=slow RUN_LOG_NAME_STEM=timing_3_place
+
+# checks on the flow
+.PHONY: partition-gate partition-gate-run
+partition-gate: partition-global-place
+	$(MAKE) --no-print-directory partition-gate-run
+partition-gate-run:
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl GATE_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=check_flow \
+	    $(if $(FLOW_SDC),FLOW_SDC=$(FLOW_SDC))
+check-floorplan:
+	python3 scripts/check_floorplan.py --partition $(PARTITION_RESULTS)/3_3_place_gp.odb \
+	    $(if $(wildcard $(TOP_RESULTS)/3_3_place_gp.odb),--top $(TOP_RESULTS)/3_3_place_gp.odb)
+
+# Run what CI runs: the sources' checks, the partition through global placement with its gate,
+# the early sign-off checks of both levels and the floorplan check
+ci:
+	signoff run signoff/iecc.toml --only lock,design,bench
+	$(MAKE) partition-gate
+	signoff run signoff/iecc_ecc.toml --early $(PARTITION_RESULTS)/3_3_place_gp.odb
+	$(MAKE) views PARTITION_STAGE=3_3_place_gp
+	$(MAKE) top-synth PARTITION_STAGE=3_3_place_gp
+	signoff run signoff/iecc.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	$(MAKE) check-floorplan
+	bash tests/check_floorplan_bad.sh
+	bash tests/check_flow_bad.sh
+
+model:
+	$(MAKE) -C models
+
+prove:
+	bash tests/formal/run.sh
+
+signoff:
+	@echo "make signoff: the full rebuild of both levels to GDS and their sign-off runs are not built yet"
+	@exit 1

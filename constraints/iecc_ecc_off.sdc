@@ -1,0 +1,15 @@
+# Top level, mode ecc_off
+
+# clock
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold isolation on at the output of its register, not at pwr_iso_en, so that the power
+# controller's input stays timed. The flop has only QN, so the constant is inverted.
+set_case_analysis 0 [get_pins {iso_q$_SDFF_PN1_/QN}]
+
+# Hold scan shift off for functional timing
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/iecc_interfaces.sdc

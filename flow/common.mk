@@ -1,0 +1,52 @@
+# Flow settings common to both levels
+
+export PLATFORM = asap7
+export NUM_CORES ?= 8
+
+# kit macros
+KIT = $(PLATFORM_HOME)/asap7
+MACRO_NAMES = fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64
+MACRO_LEFS = $(foreach name,$(MACRO_NAMES),$(KIT)/lef/$(name).lef)
+MACRO_LIBS = $(foreach name,$(MACRO_NAMES),$(KIT)/lib/NLDM/$(name).lib)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Let register arrays, such as the pairing queue, be built from flip-flops
+export SYNTH_MEMORY_MAX_BITS = 131072
+
+# timing corners for every stage after synthesis
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LEVEL_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LEVEL_FAST_LIBS)
+export HOLD_SLACK_MARGIN = 20
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/scripts/floorplan_repair.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/scripts/scan_replace.tcl
+export PIN_ORDER_FILE = $(PROJECT_ROOT)/flow/pin_order.txt
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/scripts/place_pins.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/scan_stitch.tcl
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/scripts/post_cts.tcl
+
+# routing and finishing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export GDS_ALLOW_EMPTY = fake.*
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,38 @@
+# Top level: the always-on shell, with the ECC partition as a hardened block
+
+export DESIGN_NAME = iecc
+export DESIGN_NICKNAME = iecc
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export WORK_HOME = $(PROJECT_ROOT)/build/flow/iecc
+include $(PROJECT_ROOT)/flow/common.mk
+
+# partition views, written from its placed or routed database
+PARTITION_VIEWS = $(PROJECT_ROOT)/build/flow/iecc_ecc/views
+PARTITION_LEF = $(PARTITION_VIEWS)/iecc_ecc.lef
+
+# synthesis
+# The partition's own sources stay out, because the partition enters as its timing view
+PARTITION_SOURCES = $(wildcard $(addprefix $(PROJECT_ROOT)/rtl/,iecc_ecc.sv ecc_*.sv sram_*.sv rf_*.sv prefix_adder.sv))
+export VERILOG_FILES ?= $(filter-out $(PARTITION_SOURCES),$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/iecc_flow.sdc
+export SDC_FILE = $(FLOW_SDC)
+export ADDITIONAL_LEFS = $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/iecc_ecc_slow.lib
+LEVEL_SLOW_LIBS = $(PARTITION_VIEWS)/iecc_ecc_slow.lib
+LEVEL_FAST_LIBS = $(PARTITION_VIEWS)/iecc_ecc_fast.lib
+
+# floorplan
+include $(PROJECT_ROOT)/flow/floorplan.mk
+export DIE_AREA = $(TOP_DIE_AREA)
+export CORE_AREA = $(TOP_CORE_AREA)
+export PIN_LEVEL = top
+export SCAN_CHAINS = 0 1 2 3
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/scripts/place_partition.tcl
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(PROJECT_ROOT)/scripts/pdn_iecc.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/scripts/join_ground.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+
+include $(PROJECT_ROOT)/flow/stages.mk

@@ -1,0 +1,30 @@
+# ECC partition
+
+export DESIGN_NAME = iecc_ecc
+export DESIGN_NICKNAME = iecc_ecc
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export WORK_HOME = $(PROJECT_ROOT)/build/flow/iecc_ecc
+include $(PROJECT_ROOT)/flow/common.mk
+
+# synthesis
+export VERILOG_FILES ?= $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/iecc_ecc_flow.sdc
+export SDC_FILE = $(FLOW_SDC)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+LEVEL_SLOW_LIBS = $(MACRO_LIBS)
+LEVEL_FAST_LIBS = $(MACRO_LIBS)
+
+# floorplan
+include $(PROJECT_ROOT)/flow/floorplan.mk
+export DIE_AREA = $(ECC_DIE_AREA)
+export CORE_AREA = $(ECC_CORE_AREA)
+export PIN_LEVEL = partition
+export SCAN_CHAINS = 0 1 2 3 4 5 6 7 8 9 10 11
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/scripts/place_macros.tcl
+export PDN_TCL = $(PROJECT_ROOT)/scripts/pdn_iecc_ecc.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+
+include $(PROJECT_ROOT)/flow/stages.mk

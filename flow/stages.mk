@@ -1,0 +1,9 @@
+# Extra inputs of the flow's stages
+
+# Rebuild a stage when a hook script of it changes, since the flow's own rules list only some of its inputs
+STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(STAGE_RESULTS)/1_2_yosys.v: $(SYNTH_SCRIPT)
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(PIN_ORDER_FILE)
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(FLOW_SDC)
+$(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)

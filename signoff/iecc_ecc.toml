@@ -1,0 +1,90 @@
+# ECC partition
+include = ["signoff/iecc_ecc.limits.toml", "signoff/iecc_ecc.sources.toml"]
+design = "designs/iecc_ecc.json"
+
+[files]
+synth = "build/flow/iecc_ecc/results/asap7/iecc_ecc/base/1_2_yosys.v"
+odb = "build/flow/iecc_ecc/results/asap7/iecc_ecc/base/6_final.odb"
+gds = "build/flow/iecc_ecc/results/asap7/iecc_ecc/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "ecc_on"
+sdc = ["constraints/iecc_ecc_ecc_on.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iecc_ecc_shift.sdc"]
+
+# Partition ports, budgeted from the top level's: 400 ps on each side of the boundary
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fab*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "mc*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "bist_*"
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports: the top level's 500 ps and 100 ps across the strip
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# kit macros, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces the flops with scan flops after synthesis and stitches the chains after global placement"
+
+[power]
+mode = "ecc_on"
