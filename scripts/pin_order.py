@@ -80,7 +80,7 @@ def main():
         if len(set(names)) != len(names):
             sys.exit(f"pin_order: a {name} pin appears twice")
     with open(args.output, "w") as out:
-        out.write("# slot, top-level pin, partition pin (- where the level has none), west to east\n")
+        out.write("# Pin slots, written by scripts/pin_order.py from the controller's interface order: slot, top-level pin, partition pin (- where the level has none), west to east\n")
         for slot, (top_pin, partition_pin) in enumerate(pins):
             out.write(f"{slot} {top_pin or '-'} {partition_pin or '-'}\n")
     print(f"pin_order: {len(pins)} slots, {len(top)} top-level pins, {len(partition)} partition pins")
