@@ -98,7 +98,7 @@ The minimum delays are 0. ``rst_n``, ``scan_in``, ``scan_out`` and ``scan_en`` a
 Clock and resets
 ----------------
 
-Provide one clock, ``clk``, at 800 MHz in operation and 100 MHz in scan shift. Both resets and ``pwr_iso_en`` must be synchronous to ``clk``. Each reset must stay low for at least the minimum length that Interface (Resets) gives. Hold ``scan_en`` at 0 except in scan test. Scan test needs VDD_ECC up, because chains 4 to 15 run through ``u_ecc``.
+Provide one clock, ``clk``, at 800 MHz in operation and 100 MHz in scan shift. Both resets and ``pwr_iso_en`` must be synchronous to ``clk``. Each reset must stay low for at least the minimum length that Interface (Resets) gives. Hold ``scan_en`` at 0 except in scan test. Scan test needs VDD_ECC up, because chains 6 to 29 run through ``u_ecc``.
 
 A reset of the ECC domain alone (``pwr_ecc_rst_n``) in ECC traffic has the outcome that Interface (Resets) gives. At the controller ports you see three things. Commands and beats of the ECC domain that the controller has not yet taken are discarded and never issued. Each write command that the controller took without its beat gets a beat with a zero mask. The read data of read commands that the controller took before the reset is accepted and dropped. The shell counts these commands at the block's controller pins, so it relies on the controller to answer every read command it has taken.
 

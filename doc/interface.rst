@@ -148,10 +148,10 @@ Ports
      - 1
      - scan shift enable; hold at 0 in functional operation
    * - ``scan_in``
-     - 16
-     - scan chain inputs; chains 0 to 3 are in the always-on shell and 4 to 15 in the ECC domain
+     - 30
+     - scan chain inputs; chains 0 to 5 are in the always-on shell and 6 to 29 in the ECC domain
    * - ``scan_out``
-     - 16
+     - 30
      - scan chain outputs
 
 The controller must execute the commands of one channel in the order it accepts them, and must return read data in that order with the command's tag. The write data beats of a channel follow the order of its write commands, one beat for each write command. The engine never sends a write data beat before the command it belongs to, though the two can transfer at the same edge, and the controller must accept beats for commands it has accepted.

@@ -368,7 +368,7 @@ To switch ECC on:
 Scan
 ----
 
-Scan is mux-D with the kit's ``SDFH`` flops, stitched in placement order. Each chain has about 1,000 flops. Chains 0 to 3 are in the top level and chains 4 to 15 in the partition, and no chain crosses the domain boundary. At 100 MHz a chain loads in about 10 us. ``SDFHx1`` has only a QN output, so a chain inverts at every flop.
+Scan is mux-D with the kit's ``SDFH`` flops, stitched in placement order. Each chain has about 1,000 flops. Chains 0 to 5 are in the top level and chains 6 to 29 in the partition, and no chain crosses the domain boundary. At 100 MHz a chain loads in about 10 us. ``SDFHx1`` has only a QN output, so a chain inverts at every flop.
 
 The isolation-enable register is itself a scan flop. Its shifting value would clamp the partition's scan outputs during shift, so the clamps are held open while ``scan_en`` is high. Scan therefore needs VDD_ECC up.
 

@@ -82,8 +82,8 @@ module iecc (
 
     // scan
     input  logic         scan_en,
-    input  logic [15:0]  scan_in,
-    output logic [15:0]  scan_out
+    input  logic [29:0]  scan_in,
+    output logic [29:0]  scan_out
 );
 
     // reset and isolation registers
@@ -230,7 +230,7 @@ module iecc (
     logic              raw_bist_done;
     logic              raw_bist_fail;
     logic [9:0]        raw_bist_macro_fail;
-    logic [11:0]       raw_scan_out;
+    logic [23:0]       raw_scan_out;
 
     // configuration lanes
     logic [1:0]        cfg_valid;
@@ -568,12 +568,12 @@ module iecc (
     logic       bist_done;
     logic       bist_fail;
     logic [9:0] bist_macro_fail;
-    logic [11:0] ecc_scan_out;
+    logic [23:0] ecc_scan_out;
     logic       ctl_flush;
     logic       ctl_bist;
 
     iso_clamp #(
-        .WIDTH (29)
+        .WIDTH (41)
     ) u_clamp_ctl (
         .clamp (clamp),
         .in    ({raw_clean, raw_idle, raw_bist_busy, raw_bist_done, raw_bist_fail, raw_bist_macro_fail,
@@ -617,10 +617,10 @@ module iecc (
     );
 
     // scan
-    logic [3:0] unused_scan_in;
+    logic [5:0] unused_scan_in;
 
-    assign unused_scan_in = scan_in[3:0];
-    assign scan_out       = {ecc_scan_out, 4'd0};
+    assign unused_scan_in = scan_in[5:0];
+    assign scan_out       = {ecc_scan_out, 6'd0};
 
     // partition
     iecc_ecc u_ecc (
@@ -691,7 +691,7 @@ module iecc (
         .bist_macro_fail (raw_bist_macro_fail),
 
         .scan_en         (scan_en),
-        .scan_in         (scan_in[15:4]),
+        .scan_in         (scan_in[29:6]),
         .scan_out        (raw_scan_out)
     );
 

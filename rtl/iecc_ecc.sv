@@ -90,8 +90,8 @@ module iecc_ecc #(
 
     // scan
     input  logic         scan_en,
-    input  logic [11:0]  scan_in,
-    output logic [11:0]  scan_out
+    input  logic [23:0]  scan_in,
+    output logic [23:0]  scan_out
 );
 
     logic       rst_n_q;
@@ -239,7 +239,7 @@ module iecc_ecc #(
     );
 
     // Tie off scan here, because the flow stitches the chains after synthesis
-    assign scan_out       = 12'd0;
+    assign scan_out       = 24'd0;
     assign unused_scan_in = ^scan_in;
 
 endmodule

@@ -54,9 +54,9 @@ def channel_half(channel):
 def middle():
     """Clock, resets, power control, scan and the partition's control between the two channels."""
     pins = [("scan_en", "scan_en"), ("clk", "clk"), ("rst_n", "rst_n"), ("pwr_iso_en", None), ("pwr_ecc_rst_n", None)]
-    pins += [(pin, None) for pin in bits("scan_in", 4) + bits("scan_out", 4)]
-    pins += [(f"scan_in[{chain + 4}]", f"scan_in[{chain}]") for chain in range(12)]
-    pins += [(f"scan_out[{chain + 4}]", f"scan_out[{chain}]") for chain in range(12)]
+    pins += [(pin, None) for pin in bits("scan_in", 6) + bits("scan_out", 6)]
+    pins += [(f"scan_in[{chain + 6}]", f"scan_in[{chain}]") for chain in range(24)]
+    pins += [(f"scan_out[{chain + 6}]", f"scan_out[{chain}]") for chain in range(24)]
     partition_only = ["ctl_flush", "ctl_bist", "bist_busy", "bist_done", "bist_fail"]
     partition_only += bits("ctl_clean", 2) + bits("ctl_idle", 2) + bits("bist_macro_fail", 10)
     pins += [(None, pin) for pin in partition_only]

@@ -26,7 +26,7 @@ include $(PROJECT_ROOT)/flow/floorplan.mk
 export DIE_AREA = $(TOP_DIE_AREA)
 export CORE_AREA = $(TOP_CORE_AREA)
 export PIN_LEVEL = top
-export SCAN_CHAINS = 0 1 2 3
+export SCAN_CHAINS = 0 1 2 3 4 5
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/scripts/place_partition.tcl
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(PROJECT_ROOT)/scripts/pdn_iecc.tcl

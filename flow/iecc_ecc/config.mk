@@ -20,7 +20,7 @@ include $(PROJECT_ROOT)/flow/floorplan.mk
 export DIE_AREA = $(ECC_DIE_AREA)
 export CORE_AREA = $(ECC_CORE_AREA)
 export PIN_LEVEL = partition
-export SCAN_CHAINS = 0 1 2 3 4 5 6 7 8 9 10 11
+export SCAN_CHAINS = 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/scripts/place_macros.tcl
 export PDN_TCL = $(PROJECT_ROOT)/scripts/pdn_iecc_ecc.tcl
 
