@@ -110,7 +110,7 @@ Cycle 0 is the cycle in which the request stands in the top level's port registe
      - arbitration between the operations that want cycle 3, and the waits. At the end the winner reads the tag RAM, takes its resources, and writes its data to the pairing queue or to the merge macros.
    * - 3
      - stage 3
-     - the tag RAM's output is registered. At the end the parity data macros are read.
+     - the tag RAM's output is registered, and the valid and dirty bits of the index are picked. At the end the parity data macros are read.
    * - 4
      - stage 4
      - tag compare, valid, dirty and in-flight state, each with the bypass below. The parity data is captured with forwarding.
@@ -198,7 +198,7 @@ The merges pending keep their full sector number, so the first two waits are exa
 Bypass in cycle 4
 ~~~~~~~~~~~~~~~~~
 
-The tag RAM is read at the end of cycle 2 and written at dispatch, and the valid, dirty and in-flight flip-flops are read in cycle 4. An operation in cycle 4 therefore compares its index with the two operations that dispatch after its tag read. These are the operation in cycle 5 and the one that dispatched at the end of the previous cycle. It takes the newer tag from either, and the newer valid, dirty, in-flight and written-slot state from the operation in cycle 5. A line is therefore allocated once and a dirty bit is never missed.
+The tag RAM is read at the end of cycle 2 and written at dispatch. The valid and dirty bits of the index are picked in cycle 3 and registered with the change that the dispatch at the end of cycle 3 makes, and the in-flight table is read in cycle 4. An operation in cycle 4 therefore compares its index with the two operations that dispatch after its tag read. These are the operation in cycle 5 and the one that dispatched at the end of the previous cycle. It takes the newer tag from either, and the newer valid, dirty, in-flight and written-slot state from the operation in cycle 5. A line is therefore allocated once and a dirty bit is never missed.
 
 Dispatch
 ~~~~~~~~
@@ -357,7 +357,7 @@ The picked entry moves into the command register, which drives ``cmd_*``. A writ
 Merger
 ------
 
-A partial write's data goes into ``u_rmw/u_data`` and its mask, row and data column into ``u_rmw/u_mask`` at the tracker entry's number, when it leaves cycle 2. Its sector number stays in flip-flops for the waits.
+A partial write's data goes into ``u_rmw/u_data`` and its mask, row and data column into ``u_rmw/u_mask`` at the tracker entry's number. The merger holds them in a write register for one cycle after the write leaves cycle 2 and writes both macros at the next edge. Its sector number goes into flip-flops for the waits as it leaves cycle 2.
 
 When its old sector returns, the data goes through the channel's return buffer into the decoder, with the old slot from the tracker entry or from the fill buffer. In the same cycle the register file and the merge data macro are read at the tracker entry's number. The merger then takes each byte from the new data where the mask is set and from the corrected old data where it is clear, and sets the flags of each 64-bit word:
 
@@ -389,7 +389,7 @@ When its old sector returns, the data goes through the channel's return buffer i
      - encoded
      - none
 
-The result waits in the merger's output register until it leaves cycle 2 as a merged write. It has all its resources reserved, so it waits only for port conflicts, and the return path never waits long for the merger. A merge starts only while the output register is empty, so old sectors pass at most one every two cycles. A merge also waits for a cycle in which no partial write writes the merge data macro.
+The result waits in the merger's output register until it leaves cycle 2 as a merged write. It has all its resources reserved, so it waits only for port conflicts, and the return path never waits long for the merger. A merge starts only while the output register is empty, so old sectors pass at most one every two cycles. A merge also waits while the write register writes the merge data macro. Because that register is loaded a cycle earlier, the merge's start does not depend on the decision of cycle 2.
 
 Read-return path
 ----------------
@@ -413,7 +413,7 @@ Read-return path
      - top
      - isolation clamp, bypass select and the response port register
 
-A data read whose tracker entry holds its slot goes straight from ``rd_data`` into the decoder. A parity fill goes into its fill buffer. Reads and old-sector reads that wait on a fill, and any data that finds the decoder or the merger busy, go through a one-entry return buffer first, and a waiting read takes its slot from the fill buffer there. ``rd_ready`` is registered and is high only while the return buffer will be empty. The return path never waits for the request pipeline, so read data always drains.
+A data read whose tracker entry holds its slot goes straight from ``rd_data`` into the decoder. A parity fill goes into its fill buffer. Reads and old-sector reads that wait on a fill, and any data that finds the decoder or the merger busy, go through a one-entry return buffer first, and a waiting read takes its slot from the fill buffer there. The return buffer loads every arriving beat together with its tracker entry (fabric tag, slot or fill entry and slot number), so a buffered beat never looks up the tracker again and the tracker is read only with ``rd_tag``. ``rd_ready`` is registered and is high only while the return buffer will be empty. The return path never waits for the request pipeline, so read data always drains.
 
 Responses
 ---------

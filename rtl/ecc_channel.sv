@@ -47,7 +47,7 @@ module ecc_channel #(
     output logic         clean,
     output logic         idle,
 
-    // memory test bus, shared by the channel's five macros
+    // memory test bus of the five macros
     input  logic         bist_en,
     input  logic         bist_clear,
     input  logic         bist_write,
@@ -67,6 +67,7 @@ module ecc_channel #(
     localparam logic [2:0] MERGED = 3'd3;
     localparam logic [2:0] FILL = 3'd4;
     localparam logic [2:0] CLEAN = 3'd5;
+    localparam int ACKS = 32;
 
     // stage 1
     logic         s1_valid;
@@ -141,7 +142,7 @@ module ecc_channel #(
     logic         need_ack;
     logic         need_track;
     logic [3:0]   fill_free;
-    logic [5:0]   ack_count;
+    logic [$clog2(ACKS):0] ack_count;
     logic         track_next_room;
 
     // unit links
@@ -257,6 +258,12 @@ module ecc_channel #(
     logic [31:0]  lookup_slot;
     logic [7:0]   lookup_tag;
     logic         lookup_wait;
+    logic         buffer_wait_q;
+    logic [2:0]   buffer_fill_q;
+    logic [31:0]  buffer_slot_q;
+    logic [7:0]   buffer_owner_q;
+    logic [7:0]   beat_owner;
+    logic         merge_write;
     logic         decode_advance;
     logic [255:0] decode_data;
     logic [7:0]   decode_err;
@@ -283,15 +290,6 @@ module ecc_channel #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (transfer) begin
-            s1_write <= req_write;
-            s1_partial <= req_write & (req_mask != 32'hffff_ffff);
-            s1_sector <= req_addr;
-            s1_tag <= req_tag;
-        end
-    end
-
     clock_gate u_s1_gate (
         .clk         (clk),
         .enable      (transfer),
@@ -300,6 +298,10 @@ module ecc_channel #(
     );
 
     always_ff @(posedge s1_clk) begin
+        s1_write <= req_write;
+        s1_partial <= req_write & (req_mask != 32'hffff_ffff);
+        s1_sector <= req_addr;
+        s1_tag <= req_tag;
         s1_data <= req_data;
         s1_mask <= req_mask;
     end
@@ -329,15 +331,6 @@ module ecc_channel #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (s1_advance) begin
-            s2_write <= s1_write;
-            s2_partial <= s1_partial;
-            s2_sector <= s1_sector;
-            s2_tag <= s1_tag;
-        end
-    end
-
     clock_gate u_s2_gate (
         .clk         (clk),
         .enable      (s1_advance),
@@ -346,6 +339,10 @@ module ecc_channel #(
     );
 
     always_ff @(posedge s2_clk) begin
+        s2_write <= s1_write;
+        s2_partial <= s1_partial;
+        s2_sector <= s1_sector;
+        s2_tag <= s1_tag;
         s2_data <= s1_data;
         s2_mask <= s1_mask;
     end
@@ -447,7 +444,7 @@ module ecc_channel #(
     assign pick_room = ({1'b0, queue_free_entries} >= pending_bursts_q + 6'(need_bursts))
         & ({1'b0, queue_free_slots} >= pending_slots_q + 6'(need_slots))
         & (fill_free >= pending_fills_q + 4'(need_fill))
-        & (7'(ack_count) + 7'(pending_acks_q) + 7'(need_ack) <= 7'd32)
+        & (7'(ack_count) + 7'(pending_acks_q) + 7'(need_ack) <= 7'(ACKS))
         & (~need_track | choose_valid);
 
     // waits of the request
@@ -558,7 +555,7 @@ module ecc_channel #(
     assign room_next = (bursts_next >= pending_bursts_d + next_need_bursts)
         & (slots_next >= pending_slots_d + next_need_slots)
         & (fills_next >= pending_fills_d + 4'd1)
-        & (7'(ack_count) + 7'(pending_acks_d) <= 7'd30)
+        & (7'(ack_count) + 7'(pending_acks_d) <= 7'(ACKS - 2))
         & track_next_room;
 
     // Accept a request only where it can surely move on, because the ready is registered
@@ -632,8 +629,8 @@ module ecc_channel #(
         .queue_issue_tag             (queue_issue_fill),
         .fill_allowed                (fill_allowed),
         .waiter_done                 (waiter_done),
-        .waiter_fill                 (lookup_fill),
-        .waiter_index                (lookup_slot[2:0]),
+        .waiter_fill                 (buffer_fill_q),
+        .waiter_index                (buffer_slot_q[2:0]),
         .waiter_slot                 (waiter_slot),
         .track_valid                 (track_valid),
         .track_entry                 (track_entry),
@@ -752,9 +749,10 @@ module ecc_channel #(
         .allocate_mask     (s2_mask),
         .allocate_row      (s2_row),
         .allocate_col      (s2_data_col),
+        .write_busy        (merge_write),
         .merge_start       (consume_merge),
         .merge_entry       (beat_tag[3:0]),
-        .merge_tag         (lookup_tag),
+        .merge_tag         (beat_owner),
         .old_data          (decode_data),
         .old_err           (decode_err),
         .result_valid      (result_valid),
@@ -786,7 +784,7 @@ module ecc_channel #(
         .clk                 (clk),
         .rst_n               (rst_n),
         .scan_en             (scan_en),
-        .choose_low          (pick_kind == PARTIAL),
+        .choose_low          (s2_partial),
         .choose_valid        (choose_valid),
         .choose_entry        (choose_entry),
         .next_room           (track_next_room),
@@ -798,7 +796,7 @@ module ecc_channel #(
         .write_slot          (track_slot),
         .write_wait          (track_wait),
         .write_fill          (track_fill),
-        .lookup_entry        (beat_tag[4:0]),
+        .lookup_entry        (rd_tag[4:0]),
         .lookup_slot         (lookup_slot),
         .lookup_tag          (lookup_tag),
         .lookup_wait         (lookup_wait),
@@ -824,10 +822,22 @@ module ecc_channel #(
     // A read whose slot waits on a fill passes the return buffer, which takes the slot from the fill buffer
     assign consume_read = beat_read & decoder_free & (buffer_valid_q | ~lookup_wait);
     assign consume_merge = beat_merge & decoder_free & (buffer_valid_q | ~lookup_wait)
-        & ~result_valid & ~merging_q & ~(go & (pick_kind == PARTIAL));
+        & ~result_valid & ~merging_q & ~merge_write;
     assign consume_fill = beat_fill;
-    assign waiter_done = (consume_read | consume_merge) & lookup_wait;
-    assign decode_check = (buffer_valid_q & lookup_wait) ? waiter_slot : lookup_slot;
+    // Count a waiting read's slot as taken from the return buffer alone, which keeps rd_tag out of the count
+    assign waiter_done = buffer_valid_q & buffer_wait_q & decoder_free
+        & ((buffer_tag_q[7:5] == 3'b000) | ((buffer_tag_q[7:5] == 3'b010) & ~result_valid & ~merging_q & ~merge_write));
+    assign beat_owner = buffer_valid_q ? buffer_owner_q : lookup_tag;
+
+    always_comb begin
+        if (!buffer_valid_q) begin
+            decode_check = lookup_slot;
+        end else if (buffer_wait_q) begin
+            decode_check = waiter_slot;
+        end else begin
+            decode_check = buffer_slot_q;
+        end
+    end
     assign consume = consume_read | consume_merge | consume_fill;
     assign decode_advance = consume_read | consume_merge;
 
@@ -845,21 +855,21 @@ module ecc_channel #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (arrival && !consume) begin
-            buffer_tag_q <= rd_tag;
-        end
-    end
-
+    // Load every arriving beat with its tracker entry, so that a buffered beat never looks up the tracker
     clock_gate u_buffer_gate (
         .clk         (clk),
-        .enable      (arrival & ~consume),
+        .enable      (arrival),
         .test_enable (scan_en),
         .gated_clk   (buffer_clk)
     );
 
     always_ff @(posedge buffer_clk) begin
+        buffer_tag_q <= rd_tag;
         buffer_data_q <= rd_data;
+        buffer_wait_q <= lookup_wait;
+        buffer_fill_q <= lookup_fill;
+        buffer_slot_q <= lookup_slot;
+        buffer_owner_q <= lookup_tag;
     end
 
     // decoder
@@ -885,12 +895,14 @@ module ecc_channel #(
     always_ff @(posedge clk) begin
         if (decode_advance) begin
             r1_merge <= beat_merge;
-            r1_tag <= lookup_tag;
+            r1_tag <= beat_owner;
         end
     end
 
     // responses
-    ecc_rsp u_rsp (
+    ecc_rsp #(
+        .DEPTH (ACKS)
+    ) u_rsp (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),

@@ -11,7 +11,7 @@ module ecc_mbist (
     output logic       fail,
     output logic [9:0] macro_fail,
 
-    // test bus, shared by both channels
+    // test bus of both channels
     output logic       bist_en,
     output logic       bist_clear,
     output logic       bist_write,

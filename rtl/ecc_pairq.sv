@@ -149,14 +149,14 @@ module ecc_pairq #(
         end
     end
 
-    always_comb begin
-        free_entries = 5'd0;
-        for (int entry = 0; entry < DEPTH; entry++) begin
-            free_entries = free_entries + 5'(free[entry]);
-        end
-        free_slots = 5'd0;
-        for (int slot = 0; slot < SLOTS; slot++) begin
-            free_slots = free_slots + 5'(slot_free[slot]);
+    // Count the free entries and slots in flip-flops, so that cycle 2 compares registered numbers
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            free_entries <= 5'(DEPTH);
+            free_slots <= 5'(SLOTS);
+        end else begin
+            free_entries <= free_entries - 5'(reserve_valid) - 5'(fill_insert) - 5'(writeback_insert) + 5'(issue_valid);
+            free_slots <= free_slots - 5'(data_write) + 5'(wd_load);
         end
     end
 
@@ -284,37 +284,82 @@ module ecc_pairq #(
         end
     end
 
-    // entry fields and order
-    always_ff @(posedge clk) begin
-        if (reserve_valid) begin
-            write_q[reserve_index] <= reserve_write;
-            parity_q[reserve_index] <= 1'b0;
-            row_q[reserve_index] <= reserve_row;
-            col_q[reserve_index] <= reserve_col;
-            tag_q[reserve_index] <= WRITE_TAG;
-            slot_q[reserve_index] <= first_slot;
+    // entry fields
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_field
+        logic insert_reserve;
+        logic insert_fill;
+        logic insert_writeback;
+        logic insert;
+        logic retag;
+        logic field_clk;
+        logic tag_clk;
+        logic write_value;
+        logic parity_value;
+        logic [23:0] row_value;
+        logic [5:0] col_value;
+        logic [SLOT-1:0] slot_value;
+        logic [7:0] tag_value;
+        logic [2:0] hold_value;
+
+        assign insert_reserve = reserve_valid && reserve_index == INDEX'(entry);
+        assign insert_fill = fill_insert && fill_index == INDEX'(entry);
+        assign insert_writeback = writeback_insert && writeback_entry == INDEX'(entry);
+        assign insert = insert_reserve | insert_fill | insert_writeback;
+        assign retag = activate_valid && activate_index == INDEX'(entry) && !write_value;
+
+        clock_gate u_field_gate (
+            .clk         (clk),
+            .enable      (insert),
+            .test_enable (scan_en),
+            .gated_clk   (field_clk)
+        );
+
+        always_ff @(posedge field_clk) begin
+            if (insert_writeback) begin
+                write_value <= 1'b1;
+                parity_value <= 1'b1;
+                row_value <= writeback_row;
+                col_value <= writeback_col;
+            end else if (insert_fill) begin
+                write_value <= 1'b0;
+                parity_value <= 1'b1;
+                row_value <= fill_row;
+                col_value <= fill_col;
+            end else begin
+                write_value <= reserve_write;
+                parity_value <= 1'b0;
+                row_value <= reserve_row;
+                col_value <= reserve_col;
+            end
+            slot_value <= first_slot;
         end
-        if (fill_insert) begin
-            write_q[fill_index] <= 1'b0;
-            parity_q[fill_index] <= 1'b1;
-            row_q[fill_index] <= fill_row;
-            col_q[fill_index] <= fill_col;
-            tag_q[fill_index] <= fill_tag;
-        end
-        if (writeback_insert) begin
-            write_q[writeback_entry] <= 1'b1;
-            parity_q[writeback_entry] <= 1'b1;
-            row_q[writeback_entry] <= writeback_row;
-            col_q[writeback_entry] <= writeback_col;
-            tag_q[writeback_entry] <= WRITE_TAG;
-            slot_q[writeback_entry] <= first_slot;
-        end
-        if (activate_valid) begin
-            hold_fill_q[activate_index] <= activate_hold_fill;
-            if (!write_q[activate_index]) begin
-                tag_q[activate_index] <= activate_tag;
+
+        // Load the hold's fill entry with the read tag, because only an activated read can be held
+        clock_gate u_tag_gate (
+            .clk         (clk),
+            .enable      (insert | retag),
+            .test_enable (scan_en),
+            .gated_clk   (tag_clk)
+        );
+
+        always_ff @(posedge tag_clk) begin
+            hold_value <= activate_hold_fill;
+            if (insert_fill) begin
+                tag_value <= fill_tag;
+            end else if (insert) begin
+                tag_value <= WRITE_TAG;
+            end else begin
+                tag_value <= activate_tag;
             end
         end
+
+        assign write_q[entry] = write_value;
+        assign parity_q[entry] = parity_value;
+        assign row_q[entry] = row_value;
+        assign col_q[entry] = col_value;
+        assign slot_q[entry] = slot_value;
+        assign tag_q[entry] = tag_value;
+        assign hold_fill_q[entry] = hold_value;
     end
 
     // Record, for each new entry, the older entries that it must not pass
@@ -388,14 +433,21 @@ module ecc_pairq #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (issue_valid) begin
-            cmd_write <= write_q[pick_entry];
-            cmd_row <= row_q[pick_entry];
-            cmd_col <= col_q[pick_entry];
-            cmd_tag <= tag_q[pick_entry];
-            cmd_slot_q <= slot_q[pick_entry];
-        end
+    logic cmd_clk;
+
+    clock_gate u_cmd_gate (
+        .clk         (clk),
+        .enable      (issue_valid),
+        .test_enable (scan_en),
+        .gated_clk   (cmd_clk)
+    );
+
+    always_ff @(posedge cmd_clk) begin
+        cmd_write <= write_q[pick_entry];
+        cmd_row <= row_q[pick_entry];
+        cmd_col <= col_q[pick_entry];
+        cmd_tag <= tag_q[pick_entry];
+        cmd_slot_q <= slot_q[pick_entry];
     end
 
     // write-data order
@@ -454,6 +506,10 @@ module ecc_pairq #(
     end
 
     assign wd_mask = '1;
+
+    // The counts match the entry and slot flags
+    free_count: assert property (@(posedge clk) disable iff (!rst_n)
+        free_entries == 5'($countones(~occupied_q)) && free_slots == 5'($countones(~slot_busy_q)));
 
     // A burst of cycle 2 never takes an entry in the same edge as a parity burst
     single_insert: assert property (@(posedge clk) disable iff (!rst_n)

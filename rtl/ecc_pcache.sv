@@ -386,23 +386,30 @@ module ecc_pcache (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (issue_valid) begin
-            s3_kind <= issue_kind;
-            s3_index <= issue_index;
-            s3_slot <= issue_slot;
-            s3_line <= issue_line;
-            s3_check <= issue_check;
-            s3_tag <= issue_tag;
-            s3_err <= issue_err;
-            s3_entry <= issue_entry;
-            s3_tracker <= issue_tracker;
-            s3_fill <= issue_fill;
-            s3_halves <= issue_halves;
-            s3_line_tag <= issue_line_tag;
-            s3_writeback <= issue_writeback;
-            s3_allocation <= issue_allocation;
-        end
+    logic s3_clk;
+
+    clock_gate u_s3_gate (
+        .clk         (clk),
+        .enable      (issue_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s3_clk)
+    );
+
+    always_ff @(posedge s3_clk) begin
+        s3_kind <= issue_kind;
+        s3_index <= issue_index;
+        s3_slot <= issue_slot;
+        s3_line <= issue_line;
+        s3_check <= issue_check;
+        s3_tag <= issue_tag;
+        s3_err <= issue_err;
+        s3_entry <= issue_entry;
+        s3_tracker <= issue_tracker;
+        s3_fill <= issue_fill;
+        s3_halves <= issue_halves;
+        s3_line_tag <= issue_line_tag;
+        s3_writeback <= issue_writeback;
+        s3_allocation <= issue_allocation;
     end
 
     // tag RAM
@@ -477,23 +484,54 @@ module ecc_pcache (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (s3_valid) begin
-            s4_kind <= s3_kind;
-            s4_index <= s3_index;
-            s4_slot <= s3_slot;
-            s4_line <= s3_line;
-            s4_check <= s3_check;
-            s4_tag <= s3_tag;
-            s4_err <= s3_err;
-            s4_entry <= s3_entry;
-            s4_tracker <= s3_tracker;
-            s4_fill <= s3_fill;
-            s4_stored <= tag_rdata[29:0];
-            s4_line_tag <= s3_line_tag;
-            s4_writeback <= s3_writeback;
-            s4_allocation <= s3_allocation;
+    logic s4_clk;
+
+    clock_gate u_s4_gate (
+        .clk         (clk),
+        .enable      (s3_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s4_clk)
+    );
+
+    // Pick the line state of the index in cycle 3, with the change that the dispatch makes at this edge
+    logic s3_line_valid;
+    logic s3_line_dirty;
+    logic s4_line_valid;
+    logic s4_line_dirty;
+
+    always_comb begin
+        s3_line_valid = valid_q[s3_index];
+        s3_line_dirty = dirty_q[s3_index];
+        if (s5_valid && s5_index == s3_index) begin
+            if (s5_miss) begin
+                s3_line_valid = 1'b1;
+                s3_line_dirty = s5_kind == WRITE;
+            end else if (s5_kind == WRITE || s5_kind == MERGED) begin
+                s3_line_dirty = 1'b1;
+            end else if (s5_clean) begin
+                s3_line_valid = 1'b0;
+                s3_line_dirty = 1'b0;
+            end
         end
+    end
+
+    always_ff @(posedge s4_clk) begin
+        s4_line_valid <= s3_line_valid;
+        s4_line_dirty <= s3_line_dirty;
+        s4_kind <= s3_kind;
+        s4_index <= s3_index;
+        s4_slot <= s3_slot;
+        s4_line <= s3_line;
+        s4_check <= s3_check;
+        s4_tag <= s3_tag;
+        s4_err <= s3_err;
+        s4_entry <= s3_entry;
+        s4_tracker <= s3_tracker;
+        s4_fill <= s3_fill;
+        s4_stored <= tag_rdata[29:0];
+        s4_line_tag <= s3_line_tag;
+        s4_writeback <= s3_writeback;
+        s4_allocation <= s3_allocation;
     end
 
     assign s4_lookup = is_lookup(s4_kind);
@@ -517,8 +555,8 @@ module ecc_pcache (
     end
 
     always_comb begin
-        s4_resident_valid = valid_q[s4_index];
-        s4_dirty = dirty_q[s4_index];
+        s4_resident_valid = s4_line_valid;
+        s4_dirty = s4_line_dirty;
         if (s5_allocates) begin
             s4_resident_valid = 1'b1;
             s4_dirty = s5_kind == WRITE;
@@ -594,40 +632,35 @@ module ecc_pcache (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (s4_valid) begin
-            s5_kind <= s4_kind;
-            s5_index <= s4_index;
-            s5_slot <= s4_slot;
-            s5_line <= s4_line;
-            s5_check <= s4_check;
-            s5_tag <= s4_tag;
-            s5_err <= s4_err;
-            s5_entry <= s4_entry;
-            s5_tracker <= s4_tracker;
-            s5_fill <= (s4_kind == FILL) ? s4_fill : s4_k;
-            s5_miss <= s4_miss;
-            s5_in_flight <= (s4_in_flight | s4_miss) & s4_lookup;
-            s5_victim_dirty <= s4_miss & s4_resident_valid & s4_dirty;
-            s5_clean <= s4_clean;
-            s5_resident <= s4_resident;
-            s5_new_fill <= s4_new_fill;
-            s5_writeback <= s4_writeback;
-            s5_allocation <= s4_allocation;
-            s5_line_tag <= s4_line_tag;
-        end
-    end
+    logic s5_clk;
 
-    logic capture_clk;
-
-    clock_gate u_capture_gate (
+    clock_gate u_s5_gate (
         .clk         (clk),
         .enable      (s4_valid),
         .test_enable (scan_en),
-        .gated_clk   (capture_clk)
+        .gated_clk   (s5_clk)
     );
 
-    always_ff @(posedge capture_clk) begin
+    always_ff @(posedge s5_clk) begin
+        s5_kind <= s4_kind;
+        s5_index <= s4_index;
+        s5_slot <= s4_slot;
+        s5_line <= s4_line;
+        s5_check <= s4_check;
+        s5_tag <= s4_tag;
+        s5_err <= s4_err;
+        s5_entry <= s4_entry;
+        s5_tracker <= s4_tracker;
+        s5_fill <= (s4_kind == FILL) ? s4_fill : s4_k;
+        s5_miss <= s4_miss;
+        s5_in_flight <= (s4_in_flight | s4_miss) & s4_lookup;
+        s5_victim_dirty <= s4_miss & s4_resident_valid & s4_dirty;
+        s5_clean <= s4_clean;
+        s5_resident <= s4_resident;
+        s5_new_fill <= s4_new_fill;
+        s5_writeback <= s4_writeback;
+        s5_allocation <= s4_allocation;
+        s5_line_tag <= s4_line_tag;
         s5_capture <= s4_capture;
     end
 
@@ -760,17 +793,19 @@ module ecc_pcache (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (buffer_load) begin
-            buffer_index_q <= s5_index;
-            buffer_line_q <= s5_line;
-            buffer_line_tag_q <= s5_line_tag;
-        end
-        if (drain_load) begin
-            drain_index_q <= buffer_index_q;
-            drain_line_q <= buffer_line_q;
-            drain_halves_q <= buffer_changed_q;
-        end
+    logic buffer_clk;
+
+    clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (buffer_load),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+        buffer_index_q <= s5_index;
+        buffer_line_q <= s5_line;
+        buffer_line_tag_q <= s5_line_tag;
     end
 
     logic drain_clk;
@@ -783,6 +818,9 @@ module ecc_pcache (
     );
 
     always_ff @(posedge drain_clk) begin
+        drain_index_q <= buffer_index_q;
+        drain_line_q <= buffer_line_q;
+        drain_halves_q <= buffer_changed_q;
         for (int slot = 0; slot < 8; slot++) begin
             drain_data_q[32*slot +: 32] <= buffer_slot_q[slot];
         end
@@ -814,11 +852,18 @@ module ecc_pcache (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (s5_valid) begin
-            last_index_q <= s5_index;
-            last_line_q <= s5_line;
-        end
+    logic last_clk;
+
+    clock_gate u_last_gate (
+        .clk         (clk),
+        .enable      (s5_valid),
+        .test_enable (scan_en),
+        .gated_clk   (last_clk)
+    );
+
+    always_ff @(posedge last_clk) begin
+        last_index_q <= s5_index;
+        last_line_q <= s5_line;
     end
 
     // in-flight table
@@ -849,11 +894,32 @@ module ecc_pcache (
         end
     end
 
+    for (genvar entry = 0; entry < 8; entry++) begin : g_fill_entry
+        logic        entry_clk;
+        logic [7:0]  index_value;
+        logic [29:0] line_value;
+        logic [4:0]  queue_value;
+
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (s5_valid && s5_miss && s5_new_fill == 3'(entry)),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            index_value <= s5_index;
+            line_value <= s5_line;
+            queue_value <= queue_fill_entry;
+        end
+
+        assign fill_index_q[entry] = index_value;
+        assign fill_line_q[entry] = line_value;
+        assign fill_entry_q[entry] = queue_value;
+    end
+
     always_ff @(posedge clk) begin
         if (s5_valid && s5_miss) begin
-            fill_index_q[s5_new_fill] <= s5_index;
-            fill_line_q[s5_new_fill] <= s5_line;
-            fill_entry_q[s5_new_fill] <= queue_fill_entry;
             fill_written_q[s5_new_fill] <= (s5_kind == WRITE) ? 8'(1 << s5_slot) : 8'd0;
         end else if (s5_valid && (s5_kind == WRITE || s5_kind == MERGED) && s5_in_flight) begin
             fill_written_q[s5_fill][s5_slot] <= 1'b1;

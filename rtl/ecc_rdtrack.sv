@@ -110,15 +110,10 @@ module ecc_rdtrack (
         logic        written;
         logic        slot_clk;
         logic [31:0] slot_value;
+        logic [7:0]  tag_value;
+        logic [2:0]  fill_value;
 
         assign written = write_valid && write_entry == 5'(entry);
-
-        always_ff @(posedge clk) begin
-            if (written) begin
-                tag_q[entry] <= write_tag;
-                fill_q[entry] <= write_fill;
-            end
-        end
 
         clock_gate u_slot_gate (
             .clk         (clk),
@@ -129,9 +124,13 @@ module ecc_rdtrack (
 
         always_ff @(posedge slot_clk) begin
             slot_value <= write_slot;
+            tag_value <= write_tag;
+            fill_value <= write_fill;
         end
 
         assign slot_q[entry] = slot_value;
+        assign tag_q[entry] = tag_value;
+        assign fill_q[entry] = fill_value;
     end
 
     // lookup

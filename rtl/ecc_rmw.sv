@@ -21,6 +21,7 @@ module ecc_rmw (
     input  logic [31:0]  allocate_mask,
     input  logic [23:0]  allocate_row,
     input  logic [5:0]   allocate_col,
+    output logic         write_busy,
 
     // old sector entering the decoder
     input  logic         merge_start,
@@ -111,20 +112,66 @@ module ecc_rmw (
         end
     end
 
+    for (genvar entry = 0; entry < 16; entry++) begin : g_sector
+        logic        sector_clk;
+        logic [28:0] sector_value;
+
+        clock_gate u_sector_gate (
+            .clk         (clk),
+            .enable      (allocate && allocate_entry == 4'(entry)),
+            .test_enable (scan_en),
+            .gated_clk   (sector_clk)
+        );
+
+        always_ff @(posedge sector_clk) begin
+            sector_value <= allocate_sector;
+        end
+
+        assign sector_q[entry] = sector_value;
+    end
+
+    // Write the macros a cycle after the allocation, so that a merge start never waits for cycle 2's decision
+    logic         write_valid_q;
+    logic [3:0]   write_entry_q;
+    logic [255:0] write_data_q;
+    logic [31:0]  write_mask_q;
+    logic [23:0]  write_row_q;
+    logic [5:0]   write_col_q;
+    logic         write_clk;
+
     always_ff @(posedge clk) begin
-        if (allocate) begin
-            sector_q[allocate_entry] <= allocate_sector;
+        if (!rst_n) begin
+            write_valid_q <= 1'b0;
+        end else begin
+            write_valid_q <= allocate;
         end
     end
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (allocate),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        write_entry_q <= allocate_entry;
+        write_data_q <= allocate_data;
+        write_mask_q <= allocate_mask;
+        write_row_q <= allocate_row;
+        write_col_q <= allocate_col;
+    end
+
+    assign write_busy = write_valid_q;
 
     // merge data and masks
     sram_64x256 u_data (
         .clk         (clk),
         .rst_n       (rst_n),
-        .ce          (allocate | merge_start),
-        .we          (allocate),
-        .addr        ({2'b00, allocate ? allocate_entry : merge_entry}),
-        .wdata       (allocate_data),
+        .ce          (write_valid_q | merge_start),
+        .we          (write_valid_q),
+        .addr        ({2'b00, write_valid_q ? write_entry_q : merge_entry}),
+        .wdata       (write_data_q),
         .rdata       (new_data),
         .bist_en     (bist_en),
         .bist_clear  (bist_clear),
@@ -139,9 +186,9 @@ module ecc_rmw (
     rf_64x64 u_mask (
         .clk         (clk),
         .rst_n       (rst_n),
-        .we          (allocate),
-        .waddr       ({2'b00, allocate_entry}),
-        .wdata       ({2'b00, allocate_col, allocate_row, allocate_mask}),
+        .we          (write_valid_q),
+        .waddr       ({2'b00, write_entry_q}),
+        .wdata       ({2'b00, write_col_q, write_row_q, write_mask_q}),
         .re          (merge_start),
         .raddr       ({2'b00, merge_entry}),
         .rdata       (mask_word),
@@ -189,6 +236,13 @@ module ecc_rmw (
     assign merging_sector = sector_q[merging_entry_q];
 
     // merged write
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (merging_q),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
@@ -199,29 +253,17 @@ module ecc_rmw (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (merging_q) begin
-            result_err <= flags;
-            result_poison <= poison;
-            result_entry <= merging_entry_q;
-            result_tag <= merging_tag_q;
-            result_index <= merging_sector[10:3];
-            result_slot <= merging_sector[2:0];
-            result_line_tag <= merging_sector[28:11];
-            result_row <= mask_word[55:32];
-            result_col <= mask_word[61:56];
-            result_parity_col <= mask_word[61:56] - 6'(merging_sector[2:0]) + 6'd8;
-        end
-    end
-
-    clock_gate u_result_gate (
-        .clk         (clk),
-        .enable      (merging_q),
-        .test_enable (scan_en),
-        .gated_clk   (result_clk)
-    );
-
     always_ff @(posedge result_clk) begin
+        result_err <= flags;
+        result_poison <= poison;
+        result_entry <= merging_entry_q;
+        result_tag <= merging_tag_q;
+        result_index <= merging_sector[10:3];
+        result_slot <= merging_sector[2:0];
+        result_line_tag <= merging_sector[28:11];
+        result_row <= mask_word[55:32];
+        result_col <= mask_word[61:56];
+        result_parity_col <= mask_word[61:56] - 6'(merging_sector[2:0]) + 6'd8;
         result_data <= merged;
     end
 

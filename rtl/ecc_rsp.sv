@@ -1,6 +1,8 @@
 // Response merge
 
-module ecc_rsp (
+module ecc_rsp #(
+    parameter int DEPTH = 32
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
@@ -16,7 +18,7 @@ module ecc_rsp (
     input  logic         ack_push,
     input  logic [7:0]   ack_tag,
     input  logic [7:0]   ack_err,
-    output logic [5:0]   ack_count,
+    output logic [$clog2(DEPTH):0] ack_count,
 
     // response port
     output logic         rsp_valid,
@@ -28,11 +30,13 @@ module ecc_rsp (
     output logic         empty
 );
 
-    logic [7:0] queue_tag_q [32];
-    logic [7:0] queue_err_q [32];
-    logic [4:0] head_q;
-    logic [4:0] tail_q;
-    logic [5:0] count_q;
+    localparam int POINTER = $clog2(DEPTH);
+
+    logic [7:0]       queue_tag_q [DEPTH];
+    logic [7:0]       queue_err_q [DEPTH];
+    logic [POINTER-1:0] head_q;
+    logic [POINTER-1:0] tail_q;
+    logic [POINTER:0] count_q;
 
     logic       output_free;
     logic       ack_pop;
@@ -41,31 +45,45 @@ module ecc_rsp (
 
     assign output_free = ~rsp_valid | rsp_ready;
     assign read_taken = read_valid & output_free;
-    assign ack_pop = output_free & ~read_valid & (count_q != 6'd0);
+    assign ack_pop = output_free & ~read_valid & (count_q != '0);
     assign output_load = read_taken | ack_pop;
 
     // acknowledgement queue
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            head_q <= 5'd0;
-            tail_q <= 5'd0;
-            count_q <= 6'd0;
+            head_q <= '0;
+            tail_q <= '0;
+            count_q <= '0;
         end else begin
             if (ack_push) begin
-                tail_q <= tail_q + 5'd1;
+                tail_q <= tail_q + 1'b1;
             end
             if (ack_pop) begin
-                head_q <= head_q + 5'd1;
+                head_q <= head_q + 1'b1;
             end
-            count_q <= count_q + 6'(ack_push) - 6'(ack_pop);
+            count_q <= count_q + (POINTER+1)'(ack_push) - (POINTER+1)'(ack_pop);
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (ack_push) begin
-            queue_tag_q[tail_q] <= ack_tag;
-            queue_err_q[tail_q] <= ack_err;
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+        logic       entry_clk;
+        logic [7:0] tag_value;
+        logic [7:0] err_value;
+
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (ack_push && tail_q == POINTER'(entry)),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            tag_value <= ack_tag;
+            err_value <= ack_err;
         end
+
+        assign queue_tag_q[entry] = tag_value;
+        assign queue_err_q[entry] = err_value;
     end
 
     assign ack_count = count_q;
@@ -79,13 +97,6 @@ module ecc_rsp (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (output_load) begin
-            rsp_tag <= read_valid ? read_tag : queue_tag_q[head_q];
-            rsp_err <= read_valid ? read_err : queue_err_q[head_q];
-        end
-    end
-
     clock_gate u_data_gate (
         .clk         (clk),
         .enable      (output_load),
@@ -95,9 +106,11 @@ module ecc_rsp (
 
     // Load zeros for an acknowledgement, because a write's response carries no data
     always_ff @(posedge data_clk) begin
+        rsp_tag <= read_valid ? read_tag : queue_tag_q[head_q];
+        rsp_err <= read_valid ? read_err : queue_err_q[head_q];
         rsp_data <= read_data & {256{read_valid}};
     end
 
-    assign empty = ~rsp_valid & (count_q == 6'd0);
+    assign empty = ~rsp_valid & (count_q == '0);
 
 endmodule
