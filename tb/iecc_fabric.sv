@@ -120,6 +120,11 @@ module iecc_fabric
     return record;
   endfunction
 
+  // Make the next request try this tag first
+  function automatic void set_next_tag(logic [7:0] tag);
+    next_tag = tag;
+  endfunction
+
   // Return a free tag, or -1 when all 256 are waiting for responses
   function automatic int free_tag();
     logic [7:0] tag;

@@ -133,6 +133,7 @@ module iecc_scoreboard
   int accepted_partials[2];
   int answered[2];
   int lost_answers[2];
+  bit lost_tag_seen[2][256];
   int dropped[2];
   int data_bursts[2];
   int parity_bursts[2];
@@ -284,7 +285,10 @@ module iecc_scoreboard
       cmd_payload[ch] = '0;
       wd_waiting[ch] = 1'b0;
       wd_payload[ch] = '0;
-      for (int t = 0; t < 256; t++) pending[ch][t] = '0;
+      for (int t = 0; t < 256; t++) begin
+        pending[ch][t] = '0;
+        lost_tag_seen[ch][t] = 1'b0;
+      end
     end
   end
 
@@ -411,6 +415,21 @@ module iecc_scoreboard
     for (int t = 0; t < 256; t++) begin
       if (pending[ch][t].valid) count++;
     end
+    return count;
+  endfunction
+
+  // Return the lowest tag of a channel that has not yet had a lost-request answer, or -1
+  function automatic int first_tag_not_lost(int ch);
+    for (int t = 0; t < 256; t++) begin
+      if (!lost_tag_seen[ch][t]) return t;
+    end
+    return -1;
+  endfunction
+
+  function automatic int lost_tag_count(int ch);
+    int count;
+    count = 0;
+    for (int t = 0; t < 256; t++) count += int'(lost_tag_seen[ch][t]);
     return count;
   endfunction
 
@@ -626,6 +645,7 @@ module iecc_scoreboard
     if (entry.held) hold_count--;
     if (entry.lost_ok && rsp_err[ch] == LOST_FLAGS && rsp_data[ch] == '0) begin
       lost_answers[ch]++;
+      lost_tag_seen[ch][tag] = 1'b1;
       return;
     end
     data_care = entry.data_care;

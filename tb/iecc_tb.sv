@@ -23,6 +23,13 @@ module iecc_tb;
   localparam logic [25:0] KNOWN_BASE = 26'h200;
   localparam logic [25:0] SCRATCH_BASE = 26'h300;
   localparam logic [25:0] ERROR_BASE = 26'h400;
+  localparam int BIST_CYCLES = 2600;
+  localparam int SWEEP_GROUPS = 9;
+  localparam int SWEEP_ROUNDS = 64;
+  localparam int RACE_DELAYS = 36;
+  localparam int ISOLATION_READS = 12;
+  localparam logic [25:0] ISOLATION_BASE = 26'h180;
+  localparam int SWEEP_READS = 24;
 
   typedef struct packed {
     logic [1:0] op;
@@ -38,8 +45,8 @@ module iecc_tb;
   logic pwr_ecc_rst_n;
   logic pwr_iso_en;
   logic scan_en;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
+  logic [29:0] scan_in;
+  logic [29:0] scan_out;
   logic [63:0] now;
   logic [2:0] block_reset_history;
   logic [2:0] ecc_reset_history;
@@ -699,6 +706,9 @@ module iecc_tb;
         end
       end
       if (status[6] || status[25:16] != '0) fail($sformatf("STATUS 0x%08h: the BIST reports failing macros", status));
+      if (now - started < 64'(BIST_CYCLES * 9 / 10) || now - started > 64'(BIST_CYCLES * 11 / 10)) begin
+        fail($sformatf("the BIST took about %0d cycles, not about %0d", now - started, BIST_CYCLES));
+      end
       $display("[%0d] BIST done about %0d cycles after its start, STATUS 0x%08h", now, now - started, status);
     endtask
 
@@ -1072,6 +1082,50 @@ module iecc_tb;
       readback(256);
     endtask
 
+    // Follow a miss, or a flush of a dirty line, with a request to the same line after each delay
+    task fill_races();
+      logic [25:0] group;
+      logic [28:0] second;
+      $display("[%0d] requests to a line 0 to %0d cycles after its miss", now, RACE_DELAYS - 1);
+      set_both(100, 100, 100, 12, 12, 100, 0);
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int delay = 0; delay < RACE_DELAYS; delay++) begin
+          group = {18'(8'h20 + delay), 8'(8'h60 + kind)};
+          second = {group, 3'(1 + delay % 7)};
+          for (int ch = 0; ch < 2; ch++) read(ch, {group, 3'd0});
+          tick(delay);
+          for (int ch = 0; ch < 2; ch++) begin
+            case (kind)
+              0: read(ch, second);
+              1: write(ch, second, random_data());
+              default: write(ch, second, random_data(), random_partial_mask());
+            endcase
+            read(ch, second);
+          end
+          wait_idle("in a race with a fill");
+        end
+      end
+
+      $display("[%0d] requests to a dirty line 0 to %0d cycles after a flush", now, RACE_DELAYS - 1);
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int delay = 0; delay < RACE_DELAYS; delay++) begin
+          group = {18'(8'h20 + delay), 8'(8'h60 + kind)};
+          second = {group, 3'(delay % 8)};
+          for (int ch = 0; ch < 2; ch++) write(ch, second, random_data(), random_partial_mask());
+          wait_idle("before a race with a flush");
+          void'(push(0, request(OP_CFG_WRITE, register_addr(REG_CMD), 256'(1), '0)));
+          tick(delay);
+          for (int ch = 0; ch < 2; ch++) begin
+            if (kind == 0) read(ch, second);
+            else write(ch, second, random_data(), random_partial_mask());
+            read(ch, second);
+          end
+          wait_idle("in a race with a flush");
+        end
+      end
+      flush_and_check();
+    endtask
+
     task test_hazards();
       logic [25:0] group_a;
       logic [25:0] group_b;
@@ -1215,6 +1269,8 @@ module iecc_tb;
       wait_idle("in case R10");
       flush_and_check();
 
+      fill_races();
+
       $display("[%0d] parity lines invalidated by the BIST, every case read back from DRAM", now);
       run_bist();
       readback(512);
@@ -1236,13 +1292,17 @@ module iecc_tb;
       sb.inject_check(ch, sector, bit_index);
     endfunction
 
+    function logic [28:0] sweep_sector(logic [25:0] base, int position);
+      return {base + 26'd8 + 26'(position / 8), 3'(position % 8)};
+    endfunction
+
     task test_errors();
       logic [25:0] base;
       start(1'b1);
       enable_ecc(1'b1);
       set_both(100, 100, 100, 10, 20, 100, 0);
       base = ERROR_BASE;
-      fill_groups(base, 8);
+      fill_groups(base, 8 + SWEEP_GROUPS);
       flush_and_check();
       run_bist();
 
@@ -1271,6 +1331,21 @@ module iecc_tb;
         read(ch, {base + 26'd4, 3'd0});
       end
       wait_idle("after error reads");
+
+      // Sector i of the sweep carries a single error at position i of each of its four words
+      $display("[%0d] a single error at each of the 72 bit positions of every word", now);
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int position = 0; position < 72; position++) begin
+          for (int k = 0; k < 4; k++) begin
+            if (position < 64) flip_data(ch, sweep_sector(base, position), 64 * k + position);
+            else flip_check(ch, sweep_sector(base, position), 8 * k + position - 64);
+          end
+        end
+      end
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int position = 0; position < 72; position++) read(ch, sweep_sector(base, position));
+      end
+      wait_idle("after the bit-position sweep");
 
       $display("[%0d] case R9: partial writes over corrected and uncorrectable words", now);
       for (int ch = 0; ch < 2; ch++) begin
@@ -1337,6 +1412,73 @@ module iecc_tb;
       flush_and_check();
     endtask
 
+    // Raise isolation while the running ECC domain holds responses, and check that only the shell's own registers drain
+    task isolation_under_traffic();
+      logic [271:0] rsp_held[2];
+      logic [38:0] cmd_held[2];
+      logic [287:0] wd_held[2];
+      int answered_before[2];
+      int drained;
+      $display("[%0d] isolation raised with the ECC domain powered and its responses held", now);
+      set_both(100, 100, 100, 10, 10, 0, 0);
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int i = 0; i < ISOLATION_READS; i++) read(ch, {ISOLATION_BASE + 26'(i), 3'(i % 8)});
+      end
+      wait_port_settled(40);
+      for (int waited = 0; waited < 400 && !(dram_idle(0) && dram_idle(1)); waited++) tick();
+      if (queued(0) != 0 || queued(1) != 0) fail("reads still queued at the fabric before isolation");
+      if (!dram_idle(0) || !dram_idle(1)) fail("the controller still holds bursts before isolation");
+      if (!fab0_rsp_valid || !fab1_rsp_valid) fail("no response held at the fabric ports before isolation");
+      pwr_iso_en = 1'b1;
+      tick(3);
+
+      // The response registers of the shell may still pass what they held before isolation.
+      answered_before[0] = fab0.answered;
+      answered_before[1] = fab1.answered;
+      set_fabric(0, 100, 0);
+      set_fabric(1, 100, 0);
+      tick(8);
+      for (int ch = 0; ch < 2; ch++) begin
+        drained = (ch == 0 ? fab0.answered : fab1.answered) - answered_before[ch];
+        if (drained > 2) fail($sformatf("channel %0d: %0d responses left after isolation, more than the shell holds", ch, drained));
+      end
+      rsp_held[0] = {fab0_rsp_tag, fab0_rsp_data, fab0_rsp_err};
+      rsp_held[1] = {fab1_rsp_tag, fab1_rsp_data, fab1_rsp_err};
+      cmd_held[0] = {mc0_cmd_write, mc0_cmd_row, mc0_cmd_col, mc0_cmd_tag};
+      cmd_held[1] = {mc1_cmd_write, mc1_cmd_row, mc1_cmd_col, mc1_cmd_tag};
+      wd_held[0] = {mc0_wd_data, mc0_wd_mask};
+      wd_held[1] = {mc1_wd_data, mc1_wd_mask};
+      for (int cycle = 0; cycle < 64; cycle++) begin
+        if (fab0_rsp_valid || fab1_rsp_valid || mc0_cmd_valid || mc1_cmd_valid || mc0_wd_valid || mc1_wd_valid) begin
+          fail($sformatf("a response, command or write beat of the ECC domain is valid with isolation on (0x%02h)",
+                         {fab0_rsp_valid, fab1_rsp_valid, mc0_cmd_valid, mc1_cmd_valid, mc0_wd_valid, mc1_wd_valid}));
+          break;
+        end
+        if (rsp_held[0] != {fab0_rsp_tag, fab0_rsp_data, fab0_rsp_err} || rsp_held[1] != {fab1_rsp_tag, fab1_rsp_data, fab1_rsp_err}
+            || cmd_held[0] != {mc0_cmd_write, mc0_cmd_row, mc0_cmd_col, mc0_cmd_tag}
+            || cmd_held[1] != {mc1_cmd_write, mc1_cmd_row, mc1_cmd_col, mc1_cmd_tag}
+            || wd_held[0] != {mc0_wd_data, mc0_wd_mask} || wd_held[1] != {mc1_wd_data, mc1_wd_mask}) begin
+          fail("a response, command or write data payload changed with isolation on and no bypass traffic");
+          break;
+        end
+        tick();
+      end
+      $display("[%0d] shell outputs idle with isolation on; %0d and %0d responses were still in the shell", now,
+               fab0.answered - answered_before[0], fab1.answered - answered_before[1]);
+
+      // Reset the domain under isolation, then drop isolation before the reset ends
+      pwr_ecc_rst_n = 1'b0;
+      tick(20);
+      pwr_iso_en = 1'b0;
+      tick(4);
+      pwr_ecc_rst_n = 1'b1;
+      tick(6);
+      wait_idle("after the isolation test");
+      $display("[%0d] %0d and %0d requests answered as lost after isolation under traffic", now, sb.lost_answers[0],
+               sb.lost_answers[1]);
+      flush_and_check();
+    endtask
+
     task test_bypass();
       int rate;
       int rate0;
@@ -1383,6 +1525,8 @@ module iecc_tb;
       tick(800);
       stop_traffic("after ECC traffic");
       flush_and_check();
+
+      isolation_under_traffic();
 
       $display("[%0d] power down the ECC domain and return to the bypass", now);
       enable_ecc(1'b0);
@@ -1549,6 +1693,57 @@ module iecc_tb;
       flush_and_check();
     endtask
 
+    // Wait until a channel's port has taken every queued request or has stopped taking them
+    task wait_port_settled(int settle);
+      int quiet;
+      int before0;
+      int before1;
+      quiet = 0;
+      for (int waited = 0; waited < 400 && quiet < settle; waited++) begin
+        before0 = accepted_count(0);
+        before1 = accepted_count(1);
+        tick();
+        if (accepted_count(0) == before0 && accepted_count(1) == before1) quiet++;
+        else quiet = 0;
+      end
+    endtask
+
+    // Reset the ECC domain with reads held inside it, starting each round at a tag not yet answered as lost
+    task lost_tag_sweep();
+      int next;
+      int round;
+      $display("[%0d] lost-request answers over all 256 tags of both channels", now);
+      set_both(100, 100, 100, 10, 10, 100, 0);
+      round = 0;
+      while ((sb.first_tag_not_lost(0) >= 0 || sb.first_tag_not_lost(1) >= 0) && round < SWEEP_ROUNDS) begin
+        for (int ch = 0; ch < 2; ch++) begin
+          set_controller(ch, 0, 100, 100, 10, 10);
+          next = sb.first_tag_not_lost(ch);
+          if (next < 0) next = 0;
+          if (ch == 0) fab0.set_next_tag(8'(next));
+          else fab1.set_next_tag(8'(next));
+          for (int i = 0; i < SWEEP_READS; i++) read(ch, {KNOWN_BASE + 26'(i % 16), 3'(i / 16 + round)});
+        end
+        wait_port_settled(12);
+        pulse_reset(1'b0, 1'b1, 2);
+        tick(3);
+        set_both(100, 100, 100, 10, 10, 100, 0);
+        wait_idle("after a reset with reads held");
+        round++;
+        if (total_errors() != 0) break;
+      end
+      for (int waited = 0; waited < 2000 && !(dram_idle(0) && dram_idle(1)); waited++) tick();
+      $display("[%0d] %0d rounds: %0d and %0d tags answered as lost on channels 0 and 1", now, round,
+               sb.lost_tag_count(0), sb.lost_tag_count(1));
+      for (int ch = 0; ch < 2; ch++) begin
+        if (sb.lost_tag_count(ch) != 256) begin
+          fail($sformatf("channel %0d: only %0d of 256 tags were answered as lost (first missing %0d)", ch,
+                         sb.lost_tag_count(ch), sb.first_tag_not_lost(ch)));
+        end
+      end
+      flush_and_check();
+    endtask
+
     task test_reset_ecc();
       logic [31:0] value;
       int lost;
@@ -1588,6 +1783,7 @@ module iecc_tb;
       $display("[%0d] %0d requests answered as lost, %0d guard beats of zero mask", now, lost,
                dram0.zero_mask_beats + dram1.zero_mask_beats);
       if (lost == 0) fail("no request was answered as lost across four ECC-domain resets in mid-traffic");
+      lost_tag_sweep();
 
       $display("[%0d] an access in the first cycle after the ECC-domain reset", now);
       set_both(100, 100, 100, 10, 10, 100, 0);
