@@ -121,7 +121,7 @@ check-floorplan:
 # Run what CI runs: the sources' checks, the partition through global placement with its gate,
 # the early sign-off checks of both levels and the floorplan check
 ci:
-	signoff run signoff/iecc.toml --only lock,design,bench
+	signoff run signoff/iecc.toml --only lock,design,bench,mutants
 	$(MAKE) partition-gate
 	signoff run signoff/iecc_ecc.toml --early $(PARTITION_RESULTS)/3_3_place_gp.odb
 	$(MAKE) views PARTITION_STAGE=3_3_place_gp

@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps uncertainty, scan flops, clock gates and the macro derates in, before the clock tree. Hold is at the fast corner with ideal clocks. Figures that rest on the typical-only SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - placer overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - P1
+     - ``iecc_ecc``
+     - detailed placement
+     - -675
+     - -2,309
+     - not read
+     - 2.05% of tiles
+     - not routed
+     - 28,475 with macros, 51% of the core
+     - First placement
+   * - P1
+     - ``iecc``
+     - detailed placement
+     - +11
+     - 0
+     - +13.9
+     - 0.02% of tiles
+     - not routed
+     - 3,660 of shell cells at synthesis
+     - First placement
