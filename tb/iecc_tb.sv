@@ -1031,6 +1031,48 @@ module iecc_tb;
       readback(128);
     endtask
 
+    // Stall the command port until the pairing queue is full, with merged writes landing in its last entries
+    task queue_backlog();
+      logic [25:0] group;
+      logic [28:0] sector;
+      int pick;
+      $display("[%0d] pairing queue filled behind a stalled command port", now);
+      for (int round = 0; round < 16; round++) begin
+
+        // Issue partial writes whose old sectors are held
+        for (int ch = 0; ch < 2; ch++) set_controller(ch, 100, 100, 0, 16, 16);
+        for (int ch = 0; ch < 2; ch++) begin
+          for (int i = 0; i < round % 5; i++) begin
+            sector = {STORM_HOT_BASE + 26'(random_below(64)), 3'(random_below(8))};
+            write(ch, sector, random_data(), random_partial_mask());
+          end
+        end
+        tick(30);
+
+        // mixed requests with misses behind a stalled command port
+        for (int ch = 0; ch < 2; ch++) set_controller(ch, 0, 100, 0, 16, 16);
+        for (int ch = 0; ch < 2; ch++) begin
+          for (int i = 0; i < 24; i++) begin
+            pick = random_below(100);
+            if (pick < 20) group = STORM_HOT_BASE + 26'h100 + 26'(random_below(64));
+            else group = STORM_HOT_BASE + 26'(random_below(64));
+            sector = {group, 3'(random_below(8))};
+            if (pick % 3 == 0) read(ch, sector);
+            else if (pick % 3 == 1) write(ch, sector, random_data());
+            else write(ch, sector, random_data(), random_partial_mask());
+          end
+        end
+        tick(60);
+
+        // Return the held old sectors so that merged writes take the last entries
+        for (int ch = 0; ch < 2; ch++) set_controller(ch, 0, 100, 100, 16, 16);
+        tick(60);
+        for (int ch = 0; ch < 2; ch++) set_controller(ch, round % 2 == 0 ? 100 : 30, 100, 100, 16, 16);
+        wait_idle("after the stalled command port");
+      end
+      for (int ch = 0; ch < 2; ch++) set_controller(ch, 100, 100, 100, 16, 16);
+    endtask
+
     task test_workload();
       int rate;
       int rate0;
@@ -1077,9 +1119,53 @@ module iecc_tb;
       $display("[%0d] partial writes: channel 0 %0d, channel 1 %0d per 1000 cycles, %0d and %0d bursts", now, rate0, rate1,
                commands0, commands1);
       $display("FIGURE partial_write_sectors_per_kcycle %0d", rate);
+      queue_backlog();
       flush_and_check();
       run_bist();
       readback(256);
+    endtask
+
+    // Hold read data while partial writes wait for their old sectors, with reads taking the lower tracker entries
+    task merge_backlog();
+      logic [25:0] base;
+      logic [28:0] sector;
+      int reads;
+      base = 26'h500;
+      $display("[%0d] partial writes pending behind held read data, after 16 to 28 held reads", now);
+      fill_groups(base, 4);
+      for (int round = 0; round < 8; round++) begin
+        reads = 16 + 4 * (round % 4);
+        for (int ch = 0; ch < 2; ch++) set_controller(ch, 100, 100, 0, 10, 20);
+
+        // reads that keep tracker entries
+        for (int ch = 0; ch < 2; ch++) begin
+          for (int i = 0; i < reads; i++) read(ch, {base + 26'(2 + (i / 8) % 2), 3'(i % 8)});
+        end
+        tick(reads + 10);
+
+        // partial writes to 16 distinct sectors, then a read, a full write and a read of each
+        for (int ch = 0; ch < 2; ch++) begin
+          for (int i = 0; i < 16; i++) begin
+            sector = {base + 26'(i / 8), 3'((i + round) % 8)};
+            write(ch, sector, random_data(), random_partial_mask());
+          end
+          for (int i = 0; i < 16; i++) begin
+            sector = {base + 26'(i / 8), 3'((i + round) % 8)};
+            read(ch, sector);
+            if (round >= 4) begin
+              write(ch, sector, random_data());
+              read(ch, sector);
+            end
+          end
+        end
+        tick(80);
+        $display("[%0d] round %0d: %0d and %0d requests waiting with read data held", now, round, sb.outstanding(0),
+                 sb.outstanding(1));
+        for (int ch = 0; ch < 2; ch++) set_controller(ch, 100, 100, 100, 10, 20);
+        wait_idle("after the held read data");
+      end
+      flush_and_check();
+      readback(32);
     endtask
 
     // Follow a miss, or a flush of a dirty line, with a request to the same line after each delay
@@ -1268,6 +1354,8 @@ module iecc_tb;
       end
       wait_idle("in case R10");
       flush_and_check();
+
+      merge_backlog();
 
       fill_races();
 
