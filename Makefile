@@ -114,12 +114,14 @@ partition-gate: partition-global-place
 partition-gate-run:
 	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl GATE_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=check_flow \
 	    $(if $(FLOW_SDC),FLOW_SDC=$(FLOW_SDC))
+# The keep-outs hold only after legalization, because the rows are cut around the macros, so the
+# check reads the detailed placement
 check-floorplan:
-	python3 scripts/check_floorplan.py --partition $(PARTITION_RESULTS)/3_3_place_gp.odb \
-	    $(if $(wildcard $(TOP_RESULTS)/3_3_place_gp.odb),--top $(TOP_RESULTS)/3_3_place_gp.odb)
+	python3 scripts/check_floorplan.py --partition $(PARTITION_RESULTS)/3_place.odb \
+	    $(if $(wildcard $(TOP_RESULTS)/3_place.odb),--top $(TOP_RESULTS)/3_place.odb)
 
 # Run what CI runs: the sources' checks, the partition through global placement with its gate,
-# the early sign-off checks of both levels and the floorplan check
+# the early sign-off checks of both levels, and the floorplan check on the partition's detailed placement
 ci:
 	signoff run signoff/iecc.toml --only lock,design,bench,mutants
 	$(MAKE) partition-gate
@@ -127,6 +129,7 @@ ci:
 	$(MAKE) views PARTITION_STAGE=3_3_place_gp
 	$(MAKE) top-synth PARTITION_STAGE=3_3_place_gp
 	signoff run signoff/iecc.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	$(MAKE) partition-place
 	$(MAKE) check-floorplan
 	bash tests/check_floorplan_bad.sh
 	bash tests/check_flow_bad.sh
