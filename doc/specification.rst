@@ -451,17 +451,23 @@ Budgets
 Figures set at the first synthesis
 ----------------------------------
 
+The first synthesis (run P1 in runs/, ``PAIRQ_DEPTH`` 16) gave 141,497 cells in the partition and 22,615 in the shell, far above the estimate of 50,000 over both levels. The pairing queue costs about 1,180 cells an entry in each channel, so no accepted depth comes near 50,000, and the smallest, 12, comes nearest. ``PAIRQ_DEPTH`` is therefore 12. At that depth every testbench run passes with the same rates as at 16 (reads 1,000, full writes to different lines 500 and the mixed stream 1,000 per 1,000 cycles), because the write-data slots stay at eight. The remaining excess comes from the storage that the channel needs at one request a cycle (queue write data, tracker, forwarding and line buffers), and the two-entry slice on every shell port.
+
 .. list-table:: Figures from the first synthesis
    :header-rows: 1
 
    * - figure
      - value
-   * - placed cells, both levels
-     - set at the first synthesis
+     - run
+   * - cells at synthesis, partition and shell
+     - 141,497 and 22,615
+     - P1, ``PAIRQ_DEPTH`` 16
    * - ``PAIRQ_DEPTH``
-     - set at the first synthesis
+     - 12
+     - chosen from P1
    * - die outline
-     - set at the first synthesis
+     - 362.88 x 183.6 um, always-on strip 20.25 um
+     - from P1 by ``scripts/floorplan_size.py``
 
 Verification
 ------------

@@ -1,7 +1,7 @@
 // ECC channel
 
 module ecc_channel #(
-    parameter int PAIRQ_DEPTH = 16
+    parameter int PAIRQ_DEPTH = 12
 ) (
     input  logic         clk,
     input  logic         rst_n,
