@@ -36,3 +36,13 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - not routed
      - 3,660 of shell cells at synthesis
      - First placement
+   * - P2
+     - ``iecc_ecc``
+     - detailed placement
+     - -32
+     - -1.73
+     - not read
+     - 1.77% of tiles
+     - not routed
+     - 26,680 with macros, 48% of the core
+     - CI run on the final commit
