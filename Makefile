@@ -19,7 +19,7 @@ VIEWS = build/flow/iecc_ecc/views
 # The top level takes the partition's views from this stage of the partition
 PARTITION_STAGE ?= 3_place
 
-.PHONY: help ci model signoff floorplan-size pin-order views check-floorplan
+.PHONY: help ci model prove signoff floorplan-size pin-order views check-floorplan
 help:
 	@echo "make ci                  what CI runs"
 	@echo "make partition-STAGE     partition flow up to STAGE (synth floorplan place cts route finish)"
@@ -29,7 +29,7 @@ help:
 	@echo "make check-floorplan     the floorplan and scan targets on the placed levels"
 	@echo "make power-sources       the sign-off power sources of both levels from their grids"
 	@echo "make ir-partition ir-top the early IR estimates of the placed levels"
-	@echo "make model | signoff"
+	@echo "make model | prove | signoff"
 
 # partition stages
 .PHONY: partition-synth partition-floorplan partition-place partition-global-place partition-cts partition-route partition-finish
@@ -136,6 +136,10 @@ ci:
 
 model:
 	$(MAKE) -C models
+
+# The SBY proofs of the codec and the remap, about 20 minutes, outside CI
+prove:
+	bash tests/formal/run.sh
 
 signoff:
 	@echo "make signoff: the full rebuild of both levels to GDS and their sign-off runs are not built yet"

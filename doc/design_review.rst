@@ -63,7 +63,7 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
      - function
      - The row ``g / 7`` reaches 9,586,980, which needs 24 bits. With a 23-bit row, address 0x3_8000_0000 aliases address 0.
      - ``mcN_cmd_row`` is 24 bits wide.
-     - ``+test=hazards``, case R10 (sectors at the top of the map, among them 0x1BFFFFFF, 0x1C000000 and 0x1FFFFFFF), the address vectors of the reference model that every run checks at its start. The formal proof of the remap is not in the repository yet. No model.
+     - ``+test=hazards``, case R10 (sectors at the top of the map, among them 0x1BFFFFFF, 0x1C000000 and 0x1FFFFFFF), the address vectors of the reference model that every run checks at its start, and the formal proof of the remap (``make prove``). No model.
    * - R11
      - sign-off
      - The partition, fed from the bump points through a grid that ends at M7, drops about 7.8% against its share of 0.6%.
