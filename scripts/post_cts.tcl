@@ -137,6 +137,134 @@ foreach choice $sram_choices {
     incr index
 }
 
+# Return the mean of a block's earliest and latest internal clock arrival at the slow corner, from
+# the rise values of min_clock_tree_path and max_clock_tree_path in its slow timing view. The mean
+# stands in for the block's register mean, which the view does not give.
+proc block_insertion {master_name} {
+    foreach lib_file $::env(SLOW_LIB_FILES) {
+        if {![string match "*${master_name}_slow.lib" $lib_file]} {
+            continue
+        }
+        set stream [open $lib_file]
+        set text [read $stream]
+        close $stream
+        set values {}
+        foreach kind {min_clock_tree_path max_clock_tree_path} {
+            set pattern {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)}
+            if {![regexp [string map [list KIND $kind] $pattern] $text -> value]} {
+                utl::error FLW 902 "post_cts: no $kind in $lib_file"
+            }
+            lappend values $value
+        }
+        return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    }
+    utl::error FLW 903 "post_cts: no slow view of $master_name in SLOW_LIB_FILES"
+}
+
+# Return the clock nets of the buffered tree from a root net, without the nets behind clock gates
+proc tree_nets {root} {
+    set nets {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Return the slow arrival at a net's first input pin
+proc net_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+        }
+    }
+    return ""
+}
+
+# Hang a hardened block's clock pin where its registers, the view's insertion delay behind the pin,
+# arrive with the top's registers. Where the top's tree is shorter than the block's insertion, put
+# delay buffers at the root of the top's tree instead, one at a time, until the top's register mean
+# is within half a buffer of the block's.
+set delay_cell BUFx12_ASAP7_75t_L
+set ::block_delay_buffers 0
+foreach entry $::block_clock_pins {
+    lassign $entry inst_name pin net_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin]
+    set insertion [block_insertion [[$inst getMaster] getName]]
+    set root [$block findNet $net_name]
+    $iterm connect $root
+    estimate_parasitics -placement
+    set block_pin_arrival [get_property [get_pins $inst_name/$pin] arrival_max_rise]
+    set register_mean [register_mean_arrival]
+    set target [expr {$register_mean - $insertion}]
+    if {$target > $block_pin_arrival} {
+        # The top's tree is the longer: move the pin down the tree to the net nearest the target
+        set best $root
+        set best_error [expr {abs($block_pin_arrival - $target)}]
+        foreach net [tree_nets $root] {
+            set arrival [net_arrival $net]
+            if {$arrival ne "" && abs($arrival - $target) < $best_error} {
+                set best $net
+                set best_error [expr {abs($arrival - $target)}]
+            }
+        }
+        $iterm disconnect
+        $iterm connect $best
+        estimate_parasitics -placement
+    } else {
+        # The block's insertion is the longer: delay the rest of the root's loads. A BUFx12 step
+        # is about 14 ps at the slow corner until one has been measured.
+        set step 0
+        set last_step_gain 14.0
+        set dbu [$block getDbUnitsPerMicron]
+        while {1} {
+            set block_pin_arrival [get_property [get_pins $inst_name/$pin] arrival_max_rise]
+            set register_mean [register_mean_arrival]
+            set shortfall [expr {$block_pin_arrival + $insertion - $register_mean}]
+            if {$shortfall < $last_step_gain / 2.0} {
+                break
+            }
+            if {$step >= 40} {
+                utl::error FLW 904 "post_cts: 40 delay buffers leave the top's registers $shortfall ps before $inst_name's"
+            }
+            set loads {}
+            foreach load [$root getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne $inst} {
+                    lappend loads [get_pins [$load getName]]
+                }
+            }
+            lassign [net_driver_location $root] x y
+            insert_buffer -buffer_cell $delay_cell -net [get_nets [$root getName]] -load_pins $loads \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clk_block_delay_$step -net_name clk_block_delay_net_$step
+            estimate_parasitics -placement
+            set last_step_gain [expr {[register_mean_arrival] - $register_mean}]
+            incr step
+        }
+        set ::block_delay_buffers $step
+    }
+    set block_pin_arrival [get_property [get_pins $inst_name/$pin] arrival_max_rise]
+    puts [format "post_cts: %s/%s on %s, %d delay buffers at the root; block registers at %.1f ps (pin %.1f + insertion %.1f) against the top's mean %.1f ps" \
+        $inst_name $pin [[$iterm getNet] getName] $::block_delay_buffers [expr {$block_pin_arrival + $insertion}] \
+        $block_pin_arrival $insertion [register_mean_arrival]]
+}
+
 # Re-read the SDC once the tree is built, so that the port budgets count from the tree's mean
 # clock arrival, then repair and legalize. The flow has unset SDC_FILE by now, so the path comes
 # under the project's own name.
@@ -151,7 +279,13 @@ report_clock_skew
 # with buffers alone the 50 ps hold of each SRAM input took 24,514 buffers and stopped at the
 # repair's buffer limit (run P3).
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-repair_timing_helper
+# A level may allow the repair more buffers than the default fifth of its instances
+# (MAX_REPAIR_BUFFER_PERCENT in its flow settings, with the reason there).
+if {[info exists ::env(MAX_REPAIR_BUFFER_PERCENT)]} {
+    repair_timing_helper -max_buffer_percent $::env(MAX_REPAIR_BUFFER_PERCENT)
+} else {
+    repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -28,5 +28,25 @@ foreach entry $::sram_clock_pins {
     puts "pre_cts:   $inst_name/$pin from $net_name"
 }
 
+# Take a hardened block's clock pin off too. With it on the net, the tree builder puts the block and
+# every clock gate on one macro tree and delays the register tree behind it, which at the top left
+# gated and free registers 70 ps apart and 424 ps of skew to the block's pin (run T1).
+# scripts/post_cts.tcl hangs the pin where the block's registers meet the top's.
+set ::block_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {![$master isBlock] || [string match fakeram* $master_name] || [string match fakeregfile* $master_name]} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    lappend ::block_clock_pins [list [$inst getName] clk [[$iterm getNet] getName]]
+    $iterm disconnect
+    puts "pre_cts: block clock pin [$inst getName]/clk taken off [lindex $::block_clock_pins end 2]"
+}
+
 # Split the clock gates by placement, before the tree is built
 source $::env(PROJECT_ROOT)/scripts/split_clock_gates.tcl

@@ -35,4 +35,14 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/scripts/join_ground.tcl
 # placement
 export PLACE_DENSITY = 0.60
 
+# clock tree
+# Hold repair after the tree needs about 5,100 buffers at the top, a fifth of its instances, and
+# stopped there at the repair's default limit (RSZ-0060, run T1). Most are on the fabric inputs,
+# whose hold budget is 0 ps at the registers' mean arrival, and on scan-shift paths between gated
+# and free branches of the tree.
+export MAX_REPAIR_BUFFER_PERCENT = 40
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/scripts/final_report_rc.tcl
+
 include $(PROJECT_ROOT)/flow/stages.mk
