@@ -4,6 +4,7 @@
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(STAGE_RESULTS)/1_2_yosys.v: $(SYNTH_SCRIPT)
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(PIN_ORDER_FILE)
+$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SDC) $(PROJECT_ROOT)/constraints/flow_tree.sdc $(PROJECT_ROOT)/scripts/split_clock_gates.tcl
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)

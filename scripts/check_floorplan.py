@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold the placed design and the flow's settings to the floorplan and scan targets."""
 
+import math
 import argparse
 import json
 import os
@@ -18,6 +19,8 @@ MAX_CHAIN = 1500
 PIN_LAYERS = {"M3", "M5", "M7"}
 SIGNAL_LAYERS = [f"M{number}" for number in range(1, 8)]
 EDGE = 0.01
+# the least common multiple of the M5 (0.048 um) and M7 (0.064 um) track pitches
+PIN_TRACK_STEP = 0.192
 # place_macro moves a macro onto its pins' tracks, up to this far from where it was asked
 TRACK_SNAP = 0.1
 
@@ -200,6 +203,8 @@ def check_top(verdict, facts, partition, settings, pin_order):
         return
     block = blocks[0]
     origin = [float(value) for value in settings["ECC_ORIGIN"].split()]
+    # scripts/place_partition.tcl takes the origin's x down to a multiple of the M5 and M7 pitches
+    origin[0] = math.floor(origin[0] / PIN_TRACK_STEP + 1e-6) * PIN_TRACK_STEP
     verdict.judge(abs(block["box"][0] - origin[0]) <= EDGE and abs(block["box"][1] - origin[1]) <= EDGE,
                   f"{level}: the partition stands at its origin {origin}")
     strip = core[3] - block["box"][3]

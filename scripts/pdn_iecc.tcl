@@ -43,7 +43,11 @@ add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch 0.114
 # Join the partition's M7 supply straps from M8 straps across its whole outline
 define_pdn_grid -name partition -macro -instances u_ecc -voltage_domains CORE -grid_over_boundary -halo {0 0 0 0}
 add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -nets {VDD_ECC VSS}
-bump_straps partition [lindex $::env(ECC_ORIGIN) 0] VDD_ECC
+# The macro grid counts from the block's placed origin, which scripts/place_partition.tcl may have
+# moved from the floorplan's onto the pin tracks
+set ecc_block [ord::get_db_block]
+set ecc_origin_x [expr {double([lindex [[$ecc_block findInst u_ecc] getLocation] 0]) / [$ecc_block getDbUnitsPerMicron]}]
+bump_straps partition $ecc_origin_x VDD_ECC
 
 # Mesh M9 over the rest of the partition too, so that the current spreads on M9 as well as on M8
 add_pdn_stripe -grid partition -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -nets {VDD_ECC VSS}
