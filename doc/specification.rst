@@ -418,7 +418,7 @@ Every bus pin is on the north edge, because the block sits beside a reused chann
 
 Channel 0's pins are in the west half and channel 1's in the east half. Within a channel, each of the 32 byte lanes holds its four data bytes side by side, in the order request data, write data, read data, response data. Address, tag, mask, flags and handshakes stand between the lanes at the middle of each half. The clock, reset, power-control and scan pins stand at the middle of the edge, between the two channels. The partition's north pins line up under the top-level pins they connect to, so each wire runs straight down through the strip.
 
-The partition's pins lie on its own M5 and M7 tracks, and both levels lay their tracks from the same offsets, so the partition's origin stands on a multiple of both pitches (0.192 um) at the top. The top's placement script takes the floorplan's origin down to that step; off it, the top's router finds no access to the partition's M7 pins.
+The partition's pins lie on its own M3, M5 and M7 tracks, and both levels lay their tracks from the same offsets, so the partition's origin stands on a multiple of the three pitches (0.576 um) at the top. The top's placement script takes the floorplan's origin down to that step, from 2.16 um to 1.728 um; off it, the top's router finds no access to some of the partition's pins.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~

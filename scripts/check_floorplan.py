@@ -19,8 +19,8 @@ MAX_CHAIN = 1500
 PIN_LAYERS = {"M3", "M5", "M7"}
 SIGNAL_LAYERS = [f"M{number}" for number in range(1, 8)]
 EDGE = 0.01
-# the least common multiple of the M5 (0.048 um) and M7 (0.064 um) track pitches
-PIN_TRACK_STEP = 0.192
+# the least common multiple of the M3 (0.036 um), M5 (0.048 um) and M7 (0.064 um) track pitches
+PIN_TRACK_STEP = 0.576
 # place_macro moves a macro onto its pins' tracks, up to this far from where it was asked
 TRACK_SNAP = 0.1
 
@@ -203,7 +203,7 @@ def check_top(verdict, facts, partition, settings, pin_order):
         return
     block = blocks[0]
     origin = [float(value) for value in settings["ECC_ORIGIN"].split()]
-    # scripts/place_partition.tcl takes the origin's x down to a multiple of the M5 and M7 pitches
+    # scripts/place_partition.tcl takes the origin's x down to a multiple of the M3, M5 and M7 pitches
     origin[0] = math.floor(origin[0] / PIN_TRACK_STEP + 1e-6) * PIN_TRACK_STEP
     verdict.judge(abs(block["box"][0] - origin[0]) <= EDGE and abs(block["box"][1] - origin[1]) <= EDGE,
                   f"{level}: the partition stands at its origin {origin}")

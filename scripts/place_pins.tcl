@@ -8,9 +8,33 @@ set dbu [$block getDbUnitsPerMicron]
 set level $::env(PIN_LEVEL)
 set column [expr {$level eq "top" ? 1 : 2}]
 lassign $::env(TOP_CORE_AREA) core_x0 core_y0 core_x1 core_y1
-set origin_x [expr {$level eq "top" ? 0.0 : [lindex $::env(ECC_ORIGIN) 0]}]
 set pin_layers {M3 M5 M7}
 set pin_depth 0.4
+
+# The top places the partition at the floorplan's origin taken down to a multiple of the pin
+# layers' pitches (scripts/place_partition.tcl), so the top's pins move west by the same step
+proc pin_track_step {block layer_names} {
+    set step 1
+    foreach layer_name $layer_names {
+        set grid [$block findTrackGrid [[$block getTech] findLayer $layer_name]]
+        set pitch [lindex [$grid getGridPatternX 0] 2]
+        set a $step
+        set b $pitch
+        while {$b != 0} {
+            lassign [list $b [expr {$a % $b}]] a b
+        }
+        set step [expr {$step * $pitch / $a}]
+    }
+    return $step
+}
+set ecc_x [lindex $::env(ECC_ORIGIN) 0]
+if {$level eq "top"} {
+    set step [pin_track_step $block $pin_layers]
+    set placed_x [expr {double(int(round($ecc_x * $dbu)) / $step * $step) / $dbu}]
+    set origin_x [expr {$ecc_x - $placed_x}]
+} else {
+    set origin_x $ecc_x
+}
 
 # slots
 set slots {}

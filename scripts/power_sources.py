@@ -2,11 +2,12 @@
 """Power sources of both levels for sign-off's drop analysis, from their floorplans."""
 
 import argparse
+import math
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import ROOT, facts_of  # noqa: E402
+from check_floorplan import PIN_TRACK_STEP, ROOT, facts_of  # noqa: E402
 
 PAD_HALF = 8.0
 PAD_POINTS = (-6.0, -3.0, 0.0, 3.0, 6.0)
@@ -41,6 +42,12 @@ def bump_sources(straps, floorplan):
                     if box[1] <= y <= box[3]:
                         sources[net].append(("M9", round(x, 3), round(y, 3)))
     return sources
+
+
+def placed_origin(origin):
+    """The partition's origin in the top: scripts/place_partition.tcl takes the floorplan's x down to
+    a multiple of the M3, M5 and M7 track pitches (0.036, 0.048 and 0.064 um)."""
+    return [math.floor(origin[0] / PIN_TRACK_STEP + 1e-6) * PIN_TRACK_STEP, origin[1]]
 
 
 def crossing_sources(partition_straps, top_straps, origin):
@@ -82,7 +89,7 @@ def main():
     write_sources(os.path.join(ROOT, "signoff", "iecc.sources.toml"), bump_sources(top["straps"], floorplan),
                   "Bump points of the top level")
     write_sources(os.path.join(ROOT, "signoff", "iecc_ecc.sources.toml"),
-                  crossing_sources(partition["straps"], top["straps"], floorplan["ECC_ORIGIN"]),
+                  crossing_sources(partition["straps"], top["straps"], placed_origin(floorplan["ECC_ORIGIN"])),
                   "The partition's feed points, where the top level's M8 straps cross its M7 straps")
 
 
