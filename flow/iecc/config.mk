@@ -18,6 +18,8 @@ export FLOW_SDC = $(PROJECT_ROOT)/constraints/iecc_flow.sdc
 export SDC_FILE = $(FLOW_SDC)
 export ADDITIONAL_LEFS = $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/iecc_ecc_slow.lib
+# The partition's layout goes into the top's GDS, so the merge waits for the partition's GDS
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/iecc_ecc/results/asap7/iecc_ecc/base/6_final.gds
 LEVEL_SLOW_LIBS = $(PARTITION_VIEWS)/iecc_ecc_slow.lib
 LEVEL_FAST_LIBS = $(PARTITION_VIEWS)/iecc_ecc_fast.lib
 
