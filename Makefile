@@ -52,6 +52,25 @@ partition-route:
 partition-finish:
 	$(PARTITION_FLOW) finish
 
+# Slew and hold ECO on a routed level: repair on extracted parasitics, route what changed, then the
+# flow's final report and GDS again. The hold margin covers the 4 to 6 ps by which hold inside a
+# block reads worse in flat timing than alone; the slew margin (percent) covers the difference
+# between the flow's extraction and sign-off's.
+# Not in working order yet: its one trial, on the routed top of run T2, added 9 buffers on 7 slew
+# misses, and the detailed route that followed stood at 369,284 violations after 30% of its first
+# iteration, so it was stopped and nothing was written.
+ECO_HOLD_MARGIN ?= 8
+ECO_SLEW_MARGIN ?= 10
+.PHONY: partition-eco top-eco
+partition-eco:
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/eco_repair.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) RUN_LOG_NAME_STEM=eco_repair
+	@grep -q "^eco_repair: wrote" build/flow/iecc_ecc/logs/asap7/iecc_ecc/base/eco_repair.log || { echo "partition-eco: the ECO did not write its database"; exit 1; }
+	$(PARTITION_FLOW) do-6_report do-gds
+top-eco:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/eco_repair.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) RUN_LOG_NAME_STEM=eco_repair
+	@grep -q "^eco_repair: wrote" build/flow/iecc/logs/asap7/iecc/base/eco_repair.log || { echo "top-eco: the ECO did not write its database"; exit 1; }
+	$(TOP_FLOW) do-6_report do-gds
+
 # Write each corner's view in a session of its own, then the abstract with the slow one
 views: $(VIEWS)/iecc_ecc_slow.lib $(VIEWS)/iecc_ecc_typ.lib $(VIEWS)/iecc_ecc_fast.lib
 $(VIEWS)/iecc_ecc_typ.lib: $(PARTITION_RESULTS)/$(PARTITION_STAGE).odb scripts/write_views.tcl

@@ -66,3 +66,33 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - not routed
      - 30,300 with macros, 54.6% of the core
      - Partition to global route on the frozen channel
+   * - P5
+     - ``iecc_ecc``
+     - global route; detailed routing running
+     - -19.8
+     - -0.066
+     - -10.2 in the report after global routing (+20.0 at the repair's end)
+     - global route 0 on every layer
+     - not routed
+     - 30,440 with macros, 54.8% of the core
+     - Partition on the frozen RTL
+   * - T1
+     - ``iecc``
+     - clock tree (T1a, partition views after global route); global route (T1b, views after placement)
+     - -13.3 after the tree, only at ``u_ecc/scan_en`` (T1a)
+     - not read
+     - +20.0 after the tree (T1a)
+     - global route 0 on every layer (T1b)
+     - not routed
+     - not read
+     - Top-level trials on early partition views
+   * - T2
+     - ``iecc``
+     - detailed route and final report, on the partition's views after global routing (P5); GDS merge waits for the partition
+     - -16.1 by the flow (only at ``u_ecc/scan_en``); +71.2 by ``signoff --only timing,layout``
+     - -0.016 by the flow
+     - +15.0 by ``signoff``
+     - global route 0 on every layer
+     - 0 after detailed routing
+     - 4,759 of shell cells (``signoff``)
+     - Top level routed on the partition's global-route views

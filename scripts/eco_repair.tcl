@@ -1,0 +1,117 @@
+# Slew and hold ECO on a routed level
+#
+# Reads the level's final database, extracts it, repairs the slew misses and then the hold misses
+# that the extracted parasitics show, and routes only what changed. It writes the result as the
+# flow's 6_1_fill.odb, from which 'make do-6_report do-gds' writes the final database, netlist,
+# parasitics and GDS again. The steps follow 'signoff help closing', section ECOs.
+#
+# Not in working order yet: on the routed top of run T2 the repair and the reroute list worked
+# (9 buffers, 15 nets), but the detailed route after the incremental global route stood at
+# 369,284 violations after 30% of its first iteration, as if every net were routed again over its
+# old wires, and the run was stopped before it wrote anything.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set slew_margin $::env(ECO_SLEW_MARGIN)
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+}
+if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+# The cells that the flow's repairs may use: the flow's list, less the kit's delay cells, which
+# the clock-tree stage frees for hold repair too (scripts/post_cts.tcl)
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+
+# Extracted parasitics, read into each corner
+proc extract_into_corners {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/eco_repair.spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+extract_into_corners
+puts "eco_repair: before the repair"
+report_tns
+report_worst_slack -min
+report_worst_slack -max
+
+# What stands before the repair
+set before_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+# Slew first, with a margin against the sign-off tool's own extraction, then hold
+repair_design -slew_margin $slew_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+
+# Only new and resized cells move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+puts "eco_repair: [llength $changed] cells new or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before_masters [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+
+# Route again every net on a changed cell, and the supply connections of the new cells
+set nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco_repair: [dict size $nets] nets to route again"
+global_connect
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+    error "eco_repair: the design has unrouted nets after the ECO"
+}
+
+# Fill and the result, as the flow's fill stage writes it
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+extract_into_corners
+puts "eco_repair: after the repair and routing"
+report_tns
+report_worst_slack -min
+report_worst_slack -max
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco_repair: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
