@@ -50,7 +50,7 @@ The picture shows the routed top: the always-on strip along the north edge with 
    * - power, ir
      - could not run: the partition has no final GDS
 
-The flow's own repair, on its own extraction of the same database with a 10% slew margin, found only 7 slew misses, so sign-off's and the flow's slews differ on these nets; the cause was not found in this run.
+The worst pin is the B2 input of an AO222x2 driven alone by an AO32x1 (SLVT) in the response path; the scan-enable pins share one net of 91 pins from a BUFx5. The flow's own repair, on its own extraction of the same database with a 10% slew margin, found only 7 slew misses, so sign-off's and the flow's slews differ on these nets; the cause was not found in this run.
 
 What the tools printed::
 
