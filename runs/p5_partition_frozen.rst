@@ -68,4 +68,4 @@ Detailed routing was still running when this record was written. Its first itera
     eolKeepOut           0      0  15195      0   3551      0   2720      0    279      0     27      0      9
     [INFO DRT-0267] cpu time = 08:45:32, elapsed time = 01:11:32, memory = 37186.84 (MB), peak = 39347.67 (MB)
 
-The second iteration stood at 40,468 violations after 70% of its pass, an hour in. At this rate the partition's detailed routing takes three to four hours on eight threads, against the notes' 50 minutes for a flat 59,000 cells; why the first iteration leaves so many violations on M2 and M3 was not looked into.
+The second iteration (DRT's iteration 1) ended at 14,436 violations after about an hour and three quarters, and the third had begun when this record was written. At this rate the partition's detailed routing takes three to four hours on eight threads, against the notes' 50 minutes for a flat 59,000 cells; why the first iteration leaves so many violations on M2 and M3 was not looked into.
