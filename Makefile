@@ -52,13 +52,11 @@ partition-route:
 partition-finish:
 	$(PARTITION_FLOW) finish
 
-# Slew and hold ECO on a routed level: repair on extracted parasitics, route what changed, then the
-# flow's final report and GDS again. The hold margin covers the 4 to 6 ps by which hold inside a
-# block reads worse in flat timing than alone; the slew margin (percent) covers the difference
-# between the flow's extraction and sign-off's.
-# Not in working order yet: its one trial, on the routed top of run T2, added 9 buffers on 7 slew
-# misses, and the detailed route that followed stood at 369,284 violations after 30% of its first
-# iteration, so it was stopped and nothing was written.
+# Slew and hold ECO on a routed level: repair on parasitics read from a file (sign-off's, one SPEF a
+# corner, with ECO_SPEF_DIR, ECO_SPEF_SLOW and ECO_SPEF_FAST; else the flow's 6_final.spef), route
+# what changed, then the flow's final report and GDS again. The hold margin covers the 4 to 6 ps
+# by which hold inside a block reads worse in flat timing than alone; the slew margin (percent)
+# covers the difference between the flow's extraction and sign-off's.
 ECO_HOLD_MARGIN ?= 8
 ECO_SLEW_MARGIN ?= 10
 .PHONY: partition-eco top-eco

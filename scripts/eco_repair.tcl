@@ -1,14 +1,17 @@
 # Slew and hold ECO on a routed level
 #
-# Reads the level's final database, extracts it, repairs the slew misses and then the hold misses
-# that the extracted parasitics show, and routes only what changed. It writes the result as the
-# flow's 6_1_fill.odb, from which 'make do-6_report do-gds' writes the final database, netlist,
-# parasitics and GDS again. The steps follow 'signoff help closing', section ECOs.
+# Reads the level's final database with parasitics from a file, repairs the slew misses and then
+# the hold misses that those parasitics show, and routes only what changed. It writes the result as
+# the flow's 6_1_fill.odb, from which 'make do-6_report do-gds' writes the final database,
+# netlist, parasitics and GDS again. The steps follow 'signoff help closing', section ECOs.
 #
-# Not in working order yet: on the routed top of run T2 the repair and the reroute list worked
-# (9 buffers, 15 nets), but the detailed route after the incremental global route stood at
-# 369,284 violations after 30% of its first iteration, as if every net were routed again over its
-# old wires, and the run was stopped before it wrote anything.
+# The parasitics are sign-off's own, one SPEF for each corner in ECO_SPEF_DIR (named
+# ECO_SPEF_<corner> for each of the flow's corners), or else the flow's 6_final.spef for every
+# corner. They are read, never extracted here before the route: extract_parasitics changes the
+# routed wires in the database. On the flow's small example design, a detailed route after it in
+# the same session reported about fifty nets that the ECO had not touched with pins outside their
+# guides ("pin not visited"), and with the SPEF read instead it routed clean. The earlier version
+# of this script, which extracted first, stood at 369,284 violations on the top of run T2.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -27,17 +30,21 @@ if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
-# Extracted parasitics, read into each corner
-proc extract_into_corners {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/eco_repair.spef
-    write_spef $spef
+# Parasitics from a file, read into each corner
+proc read_corner_parasitics {} {
     foreach corner $::env(CORNERS) {
+        set spef $::env(RESULTS_DIR)/6_final.spef
+        if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
+            set spef $::env(ECO_SPEF_DIR)/$::env(ECO_SPEF_[string toupper $corner])
+        }
+        if {![file exists $spef]} {
+            error "eco_repair: no parasitics at $spef"
+        }
+        puts "eco_repair: $corner parasitics from $spef"
         read_spef -corner $corner $spef
     }
 }
-extract_into_corners
+read_corner_parasitics
 puts "eco_repair: before the repair"
 report_tns
 report_worst_slack -min
@@ -103,15 +110,23 @@ if {![design_is_routed]} {
     error "eco_repair: the design has unrouted nets after the ECO"
 }
 
-# Fill and the result, as the flow's fill stage writes it
+# Fill and the result, as the flow's fill stage writes it, written before any extraction
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-extract_into_corners
-puts "eco_repair: after the repair and routing"
-report_tns
-report_worst_slack -min
-report_worst_slack -max
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "eco_repair: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+
+# Timing after the ECO on the flow's extraction, for the log only
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco_repair.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+puts "eco_repair: after the repair and routing, on the flow's extraction"
+report_tns
+report_worst_slack -min
+report_worst_slack -max
