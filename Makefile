@@ -24,6 +24,7 @@ help:
 	@echo "make ci                  what CI runs"
 	@echo "make partition-STAGE     partition flow up to STAGE (synth floorplan place cts route finish)"
 	@echo "make top-STAGE           top-level flow up to STAGE, after the partition's views"
+	@echo "make top-refinish        the routed top's fill, report and GDS again on new partition views"
 	@echo "make views               the partition's timing views and abstract from $(PARTITION_STAGE)"
 	@echo "make floorplan-size      die and core of both levels from their first synthesis"
 	@echo "make check-floorplan     the floorplan and scan targets on the placed levels"
@@ -101,6 +102,13 @@ top-route: views
 	$(TOP_FLOW) route
 top-finish: views
 	$(TOP_FLOW) finish
+
+# Finish the routed top again on the partition's current views, without rebuilding its layout.
+# From the tree stage on, the partition's abstract obstructs M1 to M7 over its whole area and its
+# pins do not move, so a top routed on earlier views stands, and only its timing and GDS change.
+.PHONY: top-refinish
+top-refinish:
+	$(TOP_FLOW) do-finish do-gds
 
 # floorplan inputs
 floorplan-size: partition-synth top-synth

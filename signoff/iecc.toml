@@ -1,6 +1,8 @@
 # Top level: the always-on shell, with the ECC partition as a hardened block
 include = ["signoff/iecc.limits.toml", "signoff/iecc.sources.toml"]
 design = "design.json"
+# About 150,000 instances in the partition, and the two levels flat at the top
+patience = 4
 
 [files]
 synth = "build/flow/iecc/results/asap7/iecc/base/1_2_yosys.v"

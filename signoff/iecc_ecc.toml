@@ -1,6 +1,8 @@
 # ECC partition
 include = ["signoff/iecc_ecc.limits.toml", "signoff/iecc_ecc.sources.toml"]
 design = "designs/iecc_ecc.json"
+# About 150,000 instances in the partition, and the two levels flat at the top
+patience = 4
 
 [files]
 synth = "build/flow/iecc_ecc/results/asap7/iecc_ecc/base/1_2_yosys.v"
