@@ -76,6 +76,16 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - not routed
      - 30,440 with macros, 54.8% of the core
      - Partition on the frozen RTL
+   * - P6
+     - ``iecc_ecc``
+     - global route (stopped there)
+     - -19.8
+     - -0.066
+     - +20.0 at the global-route repair's end
+     - global route 0 on every layer
+     - not routed
+     - as P5
+     - Partition rebuilt to global routing, and where its time goes
    * - T1
      - ``iecc``
      - clock tree (T1a, partition views after global route); global route (T1b, views after placement)
