@@ -106,3 +106,13 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0 after detailed routing
      - 4,759 of shell cells (``signoff``)
      - Top level routed on the partition's global-route views
+   * - T3
+     - ``iecc``
+     - detailed route, fourth iteration at the stop, on the partition's views after the tree (P6)
+     - -68.5 after detailed placement (from ``scan_en``; -10.5 from the partition)
+     - -9.30 after detailed placement
+     - +20.0 at the global-route repair's end
+     - global route 0 on every layer
+     - 1,583 after the third iteration
+     - not read
+     - Top level routed on the partition's tree-stage views
