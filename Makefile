@@ -121,10 +121,15 @@ pin-order:
 .PHONY: power-sources ir-partition ir-top
 power-sources:
 	python3 scripts/power_sources.py $(PARTITION_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
+# IR_GRID names a trial grid that replaces the partition's own on its placement (scripts/grid_trials),
+# with its results in IR_PARTITION_DIR
+IR_PARTITION_DIR ?= build/flow/iecc_ecc/ir
+IR_GRID ?=
 ir-partition:
 	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/early_ir.tcl IR_STAGE=3_place CORNERS=typ \
-	    'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(LEVEL_SLOW_LIBS)' IR_DIR=$(CURDIR)/build/flow/iecc_ecc/ir \
-	    IR_SOURCES=$(CURDIR)/signoff/iecc_ecc.sources.toml IR_LIMIT_PCT=0.6 RUN_LOG_NAME_STEM=early_ir
+	    'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(LEVEL_SLOW_LIBS)' IR_DIR=$(CURDIR)/$(IR_PARTITION_DIR) \
+	    $(if $(IR_GRID),IR_GRID_TCL=$(CURDIR)/$(IR_GRID)) \
+	    IR_SOURCES=$(CURDIR)/signoff/iecc_ecc.sources.toml IR_LIMIT_PCT=0.6 RUN_LOG_NAME_STEM=early_ir$(if $(IR_GRID),_$(basename $(notdir $(IR_GRID))))
 ir-top:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/early_ir.tcl IR_STAGE=3_place CORNERS=typ \
 	    'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(VIEWS)/iecc_ecc_typ.lib' IR_DIR=$(CURDIR)/build/flow/iecc/ir \

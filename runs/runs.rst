@@ -116,3 +116,13 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 1,583 after the third iteration
      - not read
      - Top level routed on the partition's tree-stage views
+   * - G1
+     - ``iecc_ecc``
+     - early IR estimate on P6's placement with trial grids
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - as P5
+     - Partition grid trials on one placement

@@ -8,6 +8,38 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(IR_STAGE).odb
+
+# A trial grid in place of the level's own (IR_GRID_TCL), to compare grids on one placement
+if {[info exists ::env(IR_GRID_TCL)] && $::env(IR_GRID_TCL) ne ""} {
+    pdngen -ripup
+    pdngen -reset
+    source $::env(IR_GRID_TCL)
+    pdngen
+    puts "early_ir: grid of $::env(IR_GRID_TCL)"
+}
+
+# Count the via stacks from the cell rails up to the first strap layer, which block M3 and M4
+set stacks 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            if {[string match -nocase "VIA23*" [$via getName]]} {
+                incr stacks
+            }
+        }
+    }
+}
+puts "early_ir: $stacks via stacks from M2 up"
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
