@@ -126,3 +126,23 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - not routed
      - as P5
      - Partition grid trials on one placement
+   * - P7
+     - ``iecc_ecc``
+     - detailed route: full route stopped in its second iteration; first pass capped at one iteration
+     - as P6
+     - as P6
+     - as P6
+     - global route 0 on every layer
+     - 68,936 after the first iteration
+     - as P5
+     - Partition detailed routing: full route stopped, first pass with a capped route
+   * - T4
+     - ``iecc``
+     - detailed route, final database and ECO trial, on the partition's views after the tree (P6); no GDS
+     - +65.1 by ``signoff --only timing``
+     - 0
+     - -6.9 at SS, one scan input, by ``signoff``
+     - global route 0 on every layer
+     - 0 after detailed routing
+     - not read
+     - Top level routed to the end, timed by sign-off, and a first ECO

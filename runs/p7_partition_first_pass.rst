@@ -1,0 +1,30 @@
+Partition detailed routing: full route stopped, first pass with a capped route
+================================================================================
+
+Run P7 starts from run P6's global-route database of the partition (frozen RTL 9896b8c, flow of commit 4af15c2; the later commits up to 3e98a8e change no input of the partition's stages up to global routing) and routes it in detail. It ran beside the top's routing (run T4, four threads).
+
+Full route, stopped
+-------------------
+
+``make partition-route NUM_CORES=12`` repeated P5's first iteration to the violation: 68,936 violations after 1 hour 52 minutes (18 hours 47 minutes of processor time), with memory at 40.5 GB. With the top's 11 GB beside it, the machine's 47 GB were full and up to 23 GB went to swap. The second iteration stood at 20% after 38 minutes, which puts its end some three hours after its start and the whole route past the end of this working session, so the run was stopped. The first iteration's violations, by layer::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      2      0      0      0      1      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0      0   1065      0    737      0    136      0     60      0
+    EOL                  0      0   2837      0   1237      0    534      0     67      0      4      0      3
+    Metal Spacing      162      0   1406      0   9376      0   1090      0    745      0     94      0     10
+    Recheck             32      0   8898      0   6536      0   2075      0    449      0     71      0      5
+    Short                0      2   5217    242   1809    159    898    141    686     36    287      7     39
+    eolKeepOut           0      0  15195      0   3551      0   2720      0    279      0     27      0      9
+
+Nine in ten are on M2 and M3, as in P5. Run G1 counts 76,179 via stacks from the M2 rails to the M5 straps in this grid, each with pads on M3 and M4, and shows that the grid cannot simply be made sparser without breaking the 0.6% drop limit.
+
+First pass with a capped route
+------------------------------
+
+To give the partition a GDS and a sign-off run, however dirty, within the session, the route was capped. ``flow/stages.mk`` now records ``DETAILED_ROUTE_END_ITERATION`` in a file that the route stage depends on, so that a capped route and a full route are never taken for one another.
+
+- ``DETAILED_ROUTE_END_ITERATION=1`` runs the router's iterations 0 and 1, not iteration 0 alone: the cap names the last iteration. The first iteration again ended at 68,936 violations (1 h 32 min) and the run was stopped when the second began.
+- ``make partition-route NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=0`` routes the first iteration alone. It was running when this record was written.
+
+A database routed this way keeps the first iteration's violations (68,936 in P5 and in both runs here), so its DRC, LVS and routing checks will fail by the thousand, and its parasitics carry the shorts. It serves to find every other failure of the partition's sign-off, not to close it.

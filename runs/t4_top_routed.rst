@@ -1,0 +1,73 @@
+Top level routed to the end, timed by sign-off, and a first ECO
+================================================================
+
+Run T4 takes run T3's global route of the top level ``iecc`` (on the partition's views from run P6's tree stage) through detailed routing to the end, with the flow of commit 3e98a8e, on four threads beside the partition's routing (``make top-route PARTITION_STAGE=4_cts NUM_CORES=4``). It then writes the final database without GDS, because the GDS merge needs the partition's GDS (``do-finish`` of the flow on three threads), runs ``signoff run signoff/iecc.toml --only timing`` on it, and tries the ECO stage for the first time on this design.
+
+.. image:: pictures/t4_iecc_route.png
+   :width: 600
+
+The picture shows the routed top: the always-on strip along the north edge, routed on M2 to M7, and the partition below as one block under the top's supply straps.
+
+Detailed routing
+----------------
+
+The router repeated T3's first three iterations to the violation (11,429, 2,019 and 1,583), and ended with none after seven iterations in 4 hours 13 minutes (15 hours 14 minutes of processor time, peak 11.0 GB). The first three iterations, which reroute every net, took 3 h 16 min of the time; the fourth took 32 min and the last three 25 min.
+
+.. list-table:: Detailed-routing iterations of run T4 (four threads)
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time
+   * - 0
+     - 11,429
+     - 53 min
+   * - 1
+     - 2,019
+     - 87 min
+   * - 2
+     - 1,583
+     - 55 min
+   * - 3
+     - 89
+     - 32 min
+   * - 4 and 5
+     - 8
+     - 3 min
+   * - 6
+     - 0
+     - 21 min
+
+Sign-off timing
+---------------
+
+``signoff run signoff/iecc.toml --only timing --out build/signoff_t4`` read the final database with its own extraction and the partition's Liberty views from P6's tree stage, in all three modes at SS, TT and FF.
+
+.. list-table:: Sign-off timing of run T4 (before the ECO)
+   :header-rows: 1
+
+   * - item
+     - result
+   * - setup at SS
+     - +65.1 ps (``ecc_on``), +70.8 ps (``ecc_off``), +8.8 ns (``shift``): met in every mode and corner
+   * - hold
+     - -6.9 ps at SS, -4.4 ps at TT, -2.2 ps at FF, one endpoint in every mode: ``scan_in[5]`` to ``g_channel[0].u_ports/u_req/skid_data_q[322]`` (its scan input)
+   * - slew (limit 320 ps from Liberty)
+     - 110 pins over at SS, worst 471.6 ps at ``g_channel[0].u_rsp/_4726_/B2``; 54 at TT and 65 at FF, worst 383.5 ps at the scan-enable pins of ``g_channel[0].u_ports/u_rsp``
+   * - parasitics, corners
+     - pass
+
+The flow's own final report on its own extraction gives the same slews: 110 pins over at SS, worst 471.58 ps at the same pin. The earlier gap between the two (run T2: 132 pins by sign-off, 7 by the flow) is therefore not a difference of extraction on this run. The flow repairs slew only before detailed routing, on estimated wires, and has no repair after it; every pin over the limit here lies on a net whose routed wire is longer or more resistive than its estimate.
+
+First ECO on this design
+------------------------
+
+``make top-eco ECO_SPEF_DIR=build/eco_spef_t4 ECO_SPEF_SLOW=SS.spef ECO_SPEF_FAST=FF.spef NUM_CORES=3`` read sign-off's parasitics (copied out of the sign-off folder) and repaired. Its slew repair found only 3 slew misses, not 110, and its log shows why::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [INFO RSZ-0034] Found 3 slew violations.
+    [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+    [INFO RSZ-0046] Found 1 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+
+``repair_design`` and ``repair_timing`` do not judge by the parasitics that ``read_spef`` gives the timer: with no ``estimate_parasitics`` in the session they fall back to wire-load models, which have no wire resistance. The stage as written therefore repairs hold, whose misses it does see, but not the slew misses of routed wires.
