@@ -1,15 +1,14 @@
 # Slew and hold ECO on a routed level
 #
-# Reads the level's final database with parasitics from a file, repairs the slew misses and then
-# the hold misses, and routes only what changed. It writes the result as
+# Reads the level's final database with parasitics from a file, repairs the hold misses and then
+# the slew misses, and routes only what changed. It writes the result as
 # the flow's 6_1_fill.odb, from which 'make do-6_report do-gds' writes the final database,
 # netlist, parasitics and GDS again. The steps follow 'signoff help closing', section ECOs.
 #
-# The repairs themselves judge by parasitics estimated from the global routes, because the resizer
-# does not use the timer's parasitics from read_spef (see below); the SPEF gives the figures before
-# the repair. The parasitics are sign-off's own, one SPEF for each corner in ECO_SPEF_DIR (named
-# ECO_SPEF_<corner> for each of the flow's corners), or else the flow's 6_final.spef for every
-# corner. They are read, never extracted here before the route: extract_parasitics changes the
+# The hold repair judges by the SPEF, and the slew repair by parasitics estimated from the global
+# routes, because the resizer does not use the timer's parasitics for slew (see below). The
+# parasitics are sign-off's own, one SPEF for each corner in ECO_SPEF_DIR (named ECO_SPEF_<corner>
+# for each of the flow's corners), or else the flow's 6_final.spef for every corner. They are read, never extracted here before the route: extract_parasitics changes the
 # routed wires in the database. On the flow's small example design, a detailed route after it in
 # the same session reported about fifty nets that the ECO had not touched with pins outside their
 # guides ("pin not visited"), and with the SPEF read instead it routed clean. The earlier version
@@ -60,17 +59,21 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# The repairs judge by the resizer's own parasitics, not by the timer's: without an estimate they
-# fall back to wire-load models (EST-0027), which have no wire resistance, and on the top of run
-# T4 they then saw 3 of the 110 slew misses. Estimated from the global routes, the misses read
-# 113 where the SPEF gave 128, and one repair_design left 40.
+
+# Hold first, on the SPEF. The timer judges hold by the parasitics that read_spef gave it, and on
+# the top of run T4 it found there the one miss (-6.9 ps at SS) that an estimate from the global
+# routes does not show.
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+
+# Then slew, on an estimate from the global routes. The resizer judges slew by its own parasitics,
+# not by the timer's: without an estimate it falls back to wire-load models (EST-0027), which have
+# no wire resistance, and on T4 it then saw 3 of the 110 slew misses. Estimated from the global
+# routes, the misses read 113 where the SPEF gave 128, and one repair_design left 40. The hold
+# buffers stand on scan inputs, away from the nets that the slew repair buffers.
 estimate_parasitics -global_routing
 puts "eco_repair: after the estimate from the global routes"
-report_worst_slack -min
 report_check_types -max_slew -violators
-# Slew first, with a margin against the sign-off tool's own extraction, then hold
 repair_design -slew_margin $slew_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 
 # Only new and resized cells move in legalization
 set changed {}
