@@ -71,3 +71,7 @@ First ECO on this design
     [INFO RSZ-0032] Inserted 1 hold buffers.
 
 ``repair_design`` and ``repair_timing`` do not judge by the parasitics that ``read_spef`` gives the timer: with no ``estimate_parasitics`` in the session they fall back to wire-load models, which have no wire resistance. The stage as written therefore repairs hold, whose misses it does see, but not the slew misses of routed wires.
+
+A probe on the same database (a scratch session that writes nothing) counted the slew violators at both corners as the timer reports them: 128 on the SPEF, 128 after ``global_route -start_incremental``, 113 after ``estimate_parasitics -global_routing``, and 40 after one ``repair_design -slew_margin 10`` on that estimate (5 buffers in 3 nets and one resized cell). Most of the pins over the limit are loads on a few long nets, so three nets repaired remove most of them. The stage now runs ``estimate_parasitics -global_routing`` after the incremental start (commit fdefa17), so that both repairs judge by the global routes' parasitics; sign-off's SPEF gives only the figures before the repair.
+
+The first trial was stopped in its detailed route, which reruns pin access on the whole top (18 minutes on three threads) and then works through every region in its first iteration, even for seven nets. The stage was started again with the estimate, on six threads (``make top-eco NUM_CORES=6`` with the same parasitics).

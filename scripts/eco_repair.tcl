@@ -8,8 +8,9 @@
 # The hold repair judges by the SPEF, and the slew repair by parasitics estimated from the global
 # routes, because the resizer does not use the timer's parasitics for slew (see below). The
 # parasitics are sign-off's own, one SPEF for each corner in ECO_SPEF_DIR (named ECO_SPEF_<corner>
-# for each of the flow's corners), or else the flow's 6_final.spef for every corner. They are read, never extracted here before the route: extract_parasitics changes the
-# routed wires in the database. On the flow's small example design, a detailed route after it in
+# for each of the flow's corners), or else the flow's 6_final.spef for every corner. They are
+# read, never extracted here before the route: extract_parasitics changes the routed wires in the
+# database. On the flow's small example design, a detailed route after it in
 # the same session reported about fifty nets that the ECO had not touched with pins outside their
 # guides ("pin not visited"), and with the SPEF read instead it routed clean. The earlier version
 # of this script, which extracted first, stood at 369,284 violations on the top of run T2.
