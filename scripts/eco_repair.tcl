@@ -66,6 +66,11 @@ global_route -start_incremental
 # routes does not show.
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 
+# Route the hold buffers' nets globally, because the estimate below needs a global route for every
+# net: with the nets changed and not routed again it stops (RSZ-0074, seen on T4)
+global_route -end_incremental
+global_route -start_incremental
+
 # Then slew, on an estimate from the global routes. The resizer judges slew by its own parasitics,
 # not by the timer's: without an estimate it falls back to wire-load models (EST-0027), which have
 # no wire resistance, and on T4 it then saw 3 of the 110 slew misses. Estimated from the global
