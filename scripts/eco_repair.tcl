@@ -1,7 +1,7 @@
 # Slew and hold ECO on a routed level
 #
-# Reads the level's final database with parasitics from a file, repairs the hold misses and then
-# the slew misses, and routes only what changed. It writes the result as
+# Reads the level's final database with parasitics from a file, repairs the slew misses and then
+# the hold misses, and routes only what changed. It writes the result as
 # the flow's 6_1_fill.odb, from which 'make do-6_report do-gds' writes the final database,
 # netlist, parasitics and GDS again. The steps follow 'signoff help closing', section ECOs.
 #
@@ -61,25 +61,22 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Hold first, on the SPEF. The timer judges hold by the parasitics that read_spef gave it, and on
-# the top of run T4 it found there the one miss (-6.9 ps at SS) that an estimate from the global
-# routes does not show.
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-
-# Route the hold buffers' nets globally, because the estimate below needs a global route for every
-# net: with the nets changed and not routed again it stops (RSZ-0074, seen on T4)
-global_route -end_incremental
-global_route -start_incremental
-
-# Then slew, on an estimate from the global routes. The resizer judges slew by its own parasitics,
+# Slew first, on an estimate from the global routes. The resizer judges slew by its own parasitics,
 # not by the timer's: without an estimate it falls back to wire-load models (EST-0027), which have
-# no wire resistance, and on T4 it then saw 3 of the 110 slew misses. Estimated from the global
-# routes, the misses read 113 where the SPEF gave 128, and one repair_design left 40. The hold
-# buffers stand on scan inputs, away from the nets that the slew repair buffers.
+# no wire resistance, and on the top of run T4 it then saw 3 of the 110 slew misses. Estimated
+# from the global routes, the misses read 113 where the SPEF gave 128, and one repair_design left
+# 40. The estimate must come before any change: after the hold repair it stopped on T4 (RSZ-0074,
+# a net whose global route no longer reached its pins), even with the global route redone.
 estimate_parasitics -global_routing
 puts "eco_repair: after the estimate from the global routes"
 report_check_types -max_slew -violators
 repair_design -slew_margin $slew_margin -verbose
+
+# Then hold, on the SPEF read again. The estimate hides the one hold miss of T4 (-6.9 ps at SS)
+# that the SPEF shows. The nets that the slew repair split keep their old parasitics under their
+# old names; they are few, and the hold misses lie on scan inputs, away from them.
+read_corner_parasitics
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 
 # Only new and resized cells move in legalization
 set changed {}
