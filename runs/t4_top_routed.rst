@@ -74,4 +74,26 @@ First ECO on this design
 
 A probe on the same database (a scratch session that writes nothing) counted the slew violators at both corners as the timer reports them: 128 on the SPEF, 128 after ``global_route -start_incremental``, 113 after ``estimate_parasitics -global_routing``, and 40 after one ``repair_design -slew_margin 10`` on that estimate (5 buffers in 3 nets and one resized cell). Most of the pins over the limit are loads on a few long nets, so three nets repaired remove most of them. The stage now runs ``estimate_parasitics -global_routing`` after the incremental start (commit fdefa17), so that both repairs judge by the global routes' parasitics; sign-off's SPEF gives only the figures before the repair.
 
-The first trial was stopped in its detailed route, which reruns pin access on the whole top (18 minutes on three threads) and then works through every region in its first iteration, even for seven nets. The stage was started again with the estimate, on six threads (``make top-eco NUM_CORES=6`` with the same parasitics).
+The first trial was stopped in its detailed route, which reruns pin access on the whole top (18 minutes on three threads) and then works through every region in its first iteration, even for seven nets. Four more trials followed, each from the same database before the ECO and the same parasitics:
+
+.. list-table:: ECO trials on run T4's top
+   :header-rows: 1
+
+   * - trial and commit
+     - order of the repairs
+     - outcome
+   * - 1, 4af15c2
+     - slew, then hold, both with no estimate
+     - 3 slew buffers (wire-load models), 1 hold buffer; stopped in the detailed route
+   * - 2, fdefa17
+     - estimate from the global routes, slew, hold
+     - 5 buffers and 1 resize for slew; no hold miss seen on the estimate; stopped in the detailed route
+   * - 3, 5c03e35
+     - hold on the SPEF, estimate, slew
+     - 1 hold buffer, then the estimate stopped (RSZ-0074: a global route no longer reached the pins of ``g_channel[0].rsp_data[2]``)
+   * - 4, d3578da
+     - hold, global route ended and started again, estimate, slew
+     - the same stop on the same net
+   * - 5, d5df670
+     - estimate, slew, SPEF read again, hold
+     - 5 buffers and 1 resize for slew, 1 hold buffer, 11 nets to route again; detailed route on eight threads
