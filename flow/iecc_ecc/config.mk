@@ -27,4 +27,8 @@ export PDN_TCL = $(PROJECT_ROOT)/scripts/pdn_iecc_ecc.tcl
 # placement
 export PLACE_DENSITY = 0.62
 
+# finishing: the final report's drop analysis runs on the partition's own supply, which the
+# platform's default (VDD) does not name
+export PWR_NETS_VOLTAGES = VDD_ECC 0.7
+
 include $(PROJECT_ROOT)/flow/stages.mk
