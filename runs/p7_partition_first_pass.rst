@@ -25,6 +25,13 @@ First pass with a capped route
 To give the partition a GDS and a sign-off run, however dirty, within the session, the route was capped. ``flow/stages.mk`` now records ``DETAILED_ROUTE_END_ITERATION`` in a file that the route stage depends on, so that a capped route and a full route are never taken for one another.
 
 - ``DETAILED_ROUTE_END_ITERATION=1`` runs the router's iterations 0 and 1, not iteration 0 alone: the cap names the last iteration. The first iteration again ended at 68,936 violations (1 h 32 min) and the run was stopped when the second began.
-- ``make partition-route NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=0`` routes the first iteration alone. It was running when this record was written.
+- ``make partition-route NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=0`` routed the first iteration alone: 68,936 violations again, 1,121,667 um of wire, 1 hour 41 minutes (17 hours 54 minutes of processor time), peak memory 46.0 GB, beside the top's ECO trials.
+- ``make partition-finish DETAILED_ROUTE_END_ITERATION=0 SKIP_REPORT_METRICS=1`` filled the rows and wrote the final database, netlist and SPEF. The final report then stopped in its drop analysis (PSM-0028: no net VDD), because the platform's default ``PWR_NETS_VOLTAGES`` names VDD; the partition's configuration now names VDD_ECC (commit 42df581), and the rest of that report was not run again. The GDS merge followed (``6_final.gds``, 248 MB).
+- ``make -j3 views PARTITION_STAGE=6_final DETAILED_ROUTE_END_ITERATION=0`` wrote the partition's abstract and its three timing views from this database, each corner in a session of its own.
+
+.. image:: pictures/p7_iecc_ecc_route.png
+   :width: 600
+
+The picture shows the partition after the capped route: each channel's five macros in pairs on the south edge and the logic above them.
 
 A database routed this way keeps the first iteration's violations (68,936 in P5 and in both runs here), so its DRC, LVS and routing checks will fail by the thousand, and its parasitics carry the shorts. It serves to find every other failure of the partition's sign-off, not to close it.
