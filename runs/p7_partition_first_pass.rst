@@ -34,4 +34,27 @@ To give the partition a GDS and a sign-off run, however dirty, within the sessio
 
 The picture shows the partition after the capped route: each channel's five macros in pairs on the south edge and the logic above them.
 
+Sign-off on the first pass
+--------------------------
+
+``signoff run signoff/iecc_ecc.toml --only layout --out build/signoff_p7_layout`` and ``--only timing --out build/signoff_p7_timing`` were started on the first pass, side by side. At the last commit of this run they stood as follows; the checks not named had not ended.
+
+.. list-table:: Sign-off of run P7's first pass, as far as it had run
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, grid, macros
+     - pass (4, 7 and 19 items)
+   * - antenna
+     - no violation; fails only because ``signoff/pending`` still listed it, and the row is now removed
+   * - setup at SS (timing reports)
+     - -81.3 ps in ``ecc_on``, from ``u_ch0/u_pcache/activate_depend_new`` to ``u_ch0/u_pcache/s5_capture[176]``; +8.67 ns in ``shift``; +142.1 ps at TT
+   * - hold at SS and TT (timing reports)
+     - +24.1 ps and +20.7 ps
+   * - slew (timing reports)
+     - 318 pins over 320 ps at SS, worst 571.1 ps at ``u_ch1/u_s2_gate/u_icg_split15/ENA``; 255 at TT
+
+These figures come from a route that keeps 68,936 violations, shorts among them, so its parasitics are not those of a legal route: they show what to expect, not what a closed route will give.
+
 A database routed this way keeps the first iteration's violations (68,936 in P5 and in both runs here), so its DRC, LVS and routing checks will fail by the thousand, and its parasitics carry the shorts. It serves to find every other failure of the partition's sign-off, not to close it.

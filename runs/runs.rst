@@ -128,10 +128,10 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - Partition grid trials on one placement
    * - P7
      - ``iecc_ecc``
-     - detailed route: full route stopped in its second iteration; first pass capped at one iteration
-     - as P6
-     - as P6
-     - as P6
+     - first pass: route capped at one iteration, final netlist, SPEF, GDS and views; full route stopped in its second iteration
+     - -81.3 by ``signoff`` timing reports on the first pass (route with shorts)
+     - not read
+     - +24.1 at SS by ``signoff`` timing reports
      - global route 0 on every layer
      - 68,936 after the first iteration
      - as P5
