@@ -44,16 +44,14 @@ Sign-off on the first pass
 
    * - check
      - result
-   * - placement, grid, macros
-     - pass (4, 7 and 19 items)
-   * - antenna
-     - no violation; fails only because ``signoff/pending`` still listed it, and the row is now removed
-   * - setup at SS (timing reports)
-     - -81.3 ps in ``ecc_on``, from ``u_ch0/u_pcache/activate_depend_new`` to ``u_ch0/u_pcache/s5_capture[176]``; +8.67 ns in ``shift``; +142.1 ps at TT
-   * - hold at SS and TT (timing reports)
-     - +24.1 ps and +20.7 ps
-   * - slew (timing reports)
-     - 318 pins over 320 ps at SS, worst 571.1 ps at ``u_ch1/u_s2_gate/u_icg_split15/ENA``; 255 at TT
+   * - placement, grid, macros, corners
+     - pass (4, 7, 19 and 11 items)
+   * - antenna, parasitics, power
+     - nothing fails; each failed only because ``signoff/pending`` still listed it, and those rows are now removed
+   * - slack
+     - setup -81.3 ps at SS in ``ecc_on``, 297 of 46,264 endpoints, TNS -3.80 ns, worst from ``u_ch0/u_pcache/activate_depend_new`` to ``u_ch0/u_pcache/s5_capture[176]``; +8.67 ns in ``shift``; hold -2.6 ps at FF at one SRAM data input (``u_ch0/u_rmw/u_data/u_macro/wd_in[27]``), +24.1 ps at SS
+   * - electrical
+     - 317 pins over the 320 ps slew limit at SS, 254 at TT and 321 at FF, worst 579.4 ps at FF at ``u_ch1/u_s2_gate/u_icg_split15/ENA``
 
 These figures come from a route that keeps 68,936 violations, shorts among them, so its parasitics are not those of a legal route: they show what to expect, not what a closed route will give.
 
