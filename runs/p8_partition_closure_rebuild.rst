@@ -157,7 +157,42 @@ Detailed route
      - 43,333
      - 46.2 GB
 
-The first iteration takes a little over half of P7's time and leaves 37% fewer violations, but still more than twice the 20,000 that a route ending within a session would need. The flow writes the router's report by layer only every fifth iteration, so the count by layer after the first iteration is not known. The machine's memory was full at the peak (46 GB used of 47 GB), and no swap was used.
+The first iteration takes a little over half of P7's time and leaves 37% fewer violations, but still more than twice the 20,000 that a route ending within a session would need. The machine's memory was full at the peak (46 GB used of 47 GB), and no swap was used.
+
+The router's log gives the first iteration's violations by layer (the flow's report file is written only every fifth iteration, but the log table is written after each)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      0      0      0      1      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    606      0    927      0     58      0     32      0
+    EOL                  0   1242      0    284      0    389      0     56      0      9      0      1
+    Metal Spacing       96    708      0   3326      0   1389      0    642      0     91      0      6
+    Recheck             34   8031      0   5313      0   1804      0    328      0     21      0      4
+    Short                0   1888     76    485     49   1182    104    906      6     95      0     24
+    eolKeepOut           0   9603      0   1067      0   2043      0    365      0     39      0      3
+
+.. list-table:: First-iteration violations by layer, rechecks left out, against run P7
+   :header-rows: 1
+
+   * - layer
+     - P7
+     - P8
+   * - M2
+     - 24,657 (15,195 end-of-line keep-outs, 5,217 shorts)
+     - 13,441 (9,603 end-of-line keep-outs, 1,888 shorts)
+   * - M3
+     - 15,973 (9,376 spacing)
+     - 5,162 (3,326 spacing)
+   * - M4
+     - 5,243
+     - 5,004
+   * - V3 and V4 cut spacing
+     - 1,802
+     - 1,533
+   * - M5
+     - 1,777
+     - 1,969
+
+M3's spacing violations fell by almost two thirds with the grid's stacks. M2's end-of-line keep-outs are now the largest group, at about a fifth of the total.
 
 By the closure plan, a first iteration above about 20,000 violations stops the changes of settings at this level. The plan for hardening one ``ecc_channel`` as a block of its own, placed twice in the partition, is in the Channel block plan, with the findings that a check against the requirements and the flow raised against it. Two of them block it as written: it needs port changes in the frozen RTL, and it leaves no room for the buffers that sign-off's electrical check wants at the partition's ports.
 

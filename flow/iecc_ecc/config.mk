@@ -31,6 +31,12 @@ export PLACE_DENSITY = 0.62
 # too and would inflate the cells by them
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/scripts/fastroute_iecc_ecc.tcl
 
+# detailed route: a snapshot of the database after each iteration, so that a route stopped at the
+# end of a session goes on from its last iteration in a pass of its own (make partition-route-resume)
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/scripts/route_snapshots.tcl
+ROUTE_PASS ?= 1
+export ROUTE_SNAPSHOT_DIR ?= $(WORK_HOME)/route_snapshots/pass$(ROUTE_PASS)
+
 # finishing: the final report's drop analysis runs on the partition's own supply, which the
 # platform's default (VDD) does not name
 export PWR_NETS_VOLTAGES = VDD_ECC 0.7
