@@ -439,7 +439,7 @@ The partition fills the rest of the core. Channel 0 is in the west half and chan
 Pins
 ~~~~
 
-Every bus pin is on the north edge, because the block sits beside a reused channel controller and follows its pin order. The clock, reset, power-control and scan pins stand on the same edge. The two channels have 2,410 bus pins, and with the other pins there are 2,447 signal pins. The north edge has 5,625 M5 tracks at 48 nm, so the pins fit on every second track in about 235 um.
+Every bus pin is on the north edge, because the block sits beside a reused channel controller and follows its pin order. The clock, reset, power-control and scan pins stand on the same edge. The top level has 2,475 signal pins and the partition 2,468 (``flow/pin_order.txt``). The pin order has 2,494 slots, which are spread evenly over the top's core width less 1 um at each end, about 0.147 um apart in the current outline. The pin layer turns from M3 to M5 to M7 slot by slot, so each layer's pins stand about 0.44 um apart.
 
 Channel 0's pins are in the west half and channel 1's in the east half. Within a channel, each of the 32 byte lanes holds its four data bytes side by side, in the order request data, write data, read data, response data. Address, tag, mask, flags and handshakes stand between the lanes at the middle of each half. The clock, reset, power-control and scan pins stand at the middle of the edge, between the two channels. The partition's north pins line up under the top-level pins they connect to, so each wire runs straight down through the strip.
 
