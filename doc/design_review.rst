@@ -133,7 +133,7 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
      - sign-off
      - The global route's default adjustments leave M2 and M3 with more demand than the detailed router can serve.
      - The partition's global route holds back 60% of M2 and 50% of M3 (``scripts/fastroute_iecc_ecc.tcl``), which took 22% off the first iteration's violations in run R1.
-     - The congestion report after global routing and the first iteration's violations against run P7 (run P8: M2 demand -44%, M3 -25%, 43,333 violations against 68,936; without rechecks, M2 13,441 against 24,657 and M3 5,162 against 15,973, from the router's log).
+     - The congestion report after global routing and the first iteration's violations against run P7 (run P8: M2 demand -44%, M3 -25%, 43,333 violations against 68,936; without rechecks, M2 13,441 against 24,657 and M3 5,162 against 15,973, from the router's log; the whole route then ended with no violations in nine iterations, 5 h 7 min on twelve threads).
    * - R25
      - margin
      - After the tree, 22,520 endpoints were under the 20 ps hold margin, and 84 minutes of repair stalled at -27.2 ps at a mid-chain scan input whose neighbour sat under another clock gate. The tree's skew was 91 ps at SS.

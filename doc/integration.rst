@@ -362,7 +362,7 @@ The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V 
 What is not closed
 ------------------
 
-The block is not signed off. No ``signoff`` run has passed at either level, and the partition's detailed route has not run to the end. Run P8 rebuilt the partition with the fixes that runs P7 and T5 called for and reached global routing, but it has had no sign-off run, and the top has not been built on it. The figures below are the best that exist for each open item.
+The block is not signed off. No ``signoff`` run has passed at either level, and the partition's rebuild P8 has not yet been judged by sign-off. Run P8 rebuilt the partition with the fixes that runs P7 and T5 called for and routed it in detail to no violations, but it has had no sign-off run, and the top has not been built on it. The figures below are the best that exist for each open item.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -371,7 +371,7 @@ The block is not signed off. No ``signoff`` run has passed at either level, and 
      - best figure
      - run
    * - partition detailed route
-     - 43,333 violations after the first iteration. The whole route has not ended.
+     - routed to no violations in nine iterations, 5 h 7 min for the stage (43,333 after the first). Not yet judged by sign-off's routing check.
      - P8 (P7's capped route kept 68,936)
    * - partition timing
      - setup -81.3 ps at SS and hold -2.6 ps at FF at one SRAM data input (estimate), on a route that keeps its violations. Run P8 reads setup +0.04 ps and hold +10.0 ps after global routing (the flow's estimate), not judged by sign-off.

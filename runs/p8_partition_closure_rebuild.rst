@@ -196,4 +196,85 @@ M3's spacing violations fell by almost two thirds with the grid's stacks. M2's e
 
 By the closure plan, a first iteration above about 20,000 violations stops the changes of settings at this level. The plan for hardening one ``ecc_channel`` as a block of its own, placed twice in the partition, is in the Channel block plan, with the findings that a check against the requirements and the flow raised against it. Two of them block it as written: it needs port changes in the frozen RTL, and it leaves no room for the buffers that sign-off's electrical check wants at the partition's ports.
 
-Not done in this run: the end of the detailed route, the finishing stages, sign-off and the project's checks on the routed partition. The second iteration reached 10% in 9 min 32 s at 46.5 GB, which puts it near an hour and a half. The route was stopped there to free the machine for the landing's CI run, so its whole time is not known.
+The second iteration reached 10% in 9 min 32 s at 46.5 GB, and the route was then stopped to free the machine for the landing's CI run.
+
+Detailed route in passes
+------------------------
+
+The whole route does not fit the time left in a working session after the stages before it, so the router now writes the whole database after each iteration that ends with violations left (``scripts/route_snapshots.tcl``, as the partition's ``PRE_DETAIL_ROUTE_TCL``), and ``make partition-route-resume ROUTE_RESUME_FROM=SNAPSHOT ROUTE_PASS=N`` goes on from a snapshot in a new pass (``scripts/route_resume.tcl``). The resumed router keeps every wire of the snapshot: its first three iterations route only nets without wires and find the violations again, and its repair then starts over at the fourth row of its schedule, the first that rips up around violations alone. A trial of both steps on the flow's small ``gcd`` design at 85% utilization, outside the repository, wrote a snapshot after each of three iterations, and the resumed pass ended at no violations, as the route in one pass did, with 9 um more wire and 9 more vias.
+
+``make partition-route`` was started again on P8's global-route database of commit 35151f6, with nothing else on the machine, on twelve threads (commit 81aedce)::
+
+    [INFO DRT-0199]   Number of violations = 43333.
+    [INFO DRT-0267] cpu time = 10:44:04, elapsed time = 00:56:46, memory = 44220.25 (MB), peak = 47299.50 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+    ...
+    [INFO DRT-0199]   Number of violations = 5709.
+    [INFO DRT-0267] cpu time = 16:51:05, elapsed time = 01:28:11, memory = 42660.26 (MB), peak = 47815.15 (MB)
+
+The first iteration repeated the earlier run's count exactly, which shows that the route repeats at a fixed thread count. Each snapshot is 216 MB. The second iteration (the router's iteration 1) took 88 minutes and left 5,709 violations, 13% of the first::
+
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6     V6
+    Corner Spacing       0      1      0      0      0      0      1      0      0      0
+    CutSpcTbl            0      0      0    204      0    106      0      5      0      2
+    EOL                  0    263     47      0    111      0     10      0      1      0
+    Metal Spacing       40    112   1186      0    221      0     53      0     12      0
+    Recheck             21    426    289      0     34      0      0      0      0      0
+    Short                0    117     49      1    158      1     13      1      2      0
+    eolKeepOut           0   1503    205      0    454      0     54      0      6      0
+
+M3's spacing violations (1,186) and M2's end-of-line keep-outs (1,503) are the largest groups left.
+
+The later iterations repair around the violations alone and run much faster. Each row below is one iteration of the router, in its own numbering, with its log's elapsed time.
+
+.. list-table:: Detailed route of run P8, pass 1
+   :header-rows: 1
+
+   * - router's iteration
+     - kind
+     - time
+     - violations after it
+   * - 0
+     - first route of every net
+     - 56 min 46 s
+     - 43,333
+   * - 1
+     - every net in each window ripped up
+     - 1 h 28 min 11 s
+     - 5,709
+   * - 2
+     - every net in each window ripped up
+     - 1 h 4 min 56 s
+     - 4,262
+   * - 3
+     - repair around violations
+     - 37 min 48 s
+     - 140
+   * - 4
+     - repair around violations
+     - 10 min 23 s
+     - 10
+   * - 5
+     - guides tiles
+     - 6 min 1 s
+     - 5
+   * - 6
+     - guides tiles
+     - 6 min 30 s
+     - 3
+   * - 7
+     - guides tiles
+     - 5 min 31 s
+     - 3
+   * - 8
+     - stubborn tiles
+     - 19 min 27 s
+     - 0
+
+The route ended with no violations after the router's iteration 8, in 4 hours 56 minutes 40 seconds of the router's own time (51 hours 27 minutes of processor time), 5 hours 4 minutes 56 seconds for the command with its pin access and 5 hours 6 minutes 58 seconds for the stage, with 1,077,827 um of wire and 1,374,903 vias. The stage's peak memory was 48.96 GB. Its antenna check found no violations. The whole route therefore ends within a working session, though not together with the stages before it (about 2 hours from synthesis to global route). A snapshot was written after each of iterations 0 to 7 (``drt_iter0.odb`` to ``drt_iter7.odb``; an iteration that ends clean writes none), and none was needed. After iteration 7 the three violations left were a metal-spacing violation on M2 between a signal and a clock net of ``u_ch1/u_rdtrack``, one on M6 between a clock net of ``u_ch0/u_rdtrack`` and a delay buffer's net, and a short on M4. The router's report after iteration 5 names two M4 shorts, one between two clock nets of ``u_ch1/u_rdtrack`` and one between VSS and a clock net of ``u_ch0/u_rdtrack``, and the report written after iteration 7 does not exist, so which one remains is not known. Each lay on the tree of a read tracker's slot clock gates, and the stubborn-tiles iteration cleared them. The router's resident memory stood at the machine's 47 GB from the first iteration on. The swap held up to 2.7 GB of it, and up to 6 GB while this landing's clean-clone CI run ran beside the route at low priority from the third iteration on, with the router's 12 threads busy and almost no paging.
+
+.. image:: pictures/p8_iecc_ecc_route.png
+   :width: 600
+
+The picture shows the routed partition (``5_route.odb``, after filling) with the supply straps hidden. Long vertical wires run from the north pins down to the logic around the macros on the south edge, and the middle of the die between the two channels is mostly empty, crossed by a few horizontal wires.
+

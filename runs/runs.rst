@@ -178,11 +178,11 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - Partition grid under the 1.2% share
    * - P8
      - ``iecc_ecc``
-     - rebuild from synthesis to global route with the closure fixes, and the first iterations of the detailed route
+     - rebuild from synthesis to global route with the closure fixes, then the detailed route on twelve threads with a snapshot after each iteration
      - +0.04 after global routing (flow's estimate)
      - 0
      - +10.0 after global routing (flow's estimate, 10 ps margin)
      - global route 0 on every layer; M2 demand -44% and M3 -25% against P7
-     - 43,333 after the first iteration (P7: 68,936)
+     - 43,333 after the first iteration (P7: 68,936), 4,262 after the third, 0 after the ninth, 5 h 7 min for the stage
      - 28,651 with macros, 48.9% of the core
      - Partition rebuilt for closure
