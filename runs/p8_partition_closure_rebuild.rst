@@ -278,3 +278,18 @@ The route ended with no violations after the router's iteration 8, in 4 hours 56
 
 The picture shows the routed partition (``5_route.odb``, after filling) with the supply straps hidden. Long vertical wires run from the north pins down to the logic around the macros on the south edge, and the middle of the die between the two channels is mostly empty, crossed by a few horizontal wires.
 
+Finishing and a first timing read
+---------------------------------
+
+``make partition-finish SKIP_REPORT_METRICS=1`` filled the rows, extracted the parasitics and wrote the final database, netlist, SPEF and GDS in 13 minutes. The final report's drop analysis (vectorless, at SS, on the flow's own sources) gave 0.90% on VDD_ECC; it is not sign-off's figure, which takes the top's M8 crossings as sources and the workload's power. ``make -j3 views PARTITION_STAGE=6_final`` then wrote the abstract and the three timing views, each corner in a session of its own.
+
+A probe outside the repository read ``6_final.odb`` with the flow's constraints, the final SPEF on both corners and propagated clocks (the flow's estimate, not sign-off's modes)::
+
+    worst slack max -15.84
+    tns max -92.90
+    worst slack min -3.40
+    tns min -4.57
+
+The worst setup paths end at ``u_ch0/u_pairq/g_slot[5].slot_value[128]`` (-15.8 ps) and ``u_ch1/u_decode/syndrome_q[23]`` (-8.1 ps). Two endpoints miss hold: the SRAM data input ``u_ch0/u_rmw/u_data/u_macro/wd_in[182]`` (-3.4 ps) and the scan input of ``u_ch0/u_pairq/depend_q[0][11]`` (-1.2 ps). 46 pins exceed the 320 ps slew limit at SS, the worst 358.9 ps at scan-enable pins of ``u_ch1/u_rdtrack``. These are the misses that the ECO stage is for; sign-off's own figures in each mode are not yet known.
+
+
