@@ -121,6 +121,21 @@ $(TOP_ECO_STAMP): $(TOP_RESULTS)/5_route.odb scripts/eco_vt.tcl
 	$(MAKE) --no-print-directory top-eco-vt ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/iecc/parasitics $(ECO_SPEF_ARGS)
 	date > $@
 
+# The routed ECO of each level, once after its threshold-voltage ECO: the cells that a swap cannot
+# give (slew buffers, hold buffers, output-port buffers), on the same parasitics, since the swaps
+# changed no wire. Setup is left to the swaps (ECO_SETUP=0).
+PARTITION_ECO_ROUTE_STAMP = $(PARTITION_RESULTS)/eco_route.stamp
+TOP_ECO_ROUTE_STAMP = $(TOP_RESULTS)/eco_route.stamp
+.PHONY: partition-eco-route-once top-eco-route-once
+partition-eco-route-once: $(PARTITION_ECO_ROUTE_STAMP)
+top-eco-route-once: $(TOP_ECO_ROUTE_STAMP)
+$(PARTITION_ECO_ROUTE_STAMP): $(PARTITION_ECO_STAMP) scripts/eco_repair.tcl
+	$(MAKE) --no-print-directory partition-eco ECO_SETUP=0 ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/iecc_ecc/parasitics $(ECO_SPEF_ARGS)
+	date > $@
+$(TOP_ECO_ROUTE_STAMP): $(TOP_ECO_STAMP) scripts/eco_repair.tcl
+	$(MAKE) --no-print-directory top-eco ECO_SETUP=0 ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/iecc/parasitics $(ECO_SPEF_ARGS)
+	date > $@
+
 .PHONY: partition-eco top-eco
 partition-eco:
 	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/eco_repair.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) ECO_PAD_SITES=$(ECO_PAD_SITES) ECO_SETUP=$(ECO_SETUP) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) RUN_LOG_NAME_STEM=eco_repair

@@ -60,6 +60,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/scripts/post_cts.tcl
 
 # routing and finishing
+# Slew repair once more after the global-route stage's timing repair, which leaves slew misses
+# that no later stage repairs (scripts/post_grt_repair.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/scripts/post_grt_repair.tcl
+export POST_GRT_BUFFER_CELL = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export POST_GRT_BUFFER_FRACTION = 0.4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export GDS_ALLOW_EMPTY = fake.*
