@@ -15,6 +15,7 @@
 # guides ("pin not visited"), and with the SPEF read instead it routed clean. The earlier version
 # of this script, which extracted first, stood at 369,284 violations on the top of run T2.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] slew_nets.tcl]
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -79,6 +80,12 @@ estimate_parasitics -global_routing
 puts "eco_repair: after the estimate from the global routes"
 report_check_types -max_slew -violators
 repair_design -slew_margin $slew_margin -verbose
+# The nets that repair_design leaves (scripts/slew_nets.tcl): on a copy of T6 it buffered 4 nets
+# and left most of the misses that the report before it lists
+puts "eco_repair: [sta::max_slew_violation_count] slew misses after repair_design"
+lassign [slew_nets_repair eco [lindex [get_lib_cells */$::env(POST_GRT_BUFFER_CELL)] 0] \
+             $::env(POST_GRT_BUFFER_FRACTION)] resized slew_buffers
+puts "eco_repair: [sta::max_slew_violation_count] slew misses after $resized stronger drivers and $slew_buffers buffers"
 
 # Then hold, on the SPEF read again. The estimate hides the one hold miss of T4 (-6.9 ps at SS)
 # that the SPEF shows. The nets that the slew repair split keep their old parasitics under their

@@ -4,10 +4,15 @@ design = "design.json"
 # About 150,000 instances in the partition, and the two levels flat at the top
 patience = 4
 
+# The flow's variant to judge: base, or a copy of it that a trial changed (-D variant=NAME). The
+# netlist from synthesis and the partition's views are always the base's.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/iecc/results/asap7/iecc/base/1_2_yosys.v"
-odb = "build/flow/iecc/results/asap7/iecc/base/6_final.odb"
-gds = "build/flow/iecc/results/asap7/iecc/base/6_final.gds"
+odb = "build/flow/iecc/results/asap7/iecc/$variant/6_final.odb"
+gds = "build/flow/iecc/results/asap7/iecc/$variant/6_final.gds"
 
 # modes
 [[mode]]
