@@ -3,7 +3,7 @@ Design review
 
 The plan in Specification was checked against the requirements before any design work. Each finding below was shown with a concrete case, and each has a fix in the plan and a test or run that covers it. The fixes are given as they were built.
 
-A run named ``+test=...`` is a run of the testbench, and a case named after a finding (case R1, for example) is the part of the run that prints that name. The message model is ``models/iecc_messages.m`` and the pipeline model is ``models/iecc_pipeline.m``, both run by ``make model``. The scan flush simulation is ``make scan-flush`` (``tests/netlist/scan_flush.sh``) and the four-state switch-off simulation of the final netlist is ``make xprop-netlist`` (``tests/xprop/run_switch_off.sh``). The early IR estimate and the early sign-off checks are flow runs at placement. The full sign-off checks run on the routed levels, which ``make signoff`` rebuilds to GDS. The figures of every run stand in the run records, not here. Rows R17 to R21 come from a second check of the plan, R22 from reading the pairing queue's RTL against the models, and R23 to R32 from reading the first pass of both levels to GDS (runs P7 and T5).
+A run named ``+test=...`` is a run of the testbench, and a case named after a finding (case R1, for example) is the part of the run that prints that name. The message model is ``models/iecc_messages.m`` and the pipeline model is ``models/iecc_pipeline.m``, both run by ``make model``. The scan flush simulation is ``make scan-flush`` (``tests/netlist/scan_flush.sh``) and the four-state switch-off simulation of the final netlist is ``make xprop-netlist`` (``tests/xprop/run_switch_off.sh``). The early IR estimate and the early sign-off checks are flow runs at placement. The full sign-off checks run on the routed levels, which ``make signoff`` rebuilds to GDS. The figures of every run stand in the run records, not here. Rows R17 to R21 come from a second check of the plan, R22 from reading the pairing queue's RTL against the models, R23 to R32 from reading the first pass of both levels to GDS (runs P7 and T5), and R33 from reading the slew misses of runs P8 and T6.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -174,3 +174,8 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
      - Six mutants survived signoff's mutation check, with reasons that rested on hand traces.
      - Each survivor gets a testbench check that kills it or a proof that it cannot be seen at the ports.
      - signoff's mutants check and the proofs under ``tests/formal`` (``tb/README.rst``, Surviving mutants). At the top, 2, 11 and 105 are proved, and 99 and 103 are open. In the partition, 24 is killed by ``+test=hazards`` (case ``burst_under_queued_fill``), 12 is proved (``bist_fail_reset``), and 100 and 101 are open. The four open survivors stand in ``signoff/pending`` (row ``mutant_survivors``).
+   * - R33
+     - sign-off
+     - Slew misses reached both final databases (P8: 46 pins, T6: 160) though the flow repairs slew with a 30% margin. The flow's global-route stage repairs slew before its timing repair, whose clones and rebuffers then leave misses that no later stage repairs: P8 had none after the tree and 152 at global route, T6 38 and 206. Of T6's, repair_design left 41 on long two-pin nets, because it judges a wire by the layers' unit RC and not by the global routes' parasitics that the slew check reads.
+     - A hook after the global-route stage (``scripts/post_grt_repair.tcl``) runs repair_design again and then gives each net that still misses a stronger driver or one buffer (``scripts/slew_nets.tcl``). The routed ECO uses the same repair after its own repair_design.
+     - A probe of the hook on T6's global-route database: 206 misses on the global routes, 41 after repair_design, none after 20 stronger drivers and one buffer. No level has yet been built with the hook; signoff's electrical check on the next build of each level covers it.
