@@ -16,8 +16,8 @@ PARTITION_CORES ?= 12
 PARTITION_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/iecc_ecc/config.mk NUM_CORES=$(PARTITION_CORES)
 TOP_FLOW = $(FLOW) DESIGN_CONFIG=$(CURDIR)/flow/iecc/config.mk
 TOP_LOGS = build/flow/iecc/logs/asap7/iecc/$(or $(FLOW_VARIANT),base)
-PARTITION_RESULTS = build/flow/iecc_ecc/results/asap7/iecc_ecc/base
-TOP_RESULTS = build/flow/iecc/results/asap7/iecc/base
+PARTITION_RESULTS = build/flow/iecc_ecc/results/asap7/iecc_ecc/$(or $(FLOW_VARIANT),base)
+TOP_RESULTS = build/flow/iecc/results/asap7/iecc/$(or $(FLOW_VARIANT),base)
 VIEWS = build/flow/iecc_ecc/views
 
 # The top level takes the partition's views from this stage of the partition
@@ -123,7 +123,11 @@ $(TOP_ECO_STAMP): $(TOP_RESULTS)/5_route.odb scripts/eco_vt.tcl
 
 # The routed ECO of each level, once after its threshold-voltage ECO: the cells that a swap cannot
 # give (slew buffers, hold buffers, output-port buffers), on the same parasitics, since the swaps
-# changed no wire. Setup is left to the swaps (ECO_SETUP=0).
+# changed no wire. Setup is left to the swaps (ECO_SETUP=0). make signoff does not run it: its
+# detailed route visits the whole die in every iteration and keeps the routed nets fixed for the
+# first three, so on P8 it stood at 1,804 violations and 43 GB at 40% of its first iteration, and
+# on a copy of T6 at 2,304 at 90% (runs/e1_eco_closure.rst). The cells it was for come from the
+# build itself: the stitch's port buffers and the slew repair after global routing.
 PARTITION_ECO_ROUTE_STAMP = $(PARTITION_RESULTS)/eco_route.stamp
 TOP_ECO_ROUTE_STAMP = $(TOP_RESULTS)/eco_route.stamp
 .PHONY: partition-eco-route-once top-eco-route-once

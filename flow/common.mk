@@ -49,6 +49,8 @@ export MACRO_ROWS_HALO_Y = 1.0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/scan_stitch.tcl
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_OUT_GATE_CELL = AND2x2_ASAP7_75t_$(PRIMARY_VT_TAG)
+# A fixed hold delay at each scan input (scripts/scan_stitch.tcl, join_scan_in)
+export SCAN_IN_DELAY_CELL = HB3xp67_ASAP7_75t_$(PRIMARY_VT_TAG)
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 

@@ -99,15 +99,33 @@ proc place_at_port {buffer bterm} {
     error "scan_stitch: port [$bterm getName] has no pin shape"
 }
 
-# Drive the chain's first SI from its scan_in port through a buffer
+# Drive the chain's first SI from its scan_in port through a buffer and, where SCAN_IN_DELAY_CELL
+# names one, a delay cell. The port's input delay counts from the mean clock arrival of the level's
+# registers, and a chain's first flop may sit on a leaf that arrives later. On T6 the first flop of
+# shell chain 4 had hold slack of +22.5 ps at SS by the global routes' estimate and -13.1 ps on the
+# final parasitics (-15.0 ps by sign-off): its port wire read 17.4 fF at global route and 7.6 fF
+# routed, and its leaf came 53 ps after the mean. The flow's 10 ps hold margin does not cover
+# that step, so the stitch gives each scan input a fixed delay (HB3xp67: about 45 ps at SS and
+# 25 ps at FF). Shift timing has the rest of the period for it.
 proc join_scan_in {block master chain first} {
     set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
     set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
-    [$first findITerm SI] connect $net
     place_beside $buffer $first
+    if {[env_var_exists_and_non_empty SCAN_IN_DELAY_CELL]} {
+        set delay_master [[ord::get_db] findMaster $::env(SCAN_IN_DELAY_CELL)]
+        if {$delay_master eq "NULL"} {
+            error "scan_stitch: no cell $::env(SCAN_IN_DELAY_CELL)"
+        }
+        set delay [odb::dbInst_create $block $delay_master "scan_in_delay_$chain"]
+        [$delay findITerm A] connect $net
+        set net [odb::dbNet_create $block "scan_in_delayed_$chain"]
+        [$delay findITerm Y] connect $net
+        place_beside $delay $first
+    }
+    [$first findITerm SI] connect $net
 }
 
 # Drive the chain's scan_out port from its last QN through a gate that scan_en opens, in place of

@@ -30,11 +30,9 @@ step() {
 # layout of both levels
 step partition make partition-finish
 step partition_eco make partition-eco-once
-step partition_eco_route make partition-eco-route-once
 step views make views PARTITION_STAGE=6_final
 step top make top-finish PARTITION_STAGE=6_final
 step top_eco make top-eco-once
-step top_eco_route make top-eco-route-once
 
 # sign-off of each level, the partition first
 step signoff_partition signoff run signoff/iecc_ecc.toml
