@@ -36,10 +36,10 @@ iecc_ecc,core_area_um2,58550.3
 iecc_ecc,die_area_um2,59690.7
 iecc_ecc,excepted_endpoints,0
 iecc_ecc,exceptions,2
-iecc_ecc,hold_slack_ns,-0.003483
+iecc_ecc,hold_slack_ns,0.002284
 iecc_ecc,period_ns,1.25
-iecc_ecc,power_mw,78.7033
-iecc_ecc,setup_slack_ns,-0.015839
+iecc_ecc,power_mw,78.7029
+iecc_ecc,setup_slack_ns,0.005071
 iecc_ecc,synth_cells,113406
 iecc_ecc,timed_endpoints,94874
 iecc_ecc,wire_length_um,1.07783e+06
