@@ -191,6 +191,12 @@ top-refinish:
 	$(MAKE) --no-print-directory top-relink RELINK_STAGE=5_route
 	$(TOP_FLOW) do-finish do-gds
 
+# Merge the routed top's GDS again with the partition's current GDS, after a partition ECO that
+# changed no abstract and no pin (the threshold-voltage ECO of run E1)
+.PHONY: top-gds
+top-gds:
+	$(TOP_FLOW) do-gds
+
 # Read a routed stage of the top back over the partition's current abstract (scripts/relink_partition.tcl)
 RELINK_STAGE ?= 5_route
 top-relink:

@@ -237,7 +237,7 @@ To switch ECC on:
 Scan
 ----
 
-Scan is mux-D with the kit's ``SDFH`` flops. There are 30 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 5 are in the always-on shell. Chains 6 to 29 run through the partition as its chains 0 to 23 (top ``scan_in[k]`` to ``u_ecc/scan_in[k-6]``), and no chain crosses the domain boundary. In the current stitch each chain starts at a ``BUFx2`` from its ``scan_in`` pin and ends at an ``AND2x2`` that ``scan_en`` opens, so every ``scan_out`` is low outside shift, and a ``BUFx2`` at the port follows the gate (run T6; the partition of run P8 was stitched before the port buffer). The flops are stitched clock group by clock group (the flops under one clock-gate copy, or on the free clock), in placement order.
+Scan is mux-D with the kit's ``SDFH`` flops. There are 30 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 5 are in the always-on shell. Chains 6 to 29 run through the partition as its chains 0 to 23 (top ``scan_in[k]`` to ``u_ecc/scan_in[k-6]``), and no chain crosses the domain boundary. In the current stitch each chain starts at a ``BUFx2`` from its ``scan_in`` pin, followed by an ``HB3xp67`` delay for hold, and ends at an ``AND2x2`` that ``scan_en`` opens, so every ``scan_out`` is low outside shift, and a ``BUFx2`` at the port follows the gate. Run T6 has the port buffer but not the delay; the partition of run E1 has neither; run P9 has both. The flops are stitched clock group by clock group (the flops under one clock-gate copy, or on the free clock), in placement order.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -356,7 +356,7 @@ The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V 
 What is not closed
 ------------------
 
-The block is not signed off. Both levels are routed to no violations and have had a whole ``signoff`` run with ``--record``: the partition as run P8, and the top as run T6, rebuilt from synthesis on P8's final views. Neither run passes. The figures below are the best that exist for each open item.
+The block is not signed off. Both levels are routed to no violations and have had a whole ``signoff`` run with ``--record``: the partition as run E1 (run P8 with its threshold-voltage ECO), and the top as run T6, rebuilt from synthesis on P8's final views and judged again with E1's. Neither run passes. The figures below are the best that exist for each open item.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -364,18 +364,15 @@ The block is not signed off. Both levels are routed to no violations and have ha
    * - item
      - best figure
      - run
-   * - partition timing
-     - setup -15.8 ps at SS over 14 endpoints, and hold -3.5 ps at TT at one scan input and -3.4 ps at FF at one SRAM data input. The threshold-voltage ECO (63 swaps, no routing) meets both on a copy of P8 (setup +5.1 ps, hold +2.3 ps, by ``signoff``'s slack check in every mode and corner), but the final database is not yet the ECO's.
-     - P8
    * - partition slew and port buffers
-     - 46 pins over the 320 ps limit at SS and 18 at FF, all scan-enable pins on three nets, worst 358.9 ps. The 24 scan outputs leave the stitch's gates with no buffer at the port. The stitch now adds that buffer, but P8 was stitched before the change.
-     - P8
+     - 46 pins over the 320 ps limit at SS and 17 at FF, all scan-enable pins on three nets, worst 358.9 ps. The 24 scan outputs leave the stitch's gates with no buffer at the port. The routed ECO that would add the cells did not end within a session. The next build (run P9, at global route) has the port buffers, and the slew repair after global routing leaves it with no slew miss on the global routes. Its timing is met in every mode and corner (setup +5.1 ps, hold +2.3 ps).
+     - E1, P9
    * - partition early IR estimate
      - 1.302% on VDD_ECC and 1.206% on VSS against 1.2%, vectorless, at placement. ``signoff`` on the workload gives 0.99% and 1.02%.
      - P8
    * - clock skew
      - 118.6 ps at SS in the partition and 78.8 ps at SS at the top, against 62.5 ps
-     - P8, T6
+     - E1, T6
    * - top hold
      - -15.0 ps at SS, -11.0 ps at TT and -7.9 ps at FF, at one shell scan input (``scan_in[4]``) in every mode. Setup is met (+138.5 ps at SS).
      - T6
@@ -386,11 +383,11 @@ The block is not signed off. Both levels are routed to no violations and have ha
      - no passing run of the partition judges the GDS that the top holds
      - P8, T6
    * - flat timing of both levels
-     - setup -15.8 ps in the partition at SS (before its ECO). Hold -16.8 ps at SS at a shell scan input, and -11.7 ps at FF at a partition scan input. The top's outputs meet hold (+27.4 ps at FF).
-     - P8 and T6
+     - setup met (+2.75 ps at SS). Hold -16.8 ps at SS and -8.2 ps at FF, worst at the shell scan input ``scan_in[4]``. The top's outputs meet hold (+27.4 ps at FF).
+     - E1 and T6
    * - routed slew and hold ECO
-     - no database yet. Its detailed route over the partition reached 27 GB in its first iteration and was stopped.
-     - P8
+     - no database. Its detailed route keeps every routed net fixed for three whole-die iterations; it stood at 1,804 violations at 40% of its first iteration on E1 and at 2,304 on a copy of T6, and both were stopped. The cells it was for come from the next builds instead.
+     - E1, T6
    * - surviving mutants
      - four survivors without a killing test or a proof: top 99 and 103, partition 100 and 101
      - bench of this release

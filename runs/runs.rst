@@ -196,3 +196,23 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 43,333 after the first iteration (P7: 68,936), 0 after the ninth, 5 h 7 min for the stage; sign-off's routing, DRC and LVS pass
      - 28,651 with macros, 48.9% of the core
      - Partition rebuilt for closure
+   * - E1
+     - ``iecc_ecc``
+     - P8 with the threshold-voltage ECO in its build (63 swaps), a whole ``signoff`` run with ``--record``; trials of the routed ECO on E1 and on a copy of T6, both stopped in their first iteration
+     - +5.1 by ``signoff``
+     - 0
+     - +2.3 at FF by ``signoff``
+     - as P8
+     - as P8; the routed ECO's trials stood at 1,804 (E1) and 2,304 (T6 copy) violations in their first iterations
+     - as P8
+     - ECOs on the routed levels
+   * - P9
+     - ``iecc_ecc``
+     - rebuild from synthesis to global route with port buffers at the scan outputs, a hold delay at the scan inputs and the slew repair after global routing
+     - -16.6 at global route (flow's estimate)
+     - not read
+     - +10.0 at global route (flow's estimate)
+     - global route 0 on every layer; 0 slew misses on the global routes after the hook (127 before it)
+     - not routed
+     - 28,628 with macros, 48.9% of the core
+     - Partition rebuilt for its electrical misses
