@@ -62,6 +62,19 @@ P8 had -15.8 ps of setup at SS and -3.5 ps of hold at TT. The electrical check k
 
 Routing, DRC, LVS, the RTL comparison, IR (0.99% on VDD_ECC and 1.02% on VSS on the workload's power, worst at ``u_ch0/u_rmw/u_mask/u_macro``; estimate) and the die goal pass, as on P8. The record wrote 22 figures to ``runs/signoff.csv``; the power on the workload is 78.70 mW, as on P8 (estimate).
 
+The top judged with E1
+----------------------
+
+T6 was built on P8's views. After E1, ``make views`` wrote E1's abstract and timing views, one corner a session, and ``signoff run signoff/iecc.toml --record`` judged T6 with them. That first run failed LVS before tracing, because the top's GDS still held the partition as merged from P8::
+
+    fail gds/cells: 1 cells differ between the GDS and the database: iecc_ecc is not drawn as in its library
+
+It was stopped at DRC. ``make top-gds`` (new; the flow's GDS merge of the routed top, 55 seconds) merged the top again with E1's GDS, and the whole run was repeated in 41 minutes::
+
+    SIGNOFF OPEN iecc (not signed off): 26 passed; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+LVS traces the partition to its pins and passes, DRC passes, and IR reads 0.26% on VDD, 0.56% on VDD_ECC and 0.31% on VSS with E1's recorded power (estimate). Slack and slew are T6's: setup +138.5 ps at SS, hold -15.0 ps at SS at ``scan_in[4]``, and 160 slew pins at SS. Levels stays open on E1's failing run.
+
 Routed ECO on the partition
 ---------------------------
 

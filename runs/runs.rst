@@ -216,3 +216,13 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - not routed
      - 28,628 with macros, 48.9% of the core
      - Partition rebuilt for its electrical misses
+   * - T6 on E1
+     - ``iecc``
+     - T6 judged again with E1's views and its GDS merged again with E1's (``make top-gds``), a whole ``signoff`` run with ``--record``
+     - +138.5 by ``signoff``
+     - 0
+     - -15.0 at SS, one shell scan input, by ``signoff``
+     - as T6
+     - as T6; sign-off's routing, DRC and LVS pass with E1 merged
+     - as T6
+     - ECOs on the routed levels

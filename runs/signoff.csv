@@ -16,7 +16,7 @@ iecc,excepted_endpoints,0
 iecc,exceptions,4
 iecc,hold_slack_ns,-0.01504
 iecc,period_ns,1.25
-iecc,power_mw,83.0002
+iecc,power_mw,82.9999
 iecc,setup_slack_ns,0.138501
 iecc,synth_cells,22629
 iecc,timed_endpoints,42820
