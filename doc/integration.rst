@@ -111,7 +111,7 @@ The block's limit is 3% of each supply at 1.25 times the power of the partial-wr
    * - partition
      - 1.2%
      - 0.99% on VDD_ECC and 1.02% on VSS, by ``signoff`` on the workload, with the top's M8 crossings as sources
-     - P8
+     - P8, and E1 with the same figures
    * - partition, early
      - 1.2%
      - 1.302% on VDD_ECC and 1.206% on VSS, vectorless, at placement. This estimate fails, while the drop on the workload passes.
@@ -381,7 +381,7 @@ The block is not signed off. Both levels are routed to no violations and have ha
      - T6
    * - top levels
      - no passing run of the partition judges the GDS that the top holds
-     - P8, T6
+     - E1, T6
    * - flat timing of both levels
      - setup met (+2.75 ps at SS). Hold -16.8 ps at SS and -8.2 ps at FF, worst at the shell scan input ``scan_in[4]``. The top's outputs meet hold (+27.4 ps at FF).
      - E1 and T6
