@@ -88,34 +88,56 @@ ECO_PORT_BUFFERS ?= 1
 # the setup slack that a cell slowed for hold must keep at its output.
 ECO_VT_SETUP_GUARD ?= 5
 ECO_VT_PASSES ?= 2
+# The skew ECO (scripts/eco_skew.tcl) runs first when ECO_SKEW is 1: threshold-voltage twins of the
+# clock tree's cells, judged at the slow corner, where the spread is widest, until the skew is at
+# ECO_SKEW_TARGET (ps). The target leaves 7.5 ps of the specification's 62.5 ps for the fast corner,
+# which the session does not read. A swap that takes setup WNS under ECO_SKEW_SETUP_FLOOR (ps), since
+# the threshold-voltage ECO after it recovered about 20 ps on P8, or hold WNS under
+# ECO_SKEW_HOLD_FLOOR (ps), is refused.
+ECO_SKEW ?= 1
+ECO_SKEW_TARGET ?= 55
+ECO_SKEW_SETUP_FLOOR ?= -10
+ECO_SKEW_HOLD_FLOOR ?= 0
+ECO_SKEW_MAX_SWAPS ?= 300
+ECO_SKEW_ARGS = RUN_SCRIPT=$(CURDIR)/scripts/eco_skew.tcl CORNERS=slow ECO_SKEW_CLOCK=clk ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) \
+    ECO_SKEW_SETUP_FLOOR=$(ECO_SKEW_SETUP_FLOOR) ECO_SKEW_HOLD_FLOOR=$(ECO_SKEW_HOLD_FLOOR) ECO_SKEW_MAX_SWAPS=$(ECO_SKEW_MAX_SWAPS) RUN_LOG_NAME_STEM=eco_skew
+ECO_VT_SOURCE = $(if $(filter 1,$(ECO_SKEW)),6_1_skew,6_final)
 .PHONY: partition-eco-vt top-eco-vt
 partition-eco-vt:
-	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/eco_vt.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) ECO_VT_PASSES=$(ECO_VT_PASSES) RUN_LOG_NAME_STEM=eco_vt
+ifeq ($(ECO_SKEW),1)
+	$(PARTITION_FLOW) run $(ECO_SKEW_ARGS)
+	@grep -q "^eco_skew: wrote" build/flow/iecc_ecc/logs/asap7/iecc_ecc/$(or $(FLOW_VARIANT),base)/eco_skew.log || { echo "partition-eco-vt: the skew ECO did not write its database"; exit 1; }
+endif
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/eco_vt.tcl ECO_VT_SOURCE=$(ECO_VT_SOURCE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) ECO_VT_PASSES=$(ECO_VT_PASSES) RUN_LOG_NAME_STEM=eco_vt
 	@grep -q "^eco_vt: wrote" build/flow/iecc_ecc/logs/asap7/iecc_ecc/$(or $(FLOW_VARIANT),base)/eco_vt.log || { echo "partition-eco-vt: the ECO did not write its database"; exit 1; }
 	$(PARTITION_FLOW) do-6_report do-gds
 top-eco-vt:
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/eco_vt.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) ECO_VT_PASSES=$(ECO_VT_PASSES) RUN_LOG_NAME_STEM=eco_vt
+ifeq ($(ECO_SKEW),1)
+	$(TOP_FLOW) run $(ECO_SKEW_ARGS) ECO_SKEW_BLOCKS=iecc_ecc
+	@grep -q "^eco_skew: wrote" $(TOP_LOGS)/eco_skew.log || { echo "top-eco-vt: the skew ECO did not write its database"; exit 1; }
+endif
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/eco_vt.tcl ECO_VT_SOURCE=$(ECO_VT_SOURCE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) ECO_VT_PASSES=$(ECO_VT_PASSES) RUN_LOG_NAME_STEM=eco_vt
 	@grep -q "^eco_vt: wrote" $(TOP_LOGS)/eco_vt.log || { echo "top-eco-vt: the ECO did not write its database"; exit 1; }
 	$(TOP_FLOW) do-6_report do-gds
 # The threshold-voltage ECO of each level on sign-off's parasitics, once for each route: sign-off
 # extracts the routed level (--only parasitics, in a folder of its own), the ECO swaps on those
 # parasitics, and a stamp newer than the route marks it done, so that a resumed build does not
 # repeat it. The flow's fill stage after a new route takes the ECO's place, and the ECO runs again.
-ECO_PARASITICS = build/eco_parasitics
+ECO_PARASITICS = build/eco_parasitics/$(or $(FLOW_VARIANT),base)
 ECO_SPEF_ARGS = ECO_SPEF_SLOW=SS.spef ECO_SPEF_FAST=FF.spef
 PARTITION_ECO_STAMP = $(PARTITION_RESULTS)/eco_vt.stamp
 TOP_ECO_STAMP = $(TOP_RESULTS)/eco_vt.stamp
 .PHONY: partition-eco-once top-eco-once
 partition-eco-once: $(PARTITION_ECO_STAMP)
 top-eco-once: $(TOP_ECO_STAMP)
-$(PARTITION_ECO_STAMP): $(PARTITION_RESULTS)/5_route.odb scripts/eco_vt.tcl
-	signoff run signoff/iecc_ecc.toml --only parasitics --out $(ECO_PARASITICS)/iecc_ecc || true
+$(PARTITION_ECO_STAMP): $(PARTITION_RESULTS)/5_route.odb scripts/eco_vt.tcl scripts/eco_skew.tcl
+	signoff run signoff/iecc_ecc.toml -D variant=$(or $(FLOW_VARIANT),base) --only parasitics --out $(ECO_PARASITICS)/iecc_ecc || true
 	@test -s $(ECO_PARASITICS)/iecc_ecc/parasitics/SS.spef -a -s $(ECO_PARASITICS)/iecc_ecc/parasitics/FF.spef || \
 	    { echo "partition-eco-once: sign-off wrote no parasitics"; exit 1; }
 	$(MAKE) --no-print-directory partition-eco-vt ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/iecc_ecc/parasitics $(ECO_SPEF_ARGS)
 	date > $@
-$(TOP_ECO_STAMP): $(TOP_RESULTS)/5_route.odb scripts/eco_vt.tcl
-	signoff run signoff/iecc.toml --only parasitics --out $(ECO_PARASITICS)/iecc || true
+$(TOP_ECO_STAMP): $(TOP_RESULTS)/5_route.odb scripts/eco_vt.tcl scripts/eco_skew.tcl
+	signoff run signoff/iecc.toml -D variant=$(or $(FLOW_VARIANT),base) --only parasitics --out $(ECO_PARASITICS)/iecc || true
 	@test -s $(ECO_PARASITICS)/iecc/parasitics/SS.spef -a -s $(ECO_PARASITICS)/iecc/parasitics/FF.spef || \
 	    { echo "top-eco-once: sign-off wrote no parasitics"; exit 1; }
 	$(MAKE) --no-print-directory top-eco-vt ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/iecc/parasitics $(ECO_SPEF_ARGS)

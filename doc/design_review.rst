@@ -3,7 +3,7 @@ Design review
 
 The plan in Specification was checked against the requirements before any design work. Each finding below was shown with a concrete case, and each has a fix in the plan and a test or run that covers it. The fixes are given as they were built.
 
-A run named ``+test=...`` is a run of the testbench, and a case named after a finding (case R1, for example) is the part of the run that prints that name. The message model is ``models/iecc_messages.m`` and the pipeline model is ``models/iecc_pipeline.m``, both run by ``make model``. The scan flush simulation is ``make scan-flush`` (``tests/netlist/scan_flush.sh``) and the four-state switch-off simulation of the final netlist is ``make xprop-netlist`` (``tests/xprop/run_switch_off.sh``). The early IR estimate and the early sign-off checks are flow runs at placement. The full sign-off checks run on the routed levels, which ``make signoff`` rebuilds to GDS. The figures of every run stand in the run records, not here. Rows R17 to R21 come from a second check of the plan, R22 from reading the pairing queue's RTL against the models, R23 to R32 from reading the first pass of both levels to GDS (runs P7 and T5), and R33 from reading the slew misses of runs P8 and T6.
+A run named ``+test=...`` is a run of the testbench, and a case named after a finding (case R1, for example) is the part of the run that prints that name. The message model is ``models/iecc_messages.m`` and the pipeline model is ``models/iecc_pipeline.m``, both run by ``make model``. The scan flush simulation is ``make scan-flush`` (``tests/netlist/scan_flush.sh``) and the four-state switch-off simulation of the final netlist is ``make xprop-netlist`` (``tests/xprop/run_switch_off.sh``). The early IR estimate and the early sign-off checks are flow runs at placement. The full sign-off checks run on the routed levels, which ``make signoff`` rebuilds to GDS. The figures of every run stand in the run records, not here. Rows R17 to R21 come from a second check of the plan, R22 from reading the pairing queue's RTL against the models, R23 to R32 from reading the first pass of both levels to GDS (runs P7 and T5), R33 from reading the slew misses of runs P8 and T6, and R34 from reading the clock arrivals of runs E1 and T6.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -179,3 +179,8 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
      - Slew misses reached both final databases (P8: 46 pins, T6: 160) though the flow repairs slew with a 30% margin. The flow's global-route stage repairs slew before its timing repair, whose clones and rebuffers then leave misses that no later stage repairs: P8 had none after the tree and 152 at global route, T6 38 and 206. Of T6's, repair_design left 41 on long two-pin nets, because it judges a wire by the layers' unit RC and not by the global routes' parasitics that the slew check reads.
      - A hook after the global-route stage (``scripts/post_grt_repair.tcl``) runs repair_design again and then gives each net that still misses a stronger driver or one buffer (``scripts/slew_nets.tcl``). The routed ECO uses the same repair after its own repair_design.
      - A probe of the hook on T6's global-route database: 206 misses on the global routes, 41 after repair_design, none after 20 stronger drivers and one buffer. Run P9, the first build with the hook, at global route: 127 misses before it, none after it. signoff's electrical check on P9 routed, and on the next build of the top, covers it; neither has run.
+   * - R34
+     - clocking
+     - Neither level met the skew limit of Specification (Clocking) after the tree: 118.6 ps at SS in the partition (run E1) and 78.8 ps at the top (run T6), against 62.5 ps. The tree builder builds one tree for the clock gates and one for the free registers, and balances the two only coarsely. In E1 the free registers' tree spreads over 94 ps by itself, its latest sinks hang on leaves with 20 to 31 ps of wire from their parent, and fewer than 4% of the sinks fall outside the best 62.5 ps window.
+     - A skew ECO on the routed level (``scripts/eco_skew.tcl``) swaps cells of the clock tree for their threshold-voltage twins, which moves nothing and changes no wire, until the skew at SS is within 55 ps. It refuses a swap that takes setup WNS under -10 ps or hold WNS under 0, and the threshold-voltage ECO after it repairs setup and hold at both corners.
+     - Run S1: on a copy of T6, five swaps took the skew to 53.2 ps at SS and 37.5 ps at FF by ``make measure``'s script, with setup and hold at SS unchanged. ``make measure`` and signoff's slack check on the next builds of both levels cover it; neither has run.

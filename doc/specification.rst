@@ -299,7 +299,7 @@ The block has one clock, ``clk``, and one clock port.
 
 Clock gates are the integrated cell ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, and they gate only wide registers that load on an enable, such as the head and skid registers of every port slice. The test enable is ``scan_en``, so every gated register is clocked during shift. A gate's enable must arrive ahead of the gate's clock, which came up to 200 ps before the registers' clock in run P3, so the gates of the pairing queue's free slots and entries and of the merger's write register open while an operation is on offer in cycle 2, before cycle 2 decides. A free slot or entry that loads and is not taken holds nothing, and the write register is read only while its valid flag is set. Before the clock tree is built, the flow splits every gate that drives more than 32 registers into copies, one a cluster of nearby registers, so that each copy's own tree is shallow and its clock arrives late. Each level builds its own clock tree, and a project script times the two levels flat, because sign-off times the top against the partition's Liberty.
 
-The skew limit comes from the budgets around it. Placement may end 5% of the period short of setup, and the tree must not take more than that again, so the skew between any two registers of a level stays within 62.5 ps. The 30 ps setup uncertainty covers jitter and the tree's local variation on top of it. On the hold side, a skew at the limit is about three times a flip-flop's clock-to-output at FF, so the scan chains are stitched clock group by clock group (the registers under one gate copy, or on the free clock), and neighbours on a chain share a branch of the tree. ``make measure`` holds each level's skew to the limit.
+The skew limit comes from the budgets around it. Placement may end 5% of the period short of setup, and the tree must not take more than that again, so the skew between any two registers of a level stays within 62.5 ps. The 30 ps setup uncertainty covers jitter and the tree's local variation on top of it. On the hold side, a skew at the limit is about three times a flip-flop's clock-to-output at FF, so the scan chains are stitched clock group by clock group (the registers under one gate copy, or on the free clock), and neighbours on a chain share a branch of the tree. The tree builder balances its branches only coarsely, so after routing a skew ECO swaps cells of each level's tree for their threshold-voltage twins, which have the same footprint and pins, until the skew at SS is within 55 ps; the 7.5 ps left of the limit are for FF, which the ECO does not read (``scripts/eco_skew.tcl``). ``make measure`` holds each level's skew to the limit.
 
 The tree builder is given only registers and clock gates. The SRAMs' clock pins and the partition's clock pin come off the clock net before the tree is built, because the builder would otherwise put them, with every clock gate, on a macro tree of its own and delay the register tree behind it. After the tree, each SRAM clock pin goes onto the nearest leaf of the register tree, or one level up where that is nearer the registers' mean arrival. At the top, the partition's clock pin goes onto the tree net whose arrival plus the partition's insertion delay (the mean of the earliest and latest internal clock path of its slow timing view) is nearest the top registers' mean arrival; where the top's tree is the shorter, delay buffers go in at the root of the top's tree instead (``scripts/post_cts.tcl``).
 

@@ -226,3 +226,13 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - as T6; sign-off's routing, DRC and LVS pass with E1 merged
      - as T6
      - ECOs on the routed levels
+   * - S1
+     - ``iecc``
+     - the skew ECO (``scripts/eco_skew.tcl``) on a copy of T6's final database, at SS on the flow's parasitics, without the threshold-voltage ECO after it
+     - -9.77 by the flow's constraints and parasitics, unchanged by the swaps
+     - not read
+     - -13.13 at SS, unchanged; FF not read
+     - as T6
+     - as T6; no wire changed
+     - as T6 (5 cells swapped)
+     - Clock skew ECO

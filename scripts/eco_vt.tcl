@@ -17,8 +17,12 @@
 #   and the hold slack at the driver's output stays at or above 0.
 # Cells of the clock network are left alone. Misses that swaps cannot repair stay, and the log
 # names them.
+# ECO_VT_SOURCE names the stage to start from: 6_final, or 6_1_skew after the skew ECO
+# (scripts/eco_skew.tcl), which changed no wire, so the same parasitics serve.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+set source [expr {[env_var_exists_and_non_empty ECO_VT_SOURCE] ? $::env(ECO_VT_SOURCE) : "6_final"}]
+puts "eco_vt: from $source"
+load_design $source.odb $source.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
