@@ -149,7 +149,7 @@ Every port budget counts from the mean arrival of ``clk`` at the top's registers
 
 The partition's registers therefore arrive at about 420 ps through the block, about 50 ps after the top's mean at SS.
 
-Specification (Clocking) limits the skew between the clock pins of one level to 62.5 ps at every corner, and ``make measure`` judges it over the register and macro clock pins. The partition misses it, with 118.6 ps at SS and 88.1 ps at FF, from ``u_ch0/buffer_data_q[122]`` to ``u_ch0/u_pcache/valid_q[34]``, whose gated branch arrives late (run P8; the first pass had 164.8 ps). The top misses it at SS, with 78.8 ps, and meets it at FF, with 45.4 ps (run T6).
+Specification (Clocking) limits the skew between the clock pins of one level to 62.5 ps at every corner, and ``make measure`` judges it over the register and macro clock pins. The partition misses it, with 118.6 ps at SS and 88.1 ps at FF, from ``u_ch0/buffer_data_q[122]``, behind a clock gate, to ``u_ch0/u_pcache/valid_q[34]``, on the free registers' tree, which arrives late as a whole (runs P8 and E1; the first pass had 164.8 ps; run S1 gives the cause). The top misses it at SS, with 78.8 ps, and meets it at FF, with 45.4 ps (run T6). The skew ECO (``scripts/eco_skew.tcl``), which swaps cells of the tree for their threshold-voltage twins, took a copy of T6 to 53.2 ps at SS and 37.5 ps at FF (run S1); it is part of the next build of each level and has not yet run on a final database.
 
 Port registers
 --------------
@@ -371,8 +371,8 @@ The block is not signed off. Both levels are routed to no violations and have ha
      - 1.302% on VDD_ECC and 1.206% on VSS against 1.2%, vectorless, at placement. ``signoff`` on the workload gives 0.99% and 1.02%.
      - P8
    * - clock skew
-     - 118.6 ps at SS in the partition and 78.8 ps at SS at the top, against 62.5 ps
-     - E1, T6
+     - 118.6 ps at SS in the partition and 78.8 ps at SS at the top, against 62.5 ps. The skew ECO took a copy of T6 to 53.2 ps at SS; the next builds of both levels run it.
+     - E1, T6, S1
    * - top hold
      - -15.0 ps at SS, -11.0 ps at TT and -7.9 ps at FF, at one shell scan input (``scan_in[4]``) in every mode. Setup is met (+138.5 ps at SS).
      - T6
