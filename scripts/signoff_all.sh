@@ -34,9 +34,10 @@ step views make views PARTITION_STAGE=6_final
 step top make top-finish PARTITION_STAGE=6_final
 step top_eco make top-eco-once
 
-# sign-off of each level, the partition first
-step signoff_partition signoff run signoff/iecc_ecc.toml
-step signoff_top signoff run signoff/iecc.toml
+# sign-off of each level, the partition first, each with its figures recorded in runs/signoff.csv:
+# the top's IR check takes the partition's workload power from the partition's recorded run
+step signoff_partition signoff run signoff/iecc_ecc.toml --record
+step signoff_top signoff run signoff/iecc.toml --record
 
 # the project's own checks
 step xprop_rtl make xprop-rtl
