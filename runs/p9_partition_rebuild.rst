@@ -87,7 +87,71 @@ The stage's own repair ended with setup at +0.11 ps and hold at +10.0 ps; its re
 
 The picture shows P9's global-route database with the supply straps hidden. The placement is P8's in its shape: the channels' logic under the north pins and around the macro pairs on the south edge, and the middle of the die nearly empty.
 
+Detailed route
+--------------
+
+``make partition-route FLOW_VARIANT=p9`` ran on twelve threads from the global-route database, with nothing large beside it but the skew ECO's trials of run S1 near its end. The route ended with no violations after the router's iteration 7, in 5 hours 3 minutes 56 seconds for the stage, at a peak of 48.96 GB; the swap held up to 1.5 GB of it during the first three iterations and up to 4 GB while the skew trial ran beside the last ones. Its antenna check found no violations.
+
+.. list-table:: Violations after each iteration, against run P8
+   :header-rows: 1
+
+   * - iteration
+     - P8
+     - P9
+   * - 0
+     - 43,333
+     - 43,170
+   * - 1
+     - 5,709
+     - 5,801
+   * - 2
+     - 4,262
+     - 3,856
+   * - 3
+     - 140
+     - 174
+   * - 4
+     - 10
+     - 13
+   * - 5 and 6 (guides tiles)
+     - 5 and 3
+     - 8 and 8
+   * - last
+     - 0 after iteration 8
+     - 0 after iteration 7
+
+The first iteration's violations by layer, from the router's log::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      0      0      0      0      0      1      0      0      0      0
+    CutSpcTbl            0      0      0      0    662      0    937      0     66      0     22      0
+    EOL                  0   1272      0    284      0    366      0     60      0     14      0      0
+    Metal Spacing      110    739      0   3381      0   1396      0    645      0    105      0      9
+    Recheck             38   8025      0   5155      0   1663      0    377      0     34      0      6
+    Short                0   1842     87    491     53   1165    104    857     17    121      0     17
+    eolKeepOut           0   9858      0   1025      0   1775      0    328      0     63      0      0
+
+Without the rechecks, M2 holds 13,711 (P8: 13,441), M3 5,181 (5,162), M4 4,702 (5,004), the V3 and V4 cuts 1,599 (1,533) and M5 1,891 (1,969). The first iteration took 55 minutes (P8: 57). The stitch's port buffers, the scan-input delays and the hook's 9 buffers changed the route's demand by less than 1%: the route has 1,077,359 um of wire (P8: 1,077,827).
+
+.. image:: pictures/p9_iecc_ecc_routed.png
+
+The picture shows P9's routed database with the supply straps hidden (``scripts/layout_picture.tcl``): signal wiring fills the channels' halves and the columns above the macro pairs, as in P8.
+
+Finish
+------
+
+``make partition-finish FLOW_VARIANT=p9`` wrote the fill, the final database, netlist, parasitics and GDS. The flow's final report, on the flow's own extraction with both corners loaded::
+
+    tns max -175.25
+    wns max -24.75
+    max slew violation count 0
+    max fanout violation count 0
+    max cap violation count 0
+    hold violation count 0
+
+P8's final report had read 0 after its threshold-voltage ECO, and sign-off read -15.8 ps of setup on P8 before it. The route added about 8 ps of setup loss over the global route's estimate (-16.6 ps). The threshold-voltage ECO recovered 21 ps on P8 and 9.6 ps after the skew ECO on E1 (run S1); whether it recovers P9's -24.75 ps, with the skew ECO's cost on top, is the next run's question.
+
 Not run
 -------
 
-Detailed routing, finishing, views, sign-off and the project's checks. P8's detailed route took 5 hours 7 minutes on twelve threads with the machine's memory full, so it did not fit beside this session's sign-off runs. The route starts from ``5_1_grt.odb`` of the variant, and ``make partition-route-resume FLOW_VARIANT=p9`` goes on from its snapshots.
+The threshold-voltage ECO with the skew ECO ahead of it (``make partition-eco-once``), the views, sign-off and the project's checks on P9. The variant's databases are in the build folder of this machine; a new machine rebuilds them with ``make partition-finish FLOW_VARIANT=p9`` from synthesis in about 7 hours on twelve threads.

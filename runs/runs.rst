@@ -208,12 +208,12 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - ECOs on the routed levels
    * - P9
      - ``iecc_ecc``
-     - rebuild from synthesis to global route with port buffers at the scan outputs, a hold delay at the scan inputs and the slew repair after global routing
-     - -16.6 at global route (flow's estimate)
-     - not read
-     - +10.0 at global route (flow's estimate)
+     - rebuild from synthesis with port buffers at the scan outputs, a hold delay at the scan inputs and the slew repair after global routing; detailed route (5 hours 4 minutes, 12 threads) and finish; no ECO or sign-off yet
+     - -16.6 at global route (flow's estimate); -24.75 in the flow's final report
+     - -0.175 in the flow's final report
+     - +10.0 at global route (flow's estimate); no hold, slew, capacitance or fanout violation in the flow's final report
      - global route 0 on every layer; 0 slew misses on the global routes after the hook (127 before it)
-     - not routed
+     - routed with no violations (43,170 after the first iteration); antenna check 0
      - 28,628 with macros, 48.9% of the core
      - Partition rebuilt for its electrical misses
    * - T6 on E1
@@ -235,4 +235,14 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - as T6
      - as T6; no wire changed
      - as T6 (5 cells swapped)
+     - Clock skew ECO
+   * - S1 on E1
+     - ``iecc_ecc``
+     - the skew ECO on a copy of E1's final database at SS (41 swaps), then the threshold-voltage ECO from it (141 swaps), both on sign-off's parasitics, without the final report or sign-off
+     - +0.12 by the flow's constraints at SS and FF after both ECOs (-9.45 after the skew ECO)
+     - 0
+     - +4.98 after both ECOs
+     - as P8
+     - as E1; no wire changed
+     - as E1 (182 cells swapped)
      - Clock skew ECO

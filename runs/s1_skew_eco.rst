@@ -79,7 +79,56 @@ The delay buffers that the tree builder put at the free registers' root (``delay
 
 The setup and hold figures in the log are the flow's constraints on the flow's parasitics, not sign-off's; the setup and hold of the result were not judged by sign-off, and the threshold-voltage ECO did not run on it. An earlier start of the same trial, before the hold guard was added, took the same first four swaps and then one that took hold at SS from -13.13 ps to -18.91 ps, which is why the guard is there.
 
+Trial on E1
+-----------
+
+On a copy of E1's final database (variant ``skewe1``, two threads), with the flow's constraints and sign-off's SS parasitics of P8's routing, which E1's swaps did not change. It ran beside the last iterations of P9's detailed route, with the swap in use, in about 32 minutes. The session's first and last lines::
+
+    eco_skew: 22098 clock sinks, 5791 cells on the clock network
+    eco_skew: before the swaps: skew 118.6 ps (329.8 to 448.4 ps), setup WNS 2.28 ps, hold WNS 12.11 ps
+    eco_skew: clkbuf_0_clk BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_R refused: setup WNS -13.90 ps, hold WNS 14.87 ps
+    eco_skew: swap 1: clkbuf_1_0_1_clk BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_R, skew 111.0 ps (337.4 to 448.4 ps), setup WNS -0.15 ps, hold WNS 12.11 ps
+    ...
+    eco_skew: swap 30: clkbuf_leaf_294_clk_regs BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_SL, skew 60.7 ps (349.0 to 409.6 ps), setup WNS -9.45 ps, hold WNS 2.47 ps
+    ...
+    eco_skew: no swap narrows the skew further
+    eco_skew: after 41 swaps: skew 55.2 ps (354.5 to 409.6 ps) against a target of 55 ps, setup WNS -9.45 ps, hold WNS 0.98 ps at slow
+
+It made 41 swaps (19 to SLVT, 22 to RVT) and refused 16 for the setup floor. The threshold-voltage ECO then started from its database (``ECO_VT_SOURCE=6_1_skew``, four threads, both corners, sign-off's SS and FF parasitics) and made 141 swaps, 55 for setup and 86 for hold::
+
+    eco_vt: before the swaps
+    worst slack max -9.45
+    worst slack min 0.98
+    tns max -167.35
+    eco_vt: max slew violations 63
+    ...
+    eco_vt: after the swaps
+    worst slack max 0.12
+    worst slack min 4.98
+    tns max 0.00
+    eco_vt: max slew violations 63
+
+The slew misses are E1's own, on the scan-enable nets that need buffers (P9 carries them). ``make measure``'s script on the skew ECO's database, with the same parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - E1 (ps)
+     - after 41 swaps (ps)
+     - limit (ps)
+   * - SS
+     - 118.6
+     - 55.2
+     - 62.5
+   * - FF
+     - 88.1
+     - 67.8
+     - 62.5
+
+At FF the skew misses the limit: from ``u_ch1/u_pcache/drain_data_q[135]`` to ``u_ch0/u_pcache/valid_q[34]``. The session reads only SS, and a threshold-voltage swap moves an arrival by a different share at FF, so the 7.5 ps left for FF were not enough here, although they were on T6 (37.5 ps). The timer's pin properties give one arrival over all loaded corners, so a session with both corners cannot read each corner's spread from them; judging FF needs a second session at FF, or the arrivals read per corner in another way. Neither is written yet. Sign-off did not judge either database of this trial.
+
 Not run
 -------
 
-The partition's trial with the script waits for memory: P9's detailed route held 45 GB of the 47 while this record was written. The skew ECO has not run in any build's ``partition-eco-once`` or ``top-eco-once``, and sign-off has not judged a database that it changed.
+The skew ECO has not run in any build's ``partition-eco-once`` or ``top-eco-once``, and sign-off has not judged a database that it changed. The trial on E1 is not the build's partition: P9 is, once routed and finished.
