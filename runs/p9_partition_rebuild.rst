@@ -154,4 +154,4 @@ P8's final report had read 0 after its threshold-voltage ECO, and sign-off read 
 Not run
 -------
 
-The threshold-voltage ECO with the skew ECO ahead of it (``make partition-eco-once``), the views, sign-off and the project's checks on P9. The variant's databases are in the build folder of this machine; a new machine rebuilds them with ``make partition-finish FLOW_VARIANT=p9`` from synthesis in about 7 hours on twelve threads.
+The threshold-voltage ECO with the skew ECO ahead of it (``make partition-eco-once``), the views, sign-off and the project's checks on P9. After finishing, P9's folders took the place of ``base`` in this machine's build folder, and E1's were kept as the variant ``e1``, so that ``make partition-eco-once`` and ``make signoff`` go on from P9 with nothing rebuilt (``make -n partition-finish`` has nothing to do). A new machine rebuilds P9 in ``base`` with ``make partition-finish`` from synthesis in about 7 hours on twelve threads.
