@@ -13,15 +13,20 @@ seconds=${MUTANT_SECONDS:-2400}
 #             proves that this output never rises
 #   induction as property, with the facts that make mutant_differs inductive added to it, and dprove
 #             proves that this output never rises, by BMC from reset and k-step induction
+#   kinduction as induction, where the stated facts are inductive over a few cycles on their own: bmc3
+#             checks the first 16 cycles from reset and ind proves the step over 4 cycles, which
+#             leaves out the sequential synthesis that dprove tries first on a large level
 # The entries named bad_* are bad inputs, which must fail; they run only when named.
 table=(
     "clamp_open_bit iecc equal"
     "wd_ready_flush iecc property"
     "port_data_write ecc_channel equal"
     "bist_fail_reset iecc_ecc induction"
+    "clean_hold_walk iecc_ecc kinduction"
     "bad_writeback_victim ecc_channel equal"
     "bad_wd_ready_unmasked iecc property"
     "bad_bist_macro_fault iecc_ecc induction"
+    "bad_clean_hold_all iecc_ecc kinduction"
 )
 proofs=()
 if [ $# -eq 0 ]; then
@@ -105,6 +110,13 @@ for proof in "${proofs[@]}"; do
         timeout "$seconds" yosys-abc -c "read_aiger $dir/copy_$top.aig; &get; &scl; &lcorr; &scl; &put; pdr -v -T $seconds" >"$dir/prove.log" 2>&1
         status=$?
         pass="Property proved"
+    elif [ "$kind" = kinduction ]; then
+        timeout "$seconds" yosys-abc -c "read_aiger $dir/copy_$top.aig; &get; &scl; &lcorr; &scl; &put; bmc3 -v -F 16; ind -v -F 4" >"$dir/prove.log" 2>&1
+        status=$?
+        pass="Networks are equivalent"
+
+        # Count the step only where the base case reached all its cycles
+        grep -q "No output asserted in 16 frames" "$dir/prove.log" || pass="base case not reached"
     else
         timeout "$seconds" yosys-abc -c "read_aiger $dir/copy_$top.aig; &get; &scl; &lcorr; &scl; &put; dprove -v" >"$dir/prove.log" 2>&1
         status=$?
@@ -117,7 +129,8 @@ for proof in "${proofs[@]}"; do
         echo "   $name: UNDECIDED after $took s"
         failed=1
     else
-        verdict=$(grep -E "not equivalent|NOT|UNDECIDED|asserted|Error" "$dir/prove.log" | tail -n 1)
+        verdict=$(grep -E "was asserted" "$dir/prove.log" | tail -n 1)
+        [ -n "$verdict" ] || verdict=$(grep -E "not equivalent|NOT|UNDECIDED|asserted|Error" "$dir/prove.log" | tail -n 1)
         echo "   $name: NOT PROVED after $took s: ${verdict:-no verdict}"
         failed=1
     fi
