@@ -89,17 +89,17 @@ ECO_PORT_BUFFERS ?= 1
 ECO_VT_SETUP_GUARD ?= 5
 ECO_VT_PASSES ?= 2
 # The skew ECO (scripts/eco_skew.tcl) runs first when ECO_SKEW is 1: threshold-voltage twins of the
-# clock tree's cells, judged at the slow corner, where the spread is widest, until the skew is at
-# ECO_SKEW_TARGET (ps). The target leaves 7.5 ps of the specification's 62.5 ps for the fast corner,
-# which the session does not read. A swap that takes setup WNS under ECO_SKEW_SETUP_FLOOR (ps), since
-# the threshold-voltage ECO after it recovered about 20 ps on P8, or hold WNS under
-# ECO_SKEW_HOLD_FLOOR (ps), is refused.
+# clock tree's cells, judged at the slow and the fast corner together, as make measure judges them,
+# until the skew at both is at ECO_SKEW_TARGET (ps). The target leaves 7.5 ps of the specification's
+# 62.5 ps for the difference between this session's timing and make measure's. A swap that takes
+# setup WNS under ECO_SKEW_SETUP_FLOOR (ps), since the threshold-voltage ECO after it recovered about
+# 20 ps on P8, or hold WNS under ECO_SKEW_HOLD_FLOOR (ps), is refused.
 ECO_SKEW ?= 1
 ECO_SKEW_TARGET ?= 55
 ECO_SKEW_SETUP_FLOOR ?= -10
 ECO_SKEW_HOLD_FLOOR ?= 0
 ECO_SKEW_MAX_SWAPS ?= 300
-ECO_SKEW_ARGS = RUN_SCRIPT=$(CURDIR)/scripts/eco_skew.tcl CORNERS=slow ECO_SKEW_CLOCK=clk ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) \
+ECO_SKEW_ARGS = RUN_SCRIPT=$(CURDIR)/scripts/eco_skew.tcl 'CORNERS=slow fast' ECO_SKEW_CLOCK=clk ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) \
     ECO_SKEW_SETUP_FLOOR=$(ECO_SKEW_SETUP_FLOOR) ECO_SKEW_HOLD_FLOOR=$(ECO_SKEW_HOLD_FLOOR) ECO_SKEW_MAX_SWAPS=$(ECO_SKEW_MAX_SWAPS) RUN_LOG_NAME_STEM=eco_skew
 ECO_VT_SOURCE = $(if $(filter 1,$(ECO_SKEW)),6_1_skew,6_final)
 .PHONY: partition-eco-vt top-eco-vt

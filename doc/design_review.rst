@@ -182,5 +182,5 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
    * - R34
      - clocking
      - Neither level met the skew limit of Specification (Clocking) after the tree: 118.6 ps at SS in the partition (run E1) and 78.8 ps at the top (run T6), against 62.5 ps. The tree builder builds one tree for the clock gates and one for the free registers, and balances the two only coarsely. In E1 the free registers' tree spreads over 94 ps by itself, its latest sinks hang on leaves with 20 to 31 ps of wire from their parent, and fewer than 4% of the sinks fall outside the best 62.5 ps window.
-     - A skew ECO on the routed level (``scripts/eco_skew.tcl``) swaps cells of the clock tree for their threshold-voltage twins, which moves nothing and changes no wire, until the skew at SS is within 55 ps. It refuses a swap that takes setup WNS under -10 ps or hold WNS under 0, and the threshold-voltage ECO after it repairs setup and hold at both corners.
-     - Run S1: on a copy of T6, five swaps took the skew to 53.2 ps at SS and 37.5 ps at FF by ``make measure``'s script, with setup and hold at SS unchanged. On a copy of E1, 41 swaps took it to 55.2 ps at SS and 67.8 ps at FF, which still misses the limit at FF because the ECO reads only SS; the threshold-voltage ECO after it ended at +0.12 ps of setup and +4.98 ps of hold. ``make measure`` and signoff's slack check on the next builds of both levels cover it; neither has run.
+     - A skew ECO on the routed level (``scripts/eco_skew.tcl``) swaps cells of the clock tree for their threshold-voltage twins, which moves nothing and changes no wire, until the skew at SS and at FF is within 55 ps. It reads both corners in one session, each sink's arrivals from its paths by corner, since the pin properties merge the corners. It refuses a swap that takes setup WNS under -10 ps or hold WNS under 0, and the threshold-voltage ECO after it repairs setup and hold at both corners.
+     - Run S1: on a copy of T6, five swaps took the skew to 53.2 ps at SS and 37.5 ps at FF by ``make measure``'s script, with setup and hold at SS unchanged. On a copy of E1, 41 swaps took it to 55.2 ps at SS and 67.8 ps at FF, which still misses the limit at FF because the ECO reads only SS; the threshold-voltage ECO after it ended at +0.12 ps of setup and +4.98 ps of hold. The ECO read only SS in S1. Run S2 reads both corners: on P9 it took the skew from 103.1 ps to 55.6 ps at SS and from 69.0 ps to 54.0 ps at FF in 36 swaps, and ``make measure`` passes on P9's final database. Signoff's slack check on P9 and ``make measure`` on the top's next build cover the rest.

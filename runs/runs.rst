@@ -246,3 +246,23 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - as E1; no wire changed
      - as E1 (182 cells swapped)
      - Clock skew ECO
+   * - S2
+     - ``iecc``
+     - the skew ECO at both corners on the same copy of T6, without the threshold-voltage ECO after it
+     - -9.77, unchanged by the swaps
+     - not read
+     - -13.13 over both corners, unchanged
+     - as T6
+     - as T6; no wire changed
+     - as T6 (the same 5 cells swapped as in S1)
+     - Clock skew ECO at both corners
+   * - P9 ECO
+     - ``iecc_ecc``
+     - ``make partition-eco-vt`` on P9: the skew ECO at both corners (36 swaps), the threshold-voltage ECO (241 swaps), the flow's final report and GDS, on sign-off's parasitics
+     - -0.10 by the flow's constraints at SS (-24.75 before, -17.93 after the skew ECO)
+     - -0.0001
+     - +7.86 over both corners
+     - as P9
+     - as P9; no wire changed
+     - as P9 (277 cells swapped); skew 55.6 ps at SS and 54.0 ps at FF by ``make measure``
+     - Clock skew ECO at both corners

@@ -1,33 +1,11 @@
-# Clock skew ECO on a routed level, by threshold-voltage twins of the clock tree's cells
-#
-# The tree builder leaves the clock arrivals of a level spread wider than the specification's skew
-# limit (Specification, Clocking). It builds the clock gates a tree of their own beside the tree of
-# the free registers and balances the two only coarsely, and a few leaves hang on long wires (run E1
-# at SS: the free registers from 354 to 448 ps and the gated ones from 330 to 392 ps, so 118.6 ps of
-# skew against 62.5 ps). A tree cell's twins of another threshold voltage have the same footprint
-# and pins, so a swap moves nothing and changes no wire, and the level needs no routing again. A
-# faster twin takes a subtree's sinks earlier, a slower one later.
-#
-# The session reads the level at one corner (CORNERS, the slow one, where the skew is widest) with
-# its parasitics from a file (ECO_SPEF_DIR and ECO_SPEF_SLOW, sign-off's). It never estimates
-# parasitics, so a swapped cell's nets keep the file's. Each sink's arrival is taken midway between
-# its early and late arrival, as make measure takes it, so that the derates cancel. Each step tries
-# a faster twin for every cell on the clock path of the latest sink and a slower twin for every cell
-# on the path of the earliest, and keeps the one swap that narrows the spread most. A swap stays
-# only while the setup slack of the level (WNS) stays at or above ECO_SKEW_SETUP_FLOOR (ps) and its
-# hold slack at or above ECO_SKEW_HOLD_FLOOR (ps), or each at its value before the swap where that
-# was already lower. Hold is judged here at this corner only; the threshold-voltage ECO that follows
-# (scripts/eco_vt.tcl) reads the fast corner too and repairs what the swaps cost in setup and hold.
-# The steps end when the skew is at or under ECO_SKEW_TARGET (ps), or when no swap narrows it.
-#
-# The result is written as 6_1_skew.odb with its SDC, which scripts/eco_vt.tcl reads when
-# ECO_VT_SOURCE names it.
+# Clock skew ECO by threshold-voltage swaps
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
-# Pin properties give times in the timer's unit, and worst_slack_cmd gives seconds
-set ps [sta::time_sta_ui 1e-12]
+# Paths and worst_slack_cmd give seconds
+set ps_per_second 1e12
 proc wns {kind} {
     return [expr {[sta::worst_slack_cmd $kind] * 1e12}]
 }
@@ -35,16 +13,22 @@ set target $::env(ECO_SKEW_TARGET)
 set setup_floor $::env(ECO_SKEW_SETUP_FLOOR)
 set hold_floor $::env(ECO_SKEW_HOLD_FLOOR)
 set max_swaps $::env(ECO_SKEW_MAX_SWAPS)
-if {[llength $::env(CORNERS)] != 1} {
-    error "eco_skew: the session judges one corner, and CORNERS gives '$::env(CORNERS)'"
+set corners $::env(CORNERS)
+if {![llength $corners]} {
+    error "eco_skew: CORNERS names no corner"
 }
-set corner [lindex $::env(CORNERS) 0]
-set spef $::env(ECO_SPEF_DIR)/$::env(ECO_SPEF_[string toupper $corner])
-if {![file exists $spef]} {
-    error "eco_skew: no parasitics at $spef"
+foreach corner $corners {
+    set spef $::env(ECO_SPEF_DIR)/$::env(ECO_SPEF_[string toupper $corner])
+    if {![file exists $spef]} {
+        error "eco_skew: no parasitics at $spef"
+    }
+    if {[llength $corners] == 1} {
+        read_spef $spef
+    } else {
+        read_spef -corner $corner $spef
+    }
+    puts "eco_skew: $corner parasitics from $spef"
 }
-read_spef $spef
-puts "eco_skew: $corner parasitics from $spef"
 report_parasitic_annotation
 set setup_start [wns max]
 set hold_start [wns min]
@@ -58,7 +42,8 @@ set sink_cells [dict create]
 foreach instance [sta::all_registers] {
     dict set sink_cells [get_full_name $instance] 1
 }
-set clock [get_clocks $::env(ECO_SKEW_CLOCK)]
+set clock_name $::env(ECO_SKEW_CLOCK)
+set clock [get_clocks $clock_name]
 set pending [get_property $clock sources]
 set seen [dict create]
 set parent [dict create]
@@ -110,6 +95,17 @@ if {![llength $sinks]} {
     error "eco_skew: no clock sink was found"
 }
 
+# The sink deepest in the timing graph
+set deepest_sink [lindex $sinks 0]
+set deepest_level -1
+foreach pin $sinks {
+    set level [[lindex [$pin vertices] 0] level]
+    if {$level > $deepest_level} {
+        set deepest_level $level
+        set deepest_sink $pin
+    }
+}
+
 # The cells on the clock path of a sink, from the source down
 proc clock_path {sink_name} {
     global parent
@@ -122,24 +118,92 @@ proc clock_path {sink_name} {
     return $cells
 }
 
-# Arrival of every sink, midway between early and late, in ps
-proc arrivals {} {
-    global sinks ps
-    set times {}
-    foreach pin $sinks {
-        set early [get_property $pin arrival_min_rise]
-        set late [get_property $pin arrival_max_rise]
-        if {![string is double -strict $early] || ![string is double -strict $late]} {
-            error "eco_skew: [get_full_name $pin] has no clock arrival"
+# Index the sinks under each clock cell. A swap changes only the arrivals under the swapped cell's
+# driver, since it changes the load on that driver and the drive into its own subtree.
+set subtree [dict create]
+set index 0
+foreach name $sink_names {
+    dict lappend subtree "" $index
+    set cell [dict get $parent $name]
+    while {$cell ne ""} {
+        set cell_name [get_full_name $cell]
+        dict lappend subtree $cell_name $index
+        set cell [dict get $parent $cell_name]
+    }
+    incr index
+}
+proc affected_sinks {inst} {
+    global parent subtree
+    set driver [dict get $parent [get_full_name $inst]]
+    if {$driver eq ""} {
+        return [dict get $subtree ""]
+    }
+    return [dict get $subtree [get_full_name $driver]]
+}
+
+# Read a sink's rising arrivals per corner from its paths. The pin properties merge the loaded
+# corners (the slow late arrival with the fast early one), and each path's tag names its corner.
+proc sink_arrivals {pin} {
+    global ps_per_second clock_name
+    set vertex [lindex [$pin vertices] 0]
+    set found [dict create]
+    foreach min_max {min max} {
+        set iterator [$vertex path_iterator rise $min_max]
+        while {[$iterator has_next]} {
+            set path [$iterator next]
+            set tag [$path tag]
+            if {[lindex $tag 3] ne $clock_name || [lindex $tag 4] ne "^"} {
+                continue
+            }
+            set key "[lindex $tag 1] $min_max"
+            set time [expr {[$path arrival] * $ps_per_second}]
+            if {![dict exists $found $key]
+                    || ($min_max eq "max" && $time > [dict get $found $key])
+                    || ($min_max eq "min" && $time < [dict get $found $key])} {
+                dict set found $key $time
+            }
         }
-        lappend times [expr {($early + $late) / 2.0 / $ps}]
+        $iterator finish
+    }
+    return $found
+}
+
+# Take each sink's arrival midway between early and late, as make measure does, so the derates cancel
+proc arrivals {{indices {}} {before {}}} {
+    global sinks corners deepest_sink
+    # Update arrivals up to the deepest sink's level only, which leaves the data paths untimed
+    get_property $deepest_sink arrival_max_rise
+    if {![llength $indices]} {
+        set times [dict create]
+        foreach corner $corners {
+            dict set times $corner [lrepeat [llength $sinks] 0.0]
+        }
+        set indices [lsearch -all [lrepeat [llength $sinks] x] x]
+    } else {
+        set times $before
+    }
+    foreach corner $corners {
+        set corner_times($corner) [dict get $times $corner]
+    }
+    foreach index $indices {
+        set pin [lindex $sinks $index]
+        set found [sink_arrivals $pin]
+        foreach corner $corners {
+            if {![dict exists $found "$corner min"] || ![dict exists $found "$corner max"]} {
+                error "eco_skew: [get_full_name $pin] has no rising clock arrival at $corner"
+            }
+            lset corner_times($corner) $index [expr {([dict get $found "$corner min"] + [dict get $found "$corner max"]) / 2.0}]
+        }
+    }
+    foreach corner $corners {
+        dict set times $corner $corner_times($corner)
     }
     return $times
 }
 
-# The spread of the arrivals, with the sinks within 2 ps of either end as a tie-break, so that a
-# swap that takes a whole group of late or early sinks inward counts before the next step reaches it
-proc spread {times} {
+# Count the sinks within 2 ps of either end as a tie-break, so that a swap that moves a whole
+# group of end sinks inward counts before the next step reaches it
+proc corner_spread {times} {
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     set ends 0
@@ -150,10 +214,44 @@ proc spread {times} {
     }
     return [list [expr {$high - $low}] $ends $low $high]
 }
+
+# Rank by the widest corner's skew, then the sum over corners
+proc spread {times} {
+    global corners
+    set worst -1.0
+    set worst_corner ""
+    set total 0.0
+    set each [dict create]
+    foreach corner $corners {
+        set corner_state [corner_spread [dict get $times $corner]]
+        dict set each $corner $corner_state
+        set skew [lindex $corner_state 0]
+        set total [expr {$total + $skew}]
+        if {$skew > $worst} {
+            set worst $skew
+            set worst_corner $corner
+        }
+    }
+    return [list $worst $total [lindex [dict get $each $worst_corner] 1] $worst_corner $each]
+}
 proc better {a b} {
-    lassign $a skew_a ends_a
-    lassign $b skew_b ends_b
-    return [expr {$skew_a < $skew_b - 0.01 || (abs($skew_a - $skew_b) <= 0.01 && $ends_a < $ends_b)}]
+    lassign $a worst_a total_a ends_a
+    lassign $b worst_b total_b ends_b
+    if {$worst_a < $worst_b - 0.01} {
+        return 1
+    }
+    if {abs($worst_a - $worst_b) > 0.01} {
+        return 0
+    }
+    return [expr {$total_a < $total_b - 0.01 || (abs($total_a - $total_b) <= 0.01 && $ends_a < $ends_b)}]
+}
+proc describe {state} {
+    set words {}
+    dict for {corner corner_state} [lindex $state 4] {
+        lassign $corner_state skew - low high
+        lappend words "$corner [format %.1f $skew] ps ([format %.1f $low] to [format %.1f $high] ps)"
+    }
+    return [join $words ", "]
 }
 
 # The twins of a master, slowest first: the kit names them _R, _L and _SL
@@ -177,16 +275,26 @@ proc swap_cell {inst master_name} {
     replace_cell $inst [lindex [get_lib_cells */$master_name] 0]
 }
 
+# The latest and the earliest sink at the widest corner of a state
+proc end_sinks {times state} {
+    global sink_names
+    set corner [lindex $state 3]
+    lassign [dict get [lindex $state 4] $corner] - - low high
+    set corner_times [dict get $times $corner]
+    return [list [lindex $sink_names [lsearch -exact $corner_times $high]] \
+        [lindex $sink_names [lsearch -exact $corner_times $low]]]
+}
+
+set started [clock seconds]
 set times [arrivals]
 set state [spread $times]
-lassign $state skew ends low high
-puts "eco_skew: before the swaps: skew [format %.1f $skew] ps ([format %.1f $low] to [format %.1f $high] ps),\
-    setup WNS [format %.2f $setup_start] ps, hold WNS [format %.2f $hold_start] ps"
+set skew [lindex $state 0]
+puts "eco_skew: before the swaps: [describe $state], setup WNS [format %.2f $setup_start] ps,\
+    hold WNS [format %.2f $hold_start] ps ([expr {[clock seconds] - $started}] s to read the arrivals)"
 set swaps 0
 set refused [dict create]
 while {$skew > $target && $swaps < $max_swaps} {
-    set late_sink [lindex $sink_names [lsearch -exact $times $high]]
-    set early_sink [lindex $sink_names [lsearch -exact $times $low]]
+    lassign [end_sinks $times $state] late_sink early_sink
     set trials {}
     foreach inst [clock_path $late_sink] {
         lappend trials [list $inst 1]
@@ -194,7 +302,7 @@ while {$skew > $target && $swaps < $max_swaps} {
     foreach inst [clock_path $early_sink] {
         lappend trials [list $inst -1]
     }
-    # Judge each swap on the arrivals alone, then take the best one whose setup slack holds
+    # Judge each swap on the arrivals alone, then take the best one whose setup and hold slack hold
     set ranked {}
     foreach trial $trials {
         lassign $trial inst step
@@ -208,16 +316,18 @@ while {$skew > $target && $swaps < $max_swaps} {
             continue
         }
         swap_cell $inst $twin
-        set trial_state [spread [arrivals]]
+        set trial_times [arrivals [affected_sinks $inst] $times]
+        set trial_state [spread $trial_times]
         swap_cell $inst $master
         if {[better $trial_state $state]} {
-            lappend ranked [list [lindex $trial_state 0] [lindex $trial_state 1] $inst $master $twin $key $trial_state]
+            lappend ranked [list [lindex $trial_state 0] [lindex $trial_state 1] [lindex $trial_state 2] \
+                $inst $master $twin $key]
         }
     }
-    set ranked [lsort -real -index 0 [lsort -integer -index 1 $ranked]]
+    set ranked [lsort -real -index 0 [lsort -real -index 1 [lsort -integer -index 2 $ranked]]]
     set taken 0
     foreach choice $ranked {
-        lassign $choice - - inst master twin key trial_state
+        lassign $choice - - - inst master twin key
         set setup_before [wns max]
         set hold_before [wns min]
         swap_cell $inst $twin
@@ -234,10 +344,10 @@ while {$skew > $target && $swaps < $max_swaps} {
         incr swaps
         set times [arrivals]
         set state [spread $times]
-        lassign $state skew ends low high
-        puts "eco_skew: swap $swaps: [get_full_name $inst] $master to $twin, skew [format %.1f $skew] ps\
-            ([format %.1f $low] to [format %.1f $high] ps), setup WNS [format %.2f $setup_after] ps,\
-            hold WNS [format %.2f $hold_after] ps"
+        set skew [lindex $state 0]
+        puts "eco_skew: swap $swaps: [get_full_name $inst] $master to $twin, [describe $state],\
+            setup WNS [format %.2f $setup_after] ps, hold WNS [format %.2f $hold_after] ps,\
+            [expr {[clock seconds] - $started}] s"
         set taken 1
         break
     }
@@ -248,9 +358,8 @@ while {$skew > $target && $swaps < $max_swaps} {
 }
 set setup_end [wns max]
 set hold_end [wns min]
-puts "eco_skew: after $swaps swaps: skew [format %.1f $skew] ps ([format %.1f $low] to [format %.1f $high] ps)\
-    against a target of $target ps, setup WNS [format %.2f $setup_end] ps, hold WNS\
-    [format %.2f $hold_end] ps at $corner"
+puts "eco_skew: after $swaps swaps: [describe $state] against a target of $target ps at each corner,\
+    setup WNS [format %.2f $setup_end] ps, hold WNS [format %.2f $hold_end] ps over [join $corners {, }]"
 report_parasitic_annotation
 check_placement
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_skew.sdc
