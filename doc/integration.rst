@@ -110,8 +110,8 @@ The block's limit is 3% of each supply at 1.25 times the power of the partial-wr
      - run
    * - partition
      - 1.2%
-     - 0.99% on VDD_ECC and 1.02% on VSS, by ``signoff`` on the workload, with the top's M8 crossings as sources
-     - P8, and E1 with the same figures
+     - 0.99% on VDD_ECC and 1.02% on VSS (7.1 mV), worst at channel 0's mask register file, by ``signoff`` on the workload, with the top's M8 crossings as sources
+     - P9 after its ECO (P8 and E1 had the same figures)
    * - partition, early
      - 1.2%
      - 1.302% on VDD_ECC and 1.206% on VSS, vectorless, at placement. This estimate fails, while the drop on the workload passes.
@@ -135,21 +135,21 @@ Every port budget counts from the mean arrival of ``clk`` at the top's registers
      - value
      - run
    * - top registers
-     - mean 369.8 ps (329.9 to 408.7 ps); 208.2 ps at FF
-     - T6
+     - mean 359.4 ps (329.5 to 374.8 ps); 203.9 ps at FF
+     - T7
    * - the partition's clock pin, at the top
-     - 45.9 ps; 22.2 ps at FF
-     - T6
+     - 42.7 ps; 20.8 ps at FF
+     - T7
    * - partition registers from the partition's own pin
-     - mean 374.3 ps (329.8 to 448.4 ps); 219.4 ps at FF
-     - P8
+     - mean 366.1 ps (333.2 to 388.8 ps); 216.4 ps at FF
+     - P9 after its ECO
    * - partition SRAM clock pins from the partition's own pin
-     - mean 393.8 ps (365.5 to 437.0 ps)
-     - P8
+     - mean 356.1 ps (333.4 to 387.9 ps); 223.8 ps at FF
+     - P9 after its ECO
 
-The partition's registers therefore arrive at about 420 ps through the block, about 50 ps after the top's mean at SS.
+The partition's registers therefore arrive at about 409 ps through the block, about 49 ps after the top's mean at SS.
 
-Specification (Clocking) limits the skew between the clock pins of one level to 62.5 ps at every corner, and ``make measure`` judges it over the register and macro clock pins. The partition misses it, with 118.6 ps at SS and 88.1 ps at FF, from ``u_ch0/buffer_data_q[122]``, behind a clock gate, to ``u_ch0/u_pcache/valid_q[34]``, on the free registers' tree, which arrives late as a whole (runs P8 and E1; the first pass had 164.8 ps; run S1 gives the cause). The top misses it at SS, with 78.8 ps, and meets it at FF, with 45.4 ps (run T6). The skew ECO (``scripts/eco_skew.tcl``), which swaps cells of the tree for their threshold-voltage twins, took a copy of T6 to 53.2 ps at SS and 37.5 ps at FF (run S1); it is part of the next build of each level and has not yet run on a final database.
+Specification (Clocking) limits the skew between the clock pins of one level to 62.5 ps at every corner, and ``make measure`` judges it over the register and macro clock pins. Both levels meet it. The partition has 55.6 ps at SS and 54.0 ps at FF, and the top 45.3 ps at SS and 37.6 ps at FF (runs P9 and T7). The tree builder leaves the partition at 103.1 ps at SS, because it builds the clock gates and the free registers two trees and balances them only coarsely (run S1 gives the cause). The skew ECO (``scripts/eco_skew.tcl``) then swaps cells of the tree for their threshold-voltage twins at both corners until both are within 55 ps, which takes 36 swaps on P9 (run S2). It changes no wire, so it needs no routing.
 
 Port registers
 --------------

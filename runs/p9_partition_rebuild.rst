@@ -151,7 +151,68 @@ Finish
 
 P8's final report had read 0 after its threshold-voltage ECO, and sign-off read -15.8 ps of setup on P8 before it. The route added about 8 ps of setup loss over the global route's estimate (-16.6 ps). The threshold-voltage ECO recovered 21 ps on P8 and 9.6 ps after the skew ECO on E1 (run S1); whether it recovers P9's -24.75 ps, with the skew ECO's cost on top, is the next run's question.
 
+ECO and sign-off
+----------------
+
+``make partition-eco-vt`` ran on P9's finished database with sign-off's parasitics of its routing: the skew ECO at both corners (36 swaps), then the threshold-voltage ECO (241 swaps), then the flow's final report and GDS, in 1 h 35 min (run S2 has its lines). The flow's final report then read setup at -0.10 ps on its own constraints, and no hold, slew or capacitance violation. ``make measure``'s script passes on the result, with 55.6 ps of skew at SS and 54.0 ps at FF.
+
+The whole ``signoff run signoff/iecc_ecc.toml --record`` then ran on it. Its first run failed only the electrical check, on the pending row of that check itself (``nothing fails under the pending row iecc_ecc:electrical: remove the row``). Every slew, capacitance and port-buffer item passed, so the row was removed and the run was started again from the beginning. In the second run:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1591 s
+    PASS  slack        36 of 36 items passed, 1622 s
+    PASS  ir           2 of 2 items passed, 4598 s
+    PASS  routing      5 of 5 items passed, 5482 s
+    PASS  sdc          20 of 20 items passed, 7918 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    SIGNOFF PASS iecc_ecc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 2 h 13 min on the cores that the top's build and ECO left free, against 1 h 40 min for E1's. Its timing audit of each mode at SS took most of it. Its figures, recorded in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - E1
+     - P9 after its ECO
+     - limit
+   * - setup slack at SS (ps)
+     - +5.1
+     - +1.3
+     - not negative
+   * - hold slack (ps)
+     - +2.3 at FF
+     - +7.6 at FF
+     - not negative
+   * - slew, capacitance and port-buffer misses
+     - 46 slew at SS, 24 bare scan outputs
+     - none
+     - none
+   * - static IR drop, workload (estimate)
+     - 0.99% VDD_ECC, 1.02% VSS
+     - 1.02% (7.1 mV), the worse rail
+     - 1.2%
+   * - clock skew (ps)
+     - 118.6 at SS
+     - 55.6
+     - 62.5
+   * - DRC, beyond the stock blocks' rules
+     - 0
+     - 0
+     - 0
+   * - power on the workload (mW, estimate)
+     - not read
+     - 78.8, of it 62.4 in the macros
+     - none
+   * - die area (um2)
+     - 59,691
+     - 59,691
+     - 59,700
+
+The setup and hold figures rest on the macros' typical-only timing views, so they are estimates where a path touches a macro, as sign-off notes.
+
 Not run
 -------
 
-The threshold-voltage ECO with the skew ECO ahead of it (``make partition-eco-once``), the views, sign-off and the project's checks on P9. After finishing, P9's folders took the place of ``base`` in this machine's build folder, and E1's were kept as the variant ``e1``, so that ``make partition-eco-once`` and ``make signoff`` go on from P9 with nothing rebuilt (``make -n partition-finish`` has nothing to do). A new machine rebuilds P9 in ``base`` with ``make partition-finish`` from synthesis in about 7 hours on twelve threads.
+The partition's own ECO ran as ``make partition-eco-vt`` after a separate sign-off extraction, which are the two steps of ``make partition-eco-once``, and its stamp was written by hand after them. After finishing, P9's folders took the place of ``base`` in this machine's build folder, and E1's were kept as the variant ``e1``, so that ``make partition-eco-once`` and ``make signoff`` go on from P9 with nothing rebuilt (``make -n partition-finish`` has nothing to do). A new machine rebuilds P9 in ``base`` with ``make partition-finish`` from synthesis in about 7 hours on twelve threads.

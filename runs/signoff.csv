@@ -9,18 +9,18 @@ iecc,bench_workload_bursts_per_kcycle,254
 iecc,bench_workload_partial_writes,424
 iecc,bench_workload_requests_per_kcycle,124
 iecc,bench_write_sectors_per_kcycle,500
-iecc,cell_area_um2,4270.57
+iecc,cell_area_um2,4262
 iecc,core_area_um2,67536.9
 iecc,die_area_um2,69937.8
 iecc,excepted_endpoints,0
 iecc,exceptions,4
-iecc,hold_slack_ns,-0.01504
+iecc,hold_slack_ns,0.006668
 iecc,period_ns,1.25
-iecc,power_mw,82.9999
-iecc,setup_slack_ns,0.138501
+iecc,power_mw,83.0506
+iecc,setup_slack_ns,0.141036
 iecc,synth_cells,22629
 iecc,timed_endpoints,42820
-iecc,wire_length_um,173987
+iecc,wire_length_um,174566
 iecc_ecc,bench_cycles,15792
 iecc_ecc,bench_mixed_sectors_per_kcycle,1000
 iecc_ecc,bench_partial_write_sectors_per_kcycle,217
@@ -31,15 +31,15 @@ iecc_ecc,bench_workload_bursts_per_kcycle,254
 iecc_ecc,bench_workload_partial_writes,424
 iecc_ecc,bench_workload_requests_per_kcycle,124
 iecc_ecc,bench_write_sectors_per_kcycle,500
-iecc_ecc,cell_area_um2,18567.5
+iecc_ecc,cell_area_um2,18547.6
 iecc_ecc,core_area_um2,58550.3
 iecc_ecc,die_area_um2,59690.7
 iecc_ecc,excepted_endpoints,0
 iecc_ecc,exceptions,2
-iecc_ecc,hold_slack_ns,0.002284
+iecc_ecc,hold_slack_ns,0.007642
 iecc_ecc,period_ns,1.25
-iecc_ecc,power_mw,78.7029
-iecc_ecc,setup_slack_ns,0.005071
+iecc_ecc,power_mw,78.8076
+iecc_ecc,setup_slack_ns,0.001285
 iecc_ecc,synth_cells,113406
 iecc_ecc,timed_endpoints,94874
-iecc_ecc,wire_length_um,1.07783e+06
+iecc_ecc,wire_length_um,1.07736e+06
