@@ -178,7 +178,7 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
      - sign-off
      - Slew misses reached both final databases (P8: 46 pins, T6: 160) though the flow repairs slew with a 30% margin. The flow's global-route stage repairs slew before its timing repair, whose clones and rebuffers then leave misses that no later stage repairs: P8 had none after the tree and 152 at global route, T6 38 and 206. Of T6's, repair_design left 41 on long two-pin nets, because it judges a wire by the layers' unit RC and not by the global routes' parasitics that the slew check reads.
      - A hook after the global-route stage (``scripts/post_grt_repair.tcl``) runs repair_design again and then gives each net that still misses a stronger driver or one buffer (``scripts/slew_nets.tcl``). The routed ECO uses the same repair after its own repair_design.
-     - A probe of the hook on T6's global-route database: 206 misses on the global routes, 41 after repair_design, none after 20 stronger drivers and one buffer. Run P9, the first build with the hook, at global route: 127 misses before it, none after it. signoff's electrical check on P9 routed, and on the next build of the top, covers it; neither has run.
+     - A probe of the hook on T6's global-route database: 206 misses on the global routes, 41 after repair_design, none after 20 stronger drivers and one buffer. Run P9, the first build with the hook, at global route: 127 misses before it, none after it. Run T7: 160 before it, none after it. signoff's electrical check passes on P9 and on T7, each after its ECO.
    * - R34
      - clocking
      - Neither level met the skew limit of Specification (Clocking) after the tree: 118.6 ps at SS in the partition (run E1) and 78.8 ps at the top (run T6), against 62.5 ps. The tree builder builds one tree for the clock gates and one for the free registers, and balances the two only coarsely. In E1 the free registers' tree spreads over 94 ps by itself, its latest sinks hang on leaves with 20 to 31 ps of wire from their parent, and fewer than 4% of the sinks fall outside the best 62.5 ps window.

@@ -3,7 +3,7 @@ Integration
 
 Snoqualmie-IECC is delivered as one hardened block, ``iecc``, that holds the ECC partition ``iecc_ecc`` as a hardened block of its own. You place one instance beside each GDDR6 channel controller, with its long north edge facing the controller. Interface gives the ports and registers, and Specification gives the design.
 
-The block is not signed off. Both levels have reached GDS and have had whole ``signoff`` runs, and every check that fails is listed under What is not closed, with its best figure and the run that gave it. Run names (P7, T5 and so on) refer to the run records. Figures that rest on the typical-only SRAM views are estimates and are marked so.
+Both levels are signed off by ``signoff`` (``SIGNOFF PASS``) on runs P9 and T7, each after its ECO. The project's own checks that are still open are listed under What is not closed, with their best figures and the runs that gave them. Run names (P9, T7 and so on) refer to the run records. Figures that rest on the typical-only SRAM views are estimates and are marked so.
 
 Outline
 -------
@@ -118,8 +118,8 @@ The block's limit is 3% of each supply at 1.25 times the power of the partial-wr
      - P8 placement
    * - top
      - 1.2%
-     - 0.26% on VDD, 0.56% on VDD_ECC and 0.31% on VSS, by ``signoff`` on the workload, with the partition's power from its recorded run, on the current outline and bump plan
-     - T6
+     - 0.28% on VDD, 0.56% on VDD_ECC and 0.31% on VSS, by ``signoff`` on the workload, with the partition's power from its recorded run, on the current outline and bump plan
+     - T7 after its ECO
 
 Clock
 -----
@@ -230,14 +230,14 @@ To switch ECC on:
 4. Release ``pwr_ecc_rst_n`` in a later cycle.
 5. Send the configuration packet. Write ``CTRL`` with bit 0 (``ECC_EN``) set. It takes effect for every later request.
 
-``STATUS`` bits 0 and 1 then read 0. The four-state switch-off simulation follows these steps on the layout netlists (``make xprop-netlist``). It passed on runs P7 and T5 before it was made to judge the shell's scan outputs. It then failed on T5, whose scan outputs were not gated, and it passes on P8 and T6, whose are.
+``STATUS`` bits 0 and 1 then read 0. The four-state switch-off simulation follows these steps on the layout netlists (``make xprop-netlist``). It passed on runs P7 and T5 before it was made to judge the shell's scan outputs. It then failed on T5, whose scan outputs were not gated, and it passes on P8 and T6, whose are, and on P9 and T7 after their ECOs.
 
 ``CMD.FLUSH`` writes back and invalidates every dirty parity line, so reads after a flush fetch their parity lines from DRAM again.
 
 Scan
 ----
 
-Scan is mux-D with the kit's ``SDFH`` flops. There are 30 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 5 are in the always-on shell. Chains 6 to 29 run through the partition as its chains 0 to 23 (top ``scan_in[k]`` to ``u_ecc/scan_in[k-6]``), and no chain crosses the domain boundary. In the current stitch each chain starts at a ``BUFx2`` from its ``scan_in`` pin, followed by an ``HB3xp67`` delay for hold, and ends at an ``AND2x2`` that ``scan_en`` opens, so every ``scan_out`` is low outside shift, and a ``BUFx2`` at the port follows the gate. Run T6 has the port buffer but not the delay; the partition of run E1 has neither; run P9 has both. The flops are stitched clock group by clock group (the flops under one clock-gate copy, or on the free clock), in placement order.
+Scan is mux-D with the kit's ``SDFH`` flops. There are 30 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 5 are in the always-on shell. Chains 6 to 29 run through the partition as its chains 0 to 23 (top ``scan_in[k]`` to ``u_ecc/scan_in[k-6]``), and no chain crosses the domain boundary. In the current stitch each chain starts at a ``BUFx2`` from its ``scan_in`` pin, followed by an ``HB3xp67`` delay for hold, and ends at an ``AND2x2`` that ``scan_en`` opens, so every ``scan_out`` is low outside shift, and a ``BUFx2`` at the port follows the gate. Runs P9 and T7 have both. The flops are stitched clock group by clock group (the flops under one clock-gate copy, or on the free clock), in placement order.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -249,13 +249,13 @@ Scan is mux-D with the kit's ``SDFH`` flops. There are 30 chains, each from ``sc
    * - 0 to 5
      - shell
      - 5,788 scan flops: 964 in chains 0 and 3, 965 in the others
-     - T6
+     - T7
    * - 6 to 29
      - partition
      - 22,086 scan flops cut into equal chains: 921 in chains 9, 13, 17, 21, 25 and 29, and 920 in the others
-     - P8
+     - P9
 
-``SDFHx1`` has only a QN output, so every flop inverts. Take each chain's polarity from the netlist. A chain of 921 flops loads in 9.2 us at 100 MHz. Scan needs VDD_ECC up, because 24 of the chains run through ``u_ecc``, and the isolation clamps are held open while ``scan_en`` is high. The scan flush through every chain passes on the final netlists of runs P8 and T6 (``make scan-flush``: 30 chains and 27,874 scan flops traced, and every clock gate passes the clock in each of 1,983 shift cycles).
+``SDFHx1`` has only a QN output, so every flop inverts. Take each chain's polarity from the netlist. A chain of 921 flops loads in 9.2 us at 100 MHz. Scan needs VDD_ECC up, because 24 of the chains run through ``u_ecc``, and the isolation clamps are held open while ``scan_en`` is high. The scan flush through every chain passes on the final netlists of runs P9 and T7 (``make scan-flush``: 30 chains and 27,874 scan flops traced, and every one of the 1,076 clock gates passes the clock in each of 1,983 shift cycles).
 
 .. list-table:: Constraints of mode ``shift``
    :header-rows: 1
@@ -271,7 +271,7 @@ Scan is mux-D with the kit's ``SDFH`` flops. There are 30 chains, each from ``sc
    * - partition's own budgets
      - 600 ps on its scan ports (the top's 500 ps and 100 ps across the strip), 400 ps on every other port
 
-Every mode holds ``scan_en`` constant, so no mode times a change of it. Its path through the scan-enable buffer tree took more than one functional period in run P8, so allow it at least one shift period to settle before the next clock edge. Capture cycles run with ``scan_en`` low, which mode ``ecc_on`` times at 800 MHz. In run T6 the top meets setup in ``shift`` and misses hold at one shell scan input in every mode (see What is not closed).
+Every mode holds ``scan_en`` constant, so no mode times a change of it. Its path through the scan-enable buffer tree took more than one functional period in run P8, so allow it at least one shift period to settle before the next clock edge. Capture cycles run with ``scan_en`` low, which mode ``ecc_on`` times at 800 MHz. In runs P9 and T7 both levels meet setup and hold in ``shift``.
 
 Memory BIST
 -----------
@@ -300,7 +300,7 @@ The BIST runs a March C- test on all ten macros at once and takes about 2,600 cy
    * - 21 to 25
      - the same five macros of channel 1
 
-Bits 4 to 6 read 0 while isolation is on. While the BIST runs, ECC requests wait in the request port register, and the request port stays open for configuration requests, so you can poll ``STATUS``. A configuration request that arrives behind a waiting ECC request on the same channel waits with it until the test ends, so poll from a channel that has no ECC request waiting. The BIST simulation of the final netlists, which polls ``STATUS`` this way and plants one faulty macro at a time, passes on runs P7 and T5 (``make bist-netlist``).
+Bits 4 to 6 read 0 while isolation is on. While the BIST runs, ECC requests wait in the request port register, and the request port stays open for configuration requests, so you can poll ``STATUS``. A configuration request that arrives behind a waiting ECC request on the same channel waits with it until the test ends, so poll from a channel that has no ECC request waiting. The BIST simulation of the final netlists, which polls ``STATUS`` this way and plants one faulty macro at a time, passes on runs P9 and T7 after their ECOs (``make bist-netlist``).
 
 Hand-off views
 --------------
@@ -356,7 +356,7 @@ The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V 
 What is not closed
 ------------------
 
-The block is not signed off. Both levels are routed to no violations and have had a whole ``signoff`` run with ``--record``: the partition as run E1 (run P8 with its threshold-voltage ECO), and the top as run T6, rebuilt from synthesis on P8's final views and judged again with E1's. Neither run passes. The figures below are the best that exist for each open item.
+Sign-off passes at both levels: the partition as run P9 after its ECO, and the top as run T7 after its ECO, built from synthesis on P9's views. Every check of ``signoff`` passes at both levels, including timing in every mode and corner, electrical limits, IR, routing, DRC, LVS, the RTL comparison, the gate-level runs and the check that the top holds a passing partition. The project's own checks leave these items open:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -364,35 +364,18 @@ The block is not signed off. Both levels are routed to no violations and have ha
    * - item
      - best figure
      - run
-   * - partition slew and port buffers
-     - 46 pins over the 320 ps limit at SS and 17 at FF, all scan-enable pins on three nets, worst 358.9 ps. The 24 scan outputs leave the stitch's gates with no buffer at the port. The routed ECO that would add the cells did not end within a session. The next build (run P9, at global route) has the port buffers, and the slew repair after global routing leaves it with no slew miss on the global routes. Its timing is met in every mode and corner (setup +5.1 ps, hold +2.3 ps).
-     - E1, P9
-   * - partition early IR estimate
-     - 1.302% on VDD_ECC and 1.206% on VSS against 1.2%, vectorless, at placement. ``signoff`` on the workload gives 0.99% and 1.02%.
-     - P8
-   * - clock skew
-     - 118.6 ps at SS in the partition and 78.8 ps at SS at the top, against 62.5 ps. The skew ECO took a copy of T6 to 53.2 ps at SS; the next builds of both levels run it.
-     - E1, T6, S1
-   * - top hold
-     - -15.0 ps at SS, -11.0 ps at TT and -7.9 ps at FF, at one shell scan input (``scan_in[4]``) in every mode. Setup is met (+138.5 ps at SS).
-     - T6
-   * - top slew
-     - 160 pins over 320 ps at SS (worst 502 ps), 55 at TT and 44 at FF
-     - T6
-   * - top levels
-     - no passing run of the partition judges the GDS that the top holds
-     - E1, T6
    * - flat timing of both levels
-     - setup met (+2.75 ps at SS). Hold -16.8 ps at SS and -8.2 ps at FF, worst at the shell scan input ``scan_in[4]``. The top's outputs meet hold (+27.4 ps at FF).
-     - E1 and T6
-   * - routed slew and hold ECO
-     - no database. Its detailed route keeps every routed net fixed for three whole-die iterations; it stood at 1,804 violations at 40% of its first iteration on E1 and at 2,304 on a copy of T6, and both were stopped. The cells it was for come from the next builds instead.
-     - E1, T6
+     - setup -1.75 ps at SS in ``ecc_on`` and ``ecc_off`` over 7 endpoints inside the partition, worst ``u_ch1/u_pcache/s5_resident[20]`` to ``u_ch1/req_ready``, where the partition's own sign-off has +1.3 ps. Hold is met in every mode (+1.0 ps at FF), and setup at FF and in ``shift``. Treat the partition's internal setup margin at SS as about 3 ps thinner than its own figure.
+     - P9 and T7
+   * - partition early IR estimate
+     - 1.302% on VDD_ECC and 1.206% on VSS against 1.2%, vectorless, at placement. ``signoff`` on the workload gives 0.99% and 1.02% on P9.
+     - P8
    * - surviving mutants
-     - four survivors without a killing test or a proof: top 99 and 103, partition 100 and 101
+     - three survivors without a killing test or a proof: top 99 and 103, and partition 100. Partition 101 is proved, and sign-off still counts it as a survivor.
      - bench of this release
-
-At both levels sign-off passes routing, DRC, LVS, IR, the die goal, placement, the grid, the gate-level runs, the RTL comparison and the rest of its checks. The four-state switch-off simulation passes on the final netlists.
+   * - release
+     - the signed-off databases were built stage by stage in one build folder; no clean checkout's ``make signoff`` has yet run on them
+     - P9 and T7
 
 What you must provide
 ---------------------

@@ -264,5 +264,15 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - +7.86 over both corners
      - as P9
      - as P9; no wire changed
-     - as P9 (277 cells swapped); skew 55.6 ps at SS and 54.0 ps at FF by ``make measure``
-     - Clock skew ECO at both corners
+     - as P9 (277 cells swapped); skew 55.6 ps at SS and 54.0 ps at FF by ``make measure``; ``SIGNOFF PASS`` with setup +1.3 ps at SS and hold +7.6 ps at FF
+     - Clock skew ECO at both corners; Partition rebuilt for its electrical misses
+   * - T7
+     - ``iecc``
+     - ``make top-finish`` from synthesis on P9's views, then ``make top-eco-once`` (no skew swap, 24 threshold-voltage swaps); ``SIGNOFF PASS`` with ``--record``
+     - +141.0 by ``signoff`` at SS (the flow's constraints, which leave ``scan_en`` free: -55.06)
+     - 0 by ``signoff``
+     - +6.7 at FF by ``signoff``
+     - 0 router violations after iteration 6 (11,316 after iteration 0)
+     - 0 by ``signoff`` beyond the stock blocks' rules; LVS clean
+     - 4,262 of shell cells; die 69,938 um2, utilization 48.7%
+     - Top level rebuilt on P9
