@@ -153,6 +153,7 @@ module ecc_channel #(
     logic         pick_writeback;
     logic         pick_allocation;
     logic         candidate_sure_hit;
+    logic         candidate_hit_ending;
     logic         dispatch_allocation;
     logic         candidate_other_in_flight;
     logic         candidate_other_in_pipeline;
@@ -544,6 +545,7 @@ module ecc_channel #(
     logic [5:0]  next_need_slots;
     logic        stall_next;
     logic        s2_stays;
+    logic        room_stay;
 
     assign s1_valid_d = transfer | (s1_valid & ~s1_advance);
     assign s2_valid_d = s1_advance | (s2_valid & ~s2_leave);
@@ -560,11 +562,20 @@ module ecc_channel #(
         & (7'(ack_count) + 7'(pending_acks_d) <= 7'(ACKS - 2))
         & track_next_room;
 
-    // Accept a request only where it can surely move on, because the ready is registered
+    // Count the room of a request that stays in stage 2 after this edge's inserts and dispatches
+    assign room_stay = (bursts_next >= pending_bursts_d + 6'(need_bursts))
+        & (slots_next >= pending_slots_d + 6'(need_slots))
+        & (fills_next >= pending_fills_d + 4'(need_fill))
+        & (7'(ack_count) + 7'(pending_acks_d) + 7'(need_ack) < 7'(ACKS))
+        & (~need_track | choose_valid);
+
+    // Accept a request only where it can surely move on, because the ready is registered. A request
+    // that stays in stage 2 is judged on the next cycle, so a write-back queued or a line-buffer change
+    // at this edge stops it too.
     assign s2_stays = s2_valid & ~s2_leave;
     assign stall_next = ~room_next | hazard_next
         | fill_request | consume_fill | result_valid | merging_q | consume_merge | flush_active | flush
-        | (s2_stays & (~pick_request | ~pick_room | pick_wait | s2_partial))
+        | (s2_stays & (~pick_request | ~room_stay | pick_wait | s2_partial | writeback_insert | candidate_hit_ending))
         | (~s2_stays & (s1_partial | next_index_busy | next_pinned | writeback_any | writeback_insert));
 
     always_ff @(posedge clk) begin
@@ -587,6 +598,7 @@ module ecc_channel #(
         .candidate_halves            (candidate_halves),
         .candidate_may_dirty         (candidate_may_dirty),
         .candidate_sure_hit          (candidate_sure_hit),
+        .candidate_hit_ending        (candidate_hit_ending),
         .candidate_other_in_flight   (candidate_other_in_flight),
         .candidate_other_in_pipeline (candidate_other_in_pipeline),
         .clean_index_busy            (clean_index_busy),

@@ -13,6 +13,7 @@ module ecc_pcache (
     output logic [1:0]   candidate_halves,
     output logic         candidate_may_dirty,
     output logic         candidate_sure_hit,
+    output logic         candidate_hit_ending,
     output logic         candidate_other_in_flight,
     output logic         candidate_other_in_pipeline,
     output logic         clean_index_busy,
@@ -372,6 +373,9 @@ module ecc_pcache (
         | other_tag(s3_valid, s3_kind, s3_index, s3_line_tag, next_index, next_line_tag)
         | other_tag(s4_valid, s4_kind, s4_index, s4_line_tag, next_index, next_line_tag)
         | other_tag(s5_valid, s5_kind, s5_index, s5_line_tag, next_index, next_line_tag);
+
+    // A line buffer that loads or drops at this edge may no longer hold the waiting candidate's line
+    assign candidate_hit_ending = candidate_sure_hit & (buffer_load | buffer_drop);
 
     // Prove a hit for the next cycle's candidate where the line buffer holds its line and nothing ahead changes it
     assign next_sure_hit = buffer_valid_q & buffer_tag_known_q & (buffer_index_q == next_index) & (buffer_line_tag_q == next_line_tag)
