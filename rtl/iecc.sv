@@ -92,6 +92,7 @@ module iecc (
     logic shell_rst_n_q;
     logic ecc_domain_rst_n_q;
     logic iso_q;
+    logic iso_next;
     logic ecc_en_q;
     logic ecc_path;
     logic ecc_in_reset;
@@ -107,12 +108,10 @@ module iecc (
         ecc_domain_rst_n_q <= rst_q & ecc_rst_q;
     end
 
+    assign iso_next = ~shell_rst_n_q | pwr_iso_en;
+
     always_ff @(posedge clk) begin
-        if (!shell_rst_n_q) begin
-            iso_q <= 1'b1;
-        end else begin
-            iso_q <= pwr_iso_en;
-        end
+        iso_q <= iso_next;
     end
 
     assign ecc_in_reset   = ~ecc_domain_rst_n_q;
@@ -197,6 +196,7 @@ module iecc (
 
     // partition side of each channel
     logic [1:0]        ecc_req_valid;
+    logic [1:0]        ecc_req_taken;
     logic [1:0]        ecc_req_write;
     logic [1:0][33:5]  ecc_req_addr;
     logic [1:0][7:0]   ecc_req_tag;
@@ -452,9 +452,11 @@ module iecc (
             .guard_next      (guard_next)
         );
 
-        // Keep the partition off the controller ports until the guard is done, and drain it with ECC off
-        assign cmd_allow = {~ecc_path | ~guard_next, 1'b1};
-        assign wd_allow  = ~ecc_path | ~guard_next;
+        // Keep the partition off the controller ports until the guard is done, and drain it with ECC off.
+        // Hold its lane while isolation is on or rises at this edge, because the clamped valid would
+        // otherwise let the partition count a command or beat as sent that the shell never takes.
+        assign cmd_allow = {~iso_next & (~ecc_path | ~guard_next), 1'b1};
+        assign wd_allow  = ~iso_next & (~ecc_path | ~guard_next);
 
         assign rd_take[0] = part_rd_ready;
 
@@ -522,6 +524,7 @@ module iecc (
         // request lanes
         assign req_take[0] = cfg_take[channel];
         assign req_take[2] = part_req_ready;
+        assign ecc_req_taken[channel] = req_valid[2] & part_req_ready;
 
         // response merge
         shell_rsp u_rsp (
@@ -529,7 +532,7 @@ module iecc (
             .rst_n         (shell_rst_n_q),
             .ecc_path      (ecc_path),
             .ecc_in_reset  (ecc_in_reset),
-            .ecc_req_taken (req_valid[2] & part_req_ready),
+            .ecc_req_taken (ecc_req_taken[channel]),
             .ecc_req_tag   (req_tag),
             .ecc_rsp_valid (part_rsp_valid),
             .ecc_rsp_tag   (part_rsp_tag),
@@ -601,6 +604,7 @@ module iecc (
         .req_ctrl_write  (req_ctrl_write),
         .rsp_accept      (rsp_accept),
         .req_allow       (req_allow),
+        .ecc_req_taken   (ecc_req_taken),
         .ctl_clean       (ctl_clean),
         .ctl_idle        (ctl_idle),
         .bist_busy       (bist_busy),

@@ -28,6 +28,7 @@ module shell_cfg (
     output logic             req_allow,
 
     // partition state, clamped
+    input  logic [1:0]       ecc_req_taken,
     input  logic [1:0]       ctl_clean,
     input  logic [1:0]       ctl_idle,
     input  logic             bist_busy,
@@ -185,10 +186,24 @@ module shell_cfg (
 
     // status
     logic [31:0] status_q;
+    logic [1:0]  taken_q;
+    logic [1:0]  clean_shown;
+
+    // Show a channel as not clean from the edge at which a request enters it, because the
+    // partition's registered clean flag follows one cycle later
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            taken_q <= '0;
+        end else begin
+            taken_q <= ecc_req_taken;
+        end
+    end
+
+    assign clean_shown = ctl_clean & ~ecc_req_taken & ~taken_q;
 
     always_ff @(posedge clk) begin
         status_q <= {6'd0, bist_macro_fail, 9'd0, bist_fail, bist_done, bist_busy | bist_pending_q,
-                     ctl_clean, ecc_in_reset, iso_q};
+                     clean_shown, ecc_in_reset, iso_q};
     end
 
     assign read_id     = 32'h1ECC_0100;
