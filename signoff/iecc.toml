@@ -115,3 +115,6 @@ reason = "every burst of the ECC channel is a whole sector, so the partition's w
 
 [power]
 mode = "ecc_on"
+# Average over the partial-write storm of +test=workload, from its printed storm_start_ns and storm_end_ns
+from_ns = 1299
+to_ns = 6299
