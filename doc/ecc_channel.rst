@@ -48,7 +48,7 @@ Capacities
    * - item
      - number
    * - queued bursts (``PAIRQ_DEPTH``, 12 to 24)
-     - 16
+     - 12
    * - write-data slots of the pairing queue
      - ``PAIRQ_DEPTH / 2``, and at least 8
    * - outstanding data reads, reads and old-sector reads together

@@ -213,7 +213,7 @@ ECC is switched by configuration and by your power controller, never with traffi
 To switch ECC off:
 
 1. Stop traffic on both channels, and wait until every request has its response.
-2. Write ``CMD`` with bit 0 (``FLUSH``) set.
+2. Write ``CMD`` with bit 0 (``FLUSH``) set, while ``CTRL.ECC_EN`` is still 1. With ``ECC_EN`` clear, the flush invalidates the dirty lines and writes nothing.
 3. Read ``STATUS`` until bits 2 and 3 (channel 0 and channel 1 clean) are both set.
 4. Write ``CTRL`` to 0.
 5. Raise ``pwr_iso_en``. The clamps close from the first edge of ``clk`` that samples it high, so keep ``clk`` running.
@@ -276,7 +276,7 @@ Every mode holds ``scan_en`` constant, so no mode times a change of it. Its path
 Memory BIST
 -----------
 
-The BIST runs a March C- test on all ten macros at once and takes about 2,600 cycles (Interface, Memory BIST). It overwrites the macros and leaves every parity line invalid.
+The BIST runs a March C- test on all ten macros at once (Interface, Memory BIST). It overwrites the macros and leaves every parity line invalid.
 
 1. Power up the ECC domain as above, so that it is out of reset with isolation off.
 2. Read ``STATUS`` until both channels are clean (bits 2 and 3). Write ``CMD.FLUSH`` first if dirty lines may be held.

@@ -223,7 +223,7 @@ A partial write reads and decodes the old sector, merges its enabled bytes into 
 Configuration registers
 -----------------------
 
-Configuration requests are served in the always-on shell in both modes, also while the ECC domain is in reset or running its BIST, and they never reach the DRAM. Requests of one channel are taken in order, so a configuration request that follows an ECC-path request waits until that request has entered the ECC domain. Address bits other than 7 to 2 are ignored. Every configuration response has zero flags, and a write's response has zero data. Unlisted register numbers and unlisted bits read as zero and ignore writes.
+Configuration requests are served in the always-on shell in both modes, also while the ECC domain is in reset (with ECC off) or running its BIST, and they never reach the DRAM. Requests of one channel are taken in order, so a configuration request that follows an ECC-path request waits until that request has entered the ECC domain. Address bits other than 7 to 2 are ignored. Every configuration response has zero flags, and a write's response has zero data. Unlisted register numbers and unlisted bits read as zero and ignore writes.
 
 .. list-table:: Registers (``addr[7:2]``)
    :header-rows: 1
@@ -247,25 +247,25 @@ Configuration requests are served in the always-on shell in both modes, also whi
      - ``CMD``
      - write
      - 0
-     - bit 0 ``FLUSH``: write back every dirty parity line of both channels; bit 1 ``BIST``: start the memory BIST. Reads as 0.
+     - bit 0 ``FLUSH``: write back every dirty parity line of both channels. With ``ECC_EN`` clear, the dirty lines are invalidated and nothing is written. Bit 1 ``BIST``: start the memory BIST. Reads as 0.
    * - 3
      - ``STATUS``
      - read
      - see fields
      - bit 0 isolation on; bit 1 ECC domain in reset; bit 2 channel 0 clean; bit 3 channel 1 clean; bit 4 BIST running; bit 5 BIST done; bit 6 BIST failed; bits 25 to 16 the failing macros
 
-A channel is clean when it holds no request, no queued burst, no outstanding read and no dirty parity line. Clean, BIST running, done and failed read as 0 while isolation is on. The failing-macro bits are, from bit 16: channel 0 parity data low, parity data high, parity tags, merge data and merge masks, then the same five of channel 1.
+A channel is clean when it holds no request, no queued burst, no outstanding read and no dirty parity line, and no flush walk runs. Clean, BIST running, done and failed read as 0 while isolation is on. The failing-macro bits are, from bit 16: channel 0 parity data low, parity data high, parity tags, merge data and merge masks, then the same five of channel 1.
 
 If both channels write ``CTRL`` at the same edge, the value from channel 1 is kept. Writes of ``CMD`` from both channels at one edge act as one write of the OR of their values.
 
-A write of ``CTRL`` is held until neither channel has a request waiting for its response and both ECC channels hold nothing in flight (the ECC channels are not waited for while isolation is on). While it is held, neither request port accepts. It then takes effect for every later request. A request that the other channel accepts at the same edge as the ``CTRL`` write still uses the old setting. DRAM contents written under one setting are not readable under the other, because the maps differ.
+A write of ``CTRL`` is held until neither channel has a request waiting for its response and both ECC channels hold nothing in flight (the ECC channels are not waited for while isolation is on). A request waits for its response until the fabric has taken it. Bursts that have moved on to the shell's command and write-data registers are not waited for, and they reach the controller ahead of every later burst. While it is held, neither request port accepts. It then takes effect for every later request. A request that the other channel accepts at the same edge as the ``CTRL`` write still uses the old setting. DRAM contents written under one setting are not readable under the other, because the maps differ.
 
 The ECC path is used while ``ECC_EN`` is 1 and isolation is off. Otherwise every request takes the bypass path.
 
 Bypass path
 -----------
 
-With ECC off, a read makes one read burst at its ECC-off place with the request's tag as command tag, and the read data returns as the response with zero flags. A write makes one write burst with the request's data and mask, and its response is made once both the command and its data beat have been accepted. Configuration requests are answered as above. The bypass accepts one request a cycle on each channel when the controller keeps up.
+With ECC off, a read makes one read burst at its ECC-off place with the request's tag as command tag, and the read data returns as the response with zero flags. A write makes one write burst with the request's data and mask, and its response is made once both the command and its data beat have been accepted. Configuration requests are answered as above. The bypass accepts one request a cycle on each channel when the controller keeps up. The order of bypass bursts to different sectors is free.
 
 ECC path
 --------
@@ -298,18 +298,18 @@ Resets
 
 Both resets are synchronous to ``clk`` and are registered in the shell. A reset acts on the logic from the second rising edge after the first edge that samples it low, and releases it at the second edge after the first edge that samples it high. Its minimum length is 2 cycles. While the logic behind a port is in reset, that port's ready and valid outputs are low, and no transfer takes place.
 
-``rst_n`` resets the whole block, and the controller must be reset with it, because write commands still owed a beat and reads in flight are dropped. Every outstanding request is dropped with no response, ``CTRL`` returns to 0, and the block comes out of reset on the bypass path.
+``rst_n`` resets the whole block, and the controller must be reset with it, because write commands still owed a beat and reads in flight are dropped. Every outstanding request is dropped with no response, ``CTRL`` returns to 0, and the block comes out of reset on the bypass path. A request transferred at the edge at which the reset acts is dropped with the others.
 
-``pwr_ecc_rst_n`` resets the ECC domain alone. The bypass path, the configuration registers and the response ports keep working. With ECC on, the request ports do not accept while the domain is in reset. A request that the ECC domain had taken and not answered gets one response from the shell, with zero data and all four uncorrectable flags set (``fabN_rsp_err`` = ``0xAA``). Every other request is answered normally. Toward the controller, the shell completes every write command still owed its data beat with a beat of zero mask, and takes and drops the read data of every read command issued before the reset, so that a reused command tag never meets stale data. Parity lines held in the domain are lost, so sectors written before the reset can read as uncorrectable until they are written again.
+``pwr_ecc_rst_n`` resets the ECC domain alone. The bypass path, the configuration registers and the response ports keep working. With ECC on, the request ports accept nothing while the domain is in reset, configuration requests included. A request that the ECC domain had taken and not answered gets one response from the shell, with zero data and all four uncorrectable flags set (``fabN_rsp_err`` = ``0xAA``). A write answered this way may or may not have reached the DRAM. Every other request is answered normally. Toward the controller, the shell completes every write command still owed its data beat with a beat of zero mask, and takes and drops the read data of every read command issued before the reset, so that a reused command tag never meets stale data. Parity lines held in the domain are lost, so sectors written before the reset can read as uncorrectable until they are written again.
 
 Power sequence
 --------------
 
-To switch ECC off, you stop traffic, write ``CMD.FLUSH``, wait until ``STATUS`` shows both channels clean, write ``CTRL`` to 0, raise ``pwr_iso_en`` and then drop VDD_ECC. To switch ECC on, you raise VDD_ECC with ``pwr_ecc_rst_n`` low, drop ``pwr_iso_en``, release ``pwr_ecc_rst_n`` and write ``CTRL.ECC_EN``. DRAM contents are not kept across a switch. ``pwr_iso_en`` must change only while no request is outstanding.
+To switch ECC off, you stop traffic, write ``CMD.FLUSH``, wait until ``STATUS`` shows both channels clean, write ``CTRL`` to 0, raise ``pwr_iso_en`` and then drop VDD_ECC. To switch ECC on, you raise VDD_ECC with ``pwr_ecc_rst_n`` low, drop ``pwr_iso_en``, release ``pwr_ecc_rst_n`` and write ``CTRL.ECC_EN``. DRAM contents are not kept across a switch. ``pwr_iso_en`` must change only while no request is outstanding. Isolation alone keeps the powered domain's parity lines and queued bursts, and the bursts leave once it drops.
 
 While isolation is on, every output of the ECC domain is held at 0 (idle) in the shell, so the shell's outputs stay known with the domain unpowered. During scan shift the clamps are held open.
 
 Memory BIST
 -----------
 
-Writing ``CMD.BIST`` runs a March C- test on all ten macros of the ECC domain. It takes about 2,600 cycles. While it runs, the ECC path accepts no requests. When it ends, ``STATUS`` shows done, the failing macros, and failed if any failed, and every parity line is invalid. Start it only when both channels are clean, because the test overwrites the macros.
+Writing ``CMD.BIST`` runs a March C- test on all ten macros of the ECC domain. It takes at most 2,600 cycles. While it runs, the ECC path accepts no requests. When it ends, ``STATUS`` shows done, the failing macros, and failed if any failed, and every parity line is invalid. Start it only when both channels are clean, because the test overwrites the macros.

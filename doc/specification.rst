@@ -28,7 +28,31 @@ The block has two levels. Each is hardened and signed off on its own, and the to
 
 VDD_ECC runs at the same voltage as VDD, so no signal needs a level shifter. VSS is common to both domains and is joined in metal at the top level. The partition's outline is its fence, and it has its own power grid.
 
-Isolation is built in the top level from one kit AND gate (``AND2x2_ASAP7_75t_R``) for each clamped bit, placed by the wrapper ``iso_clamp`` so that synthesis keeps every clamp as a gate. The clamps cover 604 outputs of each channel and 29 outputs of channel status, BIST results and scan, 1,237 bits in all. They hold every partition output at 0 while the isolation-enable register is set and ``scan_en`` is low. Zero is idle on every interface, because every valid bit is active high. The UPF (``upf/iecc.upf``) describes the same intent for the chip's integrator and does not drive the flow.
+Isolation is built in the top level from one kit AND gate (``AND2x2_ASAP7_75t_R``) for each clamped bit, placed by the wrapper ``iso_clamp`` so that synthesis keeps every clamp as a gate. The clamps cover 604 outputs of each channel and 41 outputs of channel status, BIST results and scan (2 clean, 2 idle, 3 BIST flags, 10 macro flags and 24 scan outputs), 1,249 bits in all. They hold every partition output at 0 while the isolation-enable register is set and ``scan_en`` is low. Zero is idle on every interface, because every valid bit is active high. The UPF (``upf/iecc.upf``) describes the same intent for the chip's integrator and does not drive the flow.
+
+Besides the channels' bus ports, the partition has the control ports below.
+
+.. list-table:: Partition control ports
+   :header-rows: 1
+
+   * - port
+     - direction
+     - behaviour
+   * - ``ctl_flush``
+     - in
+     - one-cycle pulse that starts a flush walk in both channels
+   * - ``ctl_bist``
+     - in
+     - one-cycle pulse that starts the memory BIST. ``bist_busy`` rises and ``bist_done`` falls at the edge that takes it.
+   * - ``bist_busy``
+     - out
+     - high while the BIST runs
+   * - ``bist_done``, ``bist_fail``, ``bist_macro_fail[9:0]``
+     - out
+     - held until the next start or reset
+   * - ``ctl_idle[1:0]``, ``ctl_clean[1:0]``
+     - out
+     - registered, so they show the state of each channel (ECC channel, Flush, clean and idle) one cycle late
 
 Address map
 -----------
@@ -134,7 +158,7 @@ The bypass multiplexers are AND-OR gates, one a bit. The partition's side is ena
 
 The response merge of each channel keeps a vector of 256 bits, one for each fabric tag. A bit is set when the partition takes a request with that tag and cleared when the partition answers it. After a partition reset, the merge answers every tag still set with the lost-request response of Interface (Resets), one tag at a time, and the partition lane of the request register waits until the vector is empty. Configuration replies and the write acknowledgements of ECC off go through an eight-entry queue, whose entry is reserved when the request is taken. The queue and the lost-request answers take turns with the main source, which is the partition's responses with ECC on and the bypass read data with ECC off.
 
-The channel guard counts at the controller pins. It counts the partition's read commands that the controller has taken on ``mcN_cmd`` and not yet answered on ``mcN_rd``, and the write-data register counts the write commands that the controller has taken ahead of their beats. While the partition is in reset, the shell discards the partition's commands, beats and read data that are still in its controller-side registers, so a command that the controller has not taken is never issued. The guard drops read beats from the start of the reset until no read of the partition is outstanding. Once the reset ends, it sends one zero-mask beat for each owed write command. The partition is kept off the command and write-data registers until the guard is done, and the bypass waits for it too.
+The channel guard counts at the controller pins. It counts the partition's read commands that the controller has taken on ``mcN_cmd`` and not yet answered on ``mcN_rd``, and the write-data register counts the write commands that the controller has taken ahead of their beats. While the partition is in reset, the shell discards the partition's commands, beats and read data that are still in its controller-side registers, so a command that the controller has not taken is never issued. The guard drops read beats from the start of the reset until no read of the partition is outstanding. Once the reset ends, it sends one zero-mask beat for each owed write command. The partition and the bypass are kept off the command and write-data registers until the guard has put its last zero-mask beat into the write-data register and every old read has returned. A new command can then reach the controller before those beats, which keep their place in the beat order.
 
 Request pipeline
 ----------------
@@ -221,7 +245,7 @@ These rules keep the cache state exact between the pipeline stages:
 
 ECC channel (Waits in cycle 2) gives the exact conditions, and ECC channel (Protocol model decisions) the rules that the message model fixed.
 
-A flush walks the 256 indices of each channel, and writes back and invalidates every dirty line. It walks again while any line is dirty, so a line that was in flight or pinned during one walk is cleaned by a later one.
+A flush walks the 256 indices of each channel, and writes back and invalidates every dirty line. With ``ECC_EN`` clear, the shell drops the write-backs at the controller ports, so the dirty lines are invalidated and nothing is written. It walks again while any line is dirty, so a line that was in flight or pinned during one walk is cleaned by a later one.
 
 If the old sector of a partial write has an uncorrectable word that the mask does not fully overwrite, that word is written with the poison check byte of Interface (Check code), and the write's response flags it.
 
