@@ -99,7 +99,7 @@ module iecc (
     logic ecc_reset_next;
     logic ecc_flush;
     logic bist_hold;
-    logic clamp;
+    (* keep *) logic clamp;
 
     always_ff @(posedge clk) begin
         rst_q              <= rst_n;
@@ -108,11 +108,16 @@ module iecc (
         ecc_domain_rst_n_q <= rst_q & ecc_rst_q;
     end
 
-    assign iso_next = ~shell_rst_n_q | pwr_iso_en;
-
     always_ff @(posedge clk) begin
-        iso_q <= iso_next;
+        if (!shell_rst_n_q) begin
+            iso_q <= 1'b1;
+        end else begin
+            iso_q <= pwr_iso_en;
+        end
     end
+
+    // value of iso_q after this edge
+    assign iso_next = ~shell_rst_n_q | pwr_iso_en;
 
     assign ecc_in_reset   = ~ecc_domain_rst_n_q;
     assign ecc_reset_next = ~(rst_q & ecc_rst_q);
@@ -320,7 +325,7 @@ module iecc (
         logic         wd_accept;
         logic         wd_accept_ack;
         logic [7:0]   wd_accept_tag;
-        logic         cmd_read_accept;
+        logic         ecc_read_accept;
         logic [7:0]   write_owed;
         logic [1:0]   rd_lane;
         logic         rd_drop;
@@ -387,7 +392,7 @@ module iecc (
             .cmd_tag        (cmd_tag),
             .cmd_allow      (cmd_allow),
             .cmd_ready      (cmd_ready),
-            .cmd_read_accept (cmd_read_accept),
+            .ecc_read_accept (ecc_read_accept),
             .wd_push        (wd_push),
             .wd_data        (wd_data),
             .wd_mask        (wd_mask),
@@ -441,7 +446,7 @@ module iecc (
             .rst_n           (shell_rst_n_q),
             .ecc_path        (ecc_path),
             .ecc_in_reset    (ecc_in_reset),
-            .cmd_read_accept (cmd_read_accept),
+            .ecc_read_accept (ecc_read_accept),
             .rd_accept       (rd_accept),
             .write_owed      (write_owed),
             .wd_free         (wd_free),

@@ -7,7 +7,7 @@ module shell_guard (
     input  logic       ecc_in_reset,
 
     // controller transfers
-    input  logic       cmd_read_accept,
+    input  logic       ecc_read_accept,
     input  logic       rd_accept,
     input  logic [7:0] write_owed,
 
@@ -29,18 +29,22 @@ module shell_guard (
     logic [7:0] beats_d;
     logic       read_sent;
     logic       read_done;
+    logic       ecc_reads;
     logic       drop;
 
-    // Drop every beat that arrives for a read issued before the reset
-    assign drop = (guard_busy | ecc_in_reset) & (reads_q != 9'd0);
-
-    assign rd_lane[0] = ecc_path;
-    assign rd_lane[1] = ~ecc_path;
-    assign rd_drop    = drop;
-
     // partition reads that the controller has taken and not yet answered
-    assign read_sent = cmd_read_accept & ecc_path;
-    assign read_done = rd_accept & (drop | ecc_path);
+    assign read_sent = ecc_read_accept;
+    assign read_done = rd_accept & ecc_reads;
+    assign ecc_reads = (reads_q != 9'd0);
+
+    // Drop every beat that arrives for a read issued before the reset
+    assign drop = (guard_busy | ecc_in_reset) & ecc_reads;
+
+    // Steer beats to the partition while any of its reads is out, also under isolation, because the
+    // controller returns them ahead of every later bypass read
+    assign rd_lane[0] = ecc_path | ecc_reads;
+    assign rd_lane[1] = ~rd_lane[0];
+    assign rd_drop    = drop;
 
     always_comb begin
         reads_d = reads_q;

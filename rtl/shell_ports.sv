@@ -73,7 +73,7 @@ module shell_ports (
     input  logic [7:0]   cmd_tag,
     input  logic [1:0]   cmd_allow,
     output logic [1:0]   cmd_ready,
-    output logic         cmd_read_accept,
+    output logic         ecc_read_accept,
 
     // write data register, registered readies toward the partition and for the guard
     input  logic         wd_push,
@@ -165,9 +165,12 @@ module shell_ports (
         .out_data  ({fab_rsp_tag, fab_rsp_data, fab_rsp_err})
     );
 
-    // command register
+    // command register, each entry marked with its source
+    logic cmd_from_ecc;
+    logic cmd_read_accept;
+
     reg_slice #(
-        .WIDTH   (39),
+        .WIDTH   (40),
         .LANES   (1),
         .READIES (2)
     ) u_cmd (
@@ -177,14 +180,14 @@ module shell_ports (
         .flush     (ecc_flush),
         .in_valid  (cmd_push),
         .in_lane   (1'b1),
-        .in_data   ({cmd_write, cmd_row, cmd_col, cmd_tag}),
+        .in_data   ({ecc_path, cmd_write, cmd_row, cmd_col, cmd_tag}),
         .in_allow  (cmd_allow),
         .in_ready  (cmd_ready),
         .in_room   (unused_cmd_room),
         .out_hold  (1'b0),
         .out_valid (mc_cmd_valid),
         .out_ready (mc_cmd_ready),
-        .out_data  ({mc_cmd_write, mc_cmd_row, mc_cmd_col, mc_cmd_tag})
+        .out_data  ({cmd_from_ecc, mc_cmd_write, mc_cmd_row, mc_cmd_col, mc_cmd_tag})
     );
 
     // write credit
@@ -195,6 +198,7 @@ module shell_ports (
 
     assign write_cmd_accept = mc_cmd_valid & mc_cmd_ready & mc_cmd_write;
     assign cmd_read_accept  = mc_cmd_valid & mc_cmd_ready & ~mc_cmd_write;
+    assign ecc_read_accept  = cmd_read_accept & cmd_from_ecc;
     assign wd_accept        = mc_wd_valid & mc_wd_ready;
 
     // Count write commands that the controller has taken ahead of their beats
