@@ -28,10 +28,11 @@ set_level_shifter ls_ecc -domain PD_ECC -applies_to both -no_shift
 
 # isolation
 # The clamps already stand in the RTL as the AND2x2_ASAP7_75t_R gates of iso_clamp, so this strategy describes them and adds no cell.
-# Their enable is iso_q gated by scan_en, which holds them open in scan shift so that the partition's chains unload.
+# Their enable is the net clamp, iso_q gated by scan_en, which holds them open in scan shift so that the partition's chains unload.
+# The strategy names clamp, because iso_q is itself in a chain and takes any value while it shifts.
 set_isolation iso_ecc -domain PD_ECC -applies_to outputs \
     -clamp_value 0 \
-    -isolation_signal iso_q \
+    -isolation_signal clamp \
     -isolation_sense high \
     -isolation_supply ss_aon \
     -location parent
@@ -51,7 +52,8 @@ add_power_state PD_ECC \
 
 # mode states
 # Isolation must be on whenever VDD_ECC is off, and scan shift needs both rails, because chains 6 to 29 run through u_ecc.
+# The clamps are closed in ecc_off and open in ecc_on and shift. In shift, scan_en holds clamp at 0, so iso_q is left free there.
 add_power_state PD_AON \
-    -state ecc_on {-logic_expr {ss_aon == ON && ss_ecc == ON && iso_q == 0 && scan_en == 0}} \
-    -state ecc_off {-logic_expr {ss_aon == ON && ss_ecc == OFF && iso_q == 1 && scan_en == 0}} \
-    -state shift {-logic_expr {ss_aon == ON && ss_ecc == ON && scan_en == 1}}
+    -state ecc_on {-logic_expr {ss_aon == ON && ss_ecc == ON && clamp == 0 && scan_en == 0}} \
+    -state ecc_off {-logic_expr {ss_aon == ON && ss_ecc == OFF && clamp == 1 && scan_en == 0}} \
+    -state shift {-logic_expr {ss_aon == ON && ss_ecc == ON && clamp == 0 && scan_en == 1}}

@@ -116,13 +116,20 @@ import re
 import sys
 
 text = open(sys.argv[1]).read()
-register = re.search(r"\\iso_q\$_SDFF_PN1_ \s*\(.*?\);", text, re.S)
+register = re.search(r"\\iso_q\$\w+ \s*\(.*?\);", text, re.S)
 changed = register.group(0).replace(".VDD(VDD)", ".VDD(VDD_ECC)")
 open(sys.argv[2], "w").write(text[:register.start()] + changed + text[register.end():])
 PYTHON
 case_bad power_intent_supply \
-    '^power_intent: FAIL iso_q\$_SDFF_PN1_ (.*) VDD is on VDD_ECC, not VDD' '' \
+    '^power_intent: FAIL iso_q\$[A-Za-z0-9_]* (.*) VDD is on VDD_ECC, not VDD' '' \
     python3 scripts/handoff/power_intent.py --netlist "$bad/iecc_pg_supply.v" --upf "$views/iecc/iecc.upf" \
+        --lef "$views/iecc_ecc/iecc_ecc.lef" --modes ecc_on ecc_off shift
+
+# Power intent that names iso_q, which the clamps do not follow in scan shift, as the isolation signal
+sed 's/-isolation_signal clamp /-isolation_signal iso_q /' "$views/iecc/iecc.upf" > "$bad/iecc_signal.upf"
+case_bad power_intent_signal \
+    '^power_intent: FAIL clamp .* enable .* differs from the isolation signal iso_q' '' \
+    python3 scripts/handoff/power_intent.py --netlist "$views/iecc/iecc_pg.v" --upf "$bad/iecc_signal.upf" \
         --lef "$views/iecc_ecc/iecc_ecc.lef" --modes ecc_on ecc_off shift
 
 if [ "$missed" -ne 0 ]; then

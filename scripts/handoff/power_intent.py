@@ -4,12 +4,14 @@
 import argparse
 import glob
 import gzip
+import itertools
 import os
 import re
 import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|/\*.*?\*/|//[^\n]*|\S", re.S)
 UNKNOWN = None
+MOST_INPUTS = 12
 
 
 class CheckError(Exception):
@@ -589,16 +591,29 @@ class Checker:
             raise CheckError("the isolation strategy needs a clamp value of 0 or 1, a signal and a sense")
         log(f"isolation clamps every output of {ecc_domain} to {clamp} while {signal} is {strategy['-isolation_sense']}")
 
-        # Find the isolation register behind the isolation signal
+        # Find the isolation register and the ports behind the isolation signal
         elements = set(self.intent.domains[ecc_domain]["elements"])
         if signal not in self.netlist.drivers:
             raise CheckError(f"isolation signal {signal} is not a driven net of the netlist")
         registers, ports, ecc_pins, unknown = self.cone(signal, elements)
-        if len(registers) != 1 or ports or ecc_pins or unknown:
-            raise CheckError(f"isolation signal {signal} does not come from one register alone "
-                             f"(registers {sorted(registers)}, ports {sorted(ports)}, others {sorted(ecc_pins | unknown)})")
+        if len(registers) != 1 or ecc_pins or unknown:
+            raise CheckError(f"isolation signal {signal} does not come from one register and ports alone "
+                             f"(registers {sorted(registers)}, others {sorted(ecc_pins | unknown)})")
         register = next(iter(registers))
-        log(f"isolation register {register} drives {signal}")
+        sources = [f"register {register}"] + [f"port {port}" for port in sorted(ports)]
+        log(f"isolation signal {signal} comes from {', '.join(sources)}")
+        if len(sources) > MOST_INPUTS:
+            raise CheckError(f"isolation signal {signal} depends on {len(sources)} registers and ports, too many to try")
+
+        # The signal must follow the register for some value of the ports
+        follows = False
+        for values in self.assignments([register] + sorted(ports)):
+            flipped = dict(values, **{register: 1 - values[register]})
+            if self.evaluate(signal, register, values) != self.evaluate(signal, register, flipped):
+                follows = True
+                break
+        if not follows:
+            self.fail(f"isolation signal {signal} does not depend on register {register}")
 
         # Read the mode states of the always-on domain
         ecc_set = self.intent.domains[ecc_domain]["primary"]
@@ -607,8 +622,9 @@ class Checker:
             if mode not in states:
                 self.fail(f"the power intent gives no state for mode {mode} on {aon_domain}")
         conditions = {}
+        state_ports = set(ports)
         for mode, expression in states.items():
-            constants = {}
+            held = {}
             supply = None
             for term in expression.split("&&"):
                 left, equal, right = term.partition("==")
@@ -620,42 +636,48 @@ class Checker:
                 elif left in self.intent.supply_sets or left in self.intent.domains:
                     continue
                 elif right in ("0", "1", "1'b0", "1'b1"):
-                    constants[left] = int(right[-1])
+                    held[left] = int(right[-1])
                 else:
                     raise CheckError(f"cannot read the term '{term.strip()}' of state {mode}")
             if supply not in ("ON", "OFF"):
                 raise CheckError(f"state {mode} does not give the state of {ecc_set}")
 
-            # Turn a constant on a register's output net into the register's state
-            registers = {}
-            for net, wanted in constants.items():
+            # A held net may come only from the isolation register and ports
+            for net in held:
                 if net not in self.netlist.drivers:
                     raise CheckError(f"state {mode} names {net}, which is not a driven net of the netlist")
-                sources = self.cone(net, elements)[0]
-                if not sources:
-                    continue
-                if len(sources) != 1:
-                    raise CheckError(f"state {mode} holds {net}, which comes from registers {sorted(sources)}")
-                source = next(iter(sources))
-                others = {name: value for name, value in constants.items() if name != net}
-                fits = [value for value in (0, 1) if self.value(net, others, {source: value}, {}) == wanted]
-                if len(fits) != 1:
-                    raise CheckError(f"state {mode}: no single state of {source} gives {net} = {wanted}")
-                registers[source] = fits[0]
-            conditions[mode] = (supply, constants, registers)
-        if not any(supply == "OFF" for supply, _, _ in conditions.values()):
+                sources, more, ecc_pins, unknown = self.cone(net, elements)
+                others = (sources - {register}) | ecc_pins | unknown
+                if others:
+                    raise CheckError(f"state {mode} holds {net}, which comes from {sorted(others)} "
+                                     f"and not only from {register} and ports")
+                state_ports |= more
+            conditions[mode] = (supply, held)
+        if not any(supply == "OFF" for supply, _ in conditions.values()):
             self.fail(f"no state of {aon_domain} has {ecc_set} off")
 
-        # Every state with the ECC supply off must hold the isolation signal at its active level
-        for mode, (supply, constants, _) in sorted(conditions.items()):
-            if supply == "OFF" and constants.get(signal) != sense:
-                self.fail(f"state {mode} has {ecc_set} off but does not hold {signal} at {sense}")
-            if supply == "ON" and constants.get(signal) == sense:
-                self.fail(f"state {mode} has {ecc_set} on but holds {signal} active")
-        for mode, (supply, constants, _) in sorted(conditions.items()):
-            log(f"state {mode}: {ecc_set} {supply}, " + ", ".join(f"{net} = {value}" for net, value in sorted(constants.items())))
+        # Try every value of the register and ports in each state. A state may leave the register
+        # free, as long as the isolation signal takes one value throughout it.
+        names = [register] + sorted(state_ports)
+        if len(names) > MOST_INPUTS:
+            raise CheckError(f"the isolation signal and the mode states depend on {len(names)} registers and ports, "
+                             "too many to try")
+        for mode, (supply, held) in sorted(conditions.items()):
+            shown = ", ".join(f"{net} = {value}" for net, value in sorted(held.items()))
+            met = [values for values in self.assignments(names)
+                   if all(self.evaluate(net, register, values) == wanted for net, wanted in held.items())]
+            if not met:
+                self.fail(f"state {mode} ({shown}) is met by no value of {', '.join(names)}")
+                continue
+            wanted = sense if supply == "OFF" else 1 - sense
+            if {self.evaluate(signal, register, values) for values in met} != {wanted}:
+                self.fail(f"state {mode} has {ecc_set} {supply.lower()} but does not hold {signal} at {wanted}")
+            free = [name for name in names if len({values[name] for values in met}) > 1]
+            log(f"state {mode}: {ecc_set} {supply}, {shown}" + "".join(f", {name} free" for name in free))
 
         # Follow every output of each element to its loads
+        reference = (signal, sense, register, ports)
+        self.enables = {}
         clamps = 0
         for cell, name, pins in self.netlist.instances:
             if name not in elements:
@@ -674,12 +696,44 @@ class Checker:
                     load_cell, load_name, load_pins = self.netlist.instances[load[0]]
                     if load_name in elements:
                         continue
-                    if self.clamp(load_cell, load_name, load_pins, load[1], clamp, register,
-                                  elements, conditions, f"{name}/{pin}"):
+                    if self.clamp(load_cell, load_name, load_pins, load[1], clamp, reference,
+                                  elements, f"{name}/{pin}"):
                         clamps += 1
-        log(f"{clamps} clamps checked")
+        log(f"{clamps} clamps checked on {len(self.enables)} enable nets")
+        for enable, (difference, count) in sorted(self.enables.items()):
+            if difference is not None:
+                log(f"{count} clamps on enable {enable} differ from {signal}")
 
-    def clamp(self, cell, name, pins, data_pin, clamp, register, elements, conditions, source):
+    # Every assignment of 0 and 1 to the named inputs
+    @staticmethod
+    def assignments(names):
+        for values in itertools.product((0, 1), repeat=len(names)):
+            yield dict(zip(names, values))
+
+    # Value of a net for one value of the isolation register and of each port
+    def evaluate(self, net, register, values):
+        ports = {name: value for name, value in values.items() if name != register}
+        return self.value(net, ports, {register: values[register]}, {})
+
+    # Compare a clamp's closing with the isolation signal over every value of their inputs
+    def difference(self, enable, closed, reference, enable_ports):
+        signal, sense, register, ports = reference
+        names = [register] + sorted(ports | enable_ports)
+        if len(names) > MOST_INPUTS:
+            return f"enable {enable} depends on {len(names)} registers and ports, too many to compare with {signal}"
+        for values in self.assignments(names):
+            shown = ", ".join(f"{name} = {value}" for name, value in values.items())
+            level = self.evaluate(signal, register, values)
+            gate = self.evaluate(enable, register, values)
+            if UNKNOWN in (level, gate):
+                return f"enable {enable} or isolation signal {signal} is unknown at {shown}"
+            if (level == sense) != (gate == closed):
+                state = "closed" if gate == closed else "open"
+                return (f"enable {enable} differs from the isolation signal {signal}, "
+                        f"since the clamp is {state} with {signal} at {level} ({shown})")
+        return None
+
+    def clamp(self, cell, name, pins, data_pin, clamp, reference, elements, source):
         outputs = [pin for pin, attributes in self.macros[cell].items()
                    if attributes["direction"] == "OUTPUT" and attributes["use"] == "SIGNAL"]
         inputs = [pin for pin, attributes in self.macros[cell].items()
@@ -704,22 +758,22 @@ class Checker:
 
         # The enable must come from the isolation register and from no ECC-domain pin
         enable = pins[enable_pin]
-        registers, _, ecc_pins, unknown = self.cone(enable, elements)
+        register = reference[2]
+        registers, enable_ports, ecc_pins, unknown = self.cone(enable, elements)
         if registers != {register} or ecc_pins or unknown:
             self.fail(f"clamp {name} of {source} has its enable from registers {sorted(registers)} "
                       f"and from {sorted(ecc_pins | unknown)}, not from {register} alone")
             return False
 
-        # The clamp must be closed in every state with the ECC supply off, and open in every state with it on
-        for mode, (supply, constants, states) in conditions.items():
-            value = self.value(enable, constants, states, {})
-            wanted = closed[0] if supply == "OFF" else opened[0]
-            if value != wanted:
-                state = "closed" if supply == "OFF" else "open"
-                shown = "unknown" if value is UNKNOWN else value
-                self.fail(f"clamp {name} of {source} is not {state} in state {mode} (enable {enable} is {shown})")
-                return False
-        return True
+        # The clamp must close exactly where the isolation signal is active. Buffers and inverter
+        # pairs between the signal and the gate pass, because only the logic function is compared.
+        if enable not in self.enables:
+            difference = self.difference(enable, closed[0], reference, enable_ports)
+            if difference is not None:
+                self.fail(f"clamp {name} of {source}: {difference}")
+            self.enables[enable] = [difference, 0]
+        self.enables[enable][1] += 1
+        return self.enables[enable][0] is None
 
 
 def main():
