@@ -17,6 +17,7 @@ module iecc_tb;
   localparam int PROFILE_BYPASS = 5;
   localparam int PROFILE_RESET = 6;
   localparam int PROFILE_PARTIAL = 7;
+  localparam int PROFILE_ROOM = 8;
 
   localparam logic [25:0] MIXED_GROUP = 26'd5;
   localparam logic [25:0] STORM_HOT_BASE = 26'h1000;
@@ -43,6 +44,12 @@ module iecc_tb;
   localparam int WAITER_ROUNDS = 12;
   localparam int QUEUED_FILL_CYCLES = 120;
   localparam int CLEAN_RACE_DELAYS = 8;
+  localparam int ROOM_CYCLES = 10000;
+  localparam logic [25:0] HELD_BASE = 26'h150_0028;
+  localparam int HELD_WRITES = 6;
+  localparam int HELD_PORT_CYCLES = 400;
+  localparam int HELD_ISOLATION_CYCLES = 600;
+  localparam int STATUS_LATENCY = 150;
 
   typedef struct packed {
     logic [1:0] op;
@@ -373,11 +380,12 @@ module iecc_tb;
     random_state = random_seed(seed, 64'h7E57);
   end
 
-  // Hold the assertions off until the reset has acted, because the design's reset registers power up unknown
+  // Hold the assertions off until the reset has acted, because the design's reset registers power up unknown.
+  // Test request_room keeps them off, because a failing one stops the simulation before the scoreboard can judge the lost request.
   initial begin
     $assertoff;
     @(posedge live);
-    $asserton;
+    if (test_name != "request_room") $asserton;
   end
 
   // clock
@@ -884,6 +892,13 @@ module iecc_tb;
         PROFILE_PARTIAL: begin
           sector = {STORM_HOT_BASE + 26'(random_below(64)), 3'(random_below(8))};
           stimulus = request(OP_WRITE, sector_addr(sector), random_data(), random_partial_mask());
+        end
+        PROFILE_ROOM: begin
+          // Rows agree in bits 5 to 1, so that a request often meets a queued write-back of its parity column and low row bits.
+          group = 26'(7 * (64 * random_below(1 << 17) + random_below(2)) + random_below(7));
+          sector = {group, 3'(random_below(8))};
+          if (pick < 70) stimulus = request(OP_WRITE, sector_addr(sector), random_data(), FULL_MASK);
+          else stimulus = request(OP_READ, sector_addr(sector), '0, '0);
         end
         PROFILE_RESET: begin
           if (pick < 50) begin
@@ -2930,6 +2945,216 @@ module iecc_tb;
       flush_and_check();
     endtask
 
+    // Wait for the responses of a list of requests, and fail each one left without
+    task wait_answered(int ch, int tickets[$], logic [28:0] sectors[$], int limit, string where);
+      int waited;
+      logic missing;
+      waited = 0;
+      do begin
+        missing = 1'b0;
+        foreach (tickets[i]) begin
+          if (!answered(ch, tickets[i])) missing = 1'b1;
+        end
+        if (missing) tick();
+        waited++;
+      end while (missing && waited < limit);
+      foreach (tickets[i]) begin
+        if (!taken(ch, tickets[i])) begin
+          fail($sformatf("channel %0d: request for sector 0x%07h was never accepted %s", ch, sectors[i], where));
+        end else if (!answered(ch, tickets[i])) begin
+          fail($sformatf("channel %0d: request for sector 0x%07h, accepted at cycle %0d, has no response %0d cycles later %s", ch,
+                         sectors[i], accept_cycle(ch, tickets[i]), now - accept_cycle(ch, tickets[i]), where));
+        end
+      end
+    endtask
+
+    // Wait until the controller has taken a write burst at the data column of every sector in a list
+    task wait_written(int ch, logic [28:0] sectors[$]);
+      on_place_t place;
+      int waited;
+      logic missing;
+      waited = 0;
+      do begin
+        missing = 1'b0;
+        foreach (sectors[i]) begin
+          place = on_place(sectors[i]);
+          if (!logged(ch, 1'b1, place.row, place.data_col)) missing = 1'b1;
+        end
+        if (missing) tick();
+        waited++;
+      end while (missing && waited < 400);
+      if (missing) fail($sformatf("channel %0d: write bursts of %0d sectors not all taken after %0d cycles", ch, sectors.size(), waited));
+    endtask
+
+    // Ten full writes offered one a cycle on channel 1, all missing from reset.
+    // Group 0x722593 evicts the dirty line of 0x700693 (index 0x93), and 0x728013 shares that line's parity column
+    // and low six row bits, so it waits on the queued write-back while 0x999A61 stands in stage 1.
+    task room_sequence();
+      logic [25:0] groups[10];
+      logic [28:0] sectors[$];
+      int tickets[$];
+      logic complete;
+      groups = '{26'h070_0693, 26'h0A3_367C, 26'h0BB_B9C1, 26'h078_8A04, 26'h0A6_6385, 26'h0B4_A1AD, 26'h072_2593, 26'h072_8013,
+                 26'h099_9A61, 26'h0AC_7396};
+      $display("[%0d] case request_room: ten full writes on channel 1, the seventh evicting the first's dirty line and the eighth waiting on that write-back",
+               now);
+      set_both(100, 100, 100, 10, 10, 100, 0);
+      foreach (groups[i]) begin
+        sectors.push_back({groups[i], 3'd0});
+        tickets.push_back(push(1, write_of({groups[i], 3'd0})));
+      end
+      wait_answered(1, tickets, sectors, 400, "in case request_room");
+      complete = 1'b1;
+      foreach (tickets[i]) begin
+        if (!answered(1, tickets[i])) complete = 1'b0;
+      end
+      $display("[%0d] case request_room: channel 1 took the writes at cycles %0d to %0d", now, accept_cycle(1, tickets[0]),
+               accept_cycle(1, tickets[9]));
+
+      // Read each sector back
+      tickets.delete();
+      foreach (sectors[i]) tickets.push_back(push(1, read_of(sectors[i])));
+      wait_answered(1, tickets, sectors, 400, "reading back case request_room");
+      if (complete) flush_and_check();
+    endtask
+
+    // Full writes and reads over lines spread across the map, with the command port holding back at random
+    task room_traffic();
+      $display("[%0d] full writes and reads over random lines for %0d cycles, command port ready in 60%% of cycles", now,
+               ROOM_CYCLES);
+      set_both(60, 90, 100, 10, 20, 100, 0);
+      traffic(1'b1, PROFILE_ROOM);
+      tick(ROOM_CYCLES);
+      stop_traffic("after the random lines");
+      $display("[%0d] %0d and %0d requests over random lines answered", now, accepted_count(0), accepted_count(1));
+      set_both(100, 100, 100, 10, 10, 100, 0);
+      flush_and_check();
+    endtask
+
+    task test_request_room();
+      start(1'b1);
+      enable_ecc(1'b1);
+      room_sequence();
+
+      // Start the random part from a block reset, which also drops whatever the first part left unanswered
+      pulse_reset(1'b1, 1'b0, 2);
+      tick(4);
+      enable_ecc(1'b1);
+      room_traffic();
+    endtask
+
+    // Answer six full writes while their data bursts wait at a held command port, then isolate the domain around them
+    task test_isolation_queue();
+      logic [28:0] sectors[$];
+      int tickets[$];
+      on_place_t place;
+      logic [63:0] held;
+      int taken_before;
+      start(1'b1);
+      enable_ecc(1'b1);
+      set_both(100, 100, 100, 10, 10, 100, 0);
+
+      // Make the lines resident and dirty
+      $display("[%0d] full writes to slot 1 of groups 0x%07h to 0x%07h on channel 0", now, HELD_BASE,
+               HELD_BASE + 26'(HELD_WRITES - 1));
+      start_logs();
+      for (int i = 0; i < HELD_WRITES; i++) begin
+        sectors.push_back({HELD_BASE + 26'(i), 3'd1});
+        write(0, sectors[i], random_data());
+      end
+      wait_written(0, sectors);
+      wait_quiet("after the first writes");
+
+      // Hold the command port while six writes are answered at dispatch
+      sectors.delete();
+      start_logs();
+      held = now;
+      taken_before = dram0.write_commands;
+      set_controller(0, 0, 100, 100, 10, 10);
+      for (int i = 0; i < HELD_WRITES; i++) begin
+        sectors.push_back({HELD_BASE + 26'(i), 3'd2});
+        tickets.push_back(push(0, write_of(sectors[i])));
+      end
+      wait_answered(0, tickets, sectors, 200, "with the command port held");
+      $display("[%0d] %0d writes to slot 2 answered %0d cycles into the hold, %0d write commands taken since it began", now,
+               HELD_WRITES, now - held, dram0.write_commands - taken_before);
+
+      // Raise isolation with the bursts still queued, then open the command port under it
+      pwr_iso_en = 1'b1;
+      $display("[%0d] pwr_iso_en raised with the command port held", now);
+      while (now - held < 64'(HELD_PORT_CYCLES)) tick();
+      set_controller(0, 100, 100, 100, 10, 10);
+      $display("[%0d] command port open with isolation on", now);
+      tick(HELD_ISOLATION_CYCLES);
+      pwr_iso_en = 1'b0;
+      $display("[%0d] pwr_iso_en dropped with CTRL.ECC_EN still 1", now);
+      wait_quiet("after isolation");
+
+      // Every answered write must have reached the controller
+      foreach (sectors[i]) begin
+        place = on_place(sectors[i]);
+        if (!logged(0, 1'b1, place.row, place.data_col)) begin
+          fail($sformatf("channel 0: write of sector 0x%07h, answered at cycle %0d, never reached the controller (row 0x%06h column %0d)",
+                         sectors[i], response_cycle(0, tickets[i]), place.row, place.data_col));
+        end
+      end
+
+      // Read the sectors back with ECC on
+      tickets.delete();
+      foreach (sectors[i]) tickets.push_back(push(0, read_of(sectors[i])));
+      wait_answered(0, tickets, sectors, 400, "reading back after isolation");
+      flush_and_check();
+    endtask
+
+    // Read STATUS on channel 0 right behind an ECC read of that channel, while the read's data is still out
+    task test_status_clean();
+      int delays[6] = '{1, 2, 3, 4, 8, 32};
+      logic [28:0] sector;
+      int read_ticket;
+      int status_ticket;
+      logic [31:0] value;
+      int waited;
+      start(1'b1);
+      enable_ecc(1'b1);
+      set_both(100, 100, 100, STATUS_LATENCY, STATUS_LATENCY, 100, 0);
+      sector = {26'h0123, 3'd4};
+      foreach (delays[i]) begin
+        $display("[%0d] case status_clean: R 0x%0h on channel 0, then STATUS %0d cycles later, read latency %0d", now,
+                 sector_addr(sector), delays[i], STATUS_LATENCY);
+        read_ticket = push(0, read_of(sector));
+        waited = 0;
+        while (!taken(0, read_ticket) && waited < 100) begin
+          tick();
+          waited++;
+        end
+        if (!taken(0, read_ticket)) fail("case status_clean: the read was never accepted");
+        tick(delays[i] - 1);
+        status_ticket = push(0, request(OP_CFG_READ, register_addr(REG_STATUS), '0, '0));
+        wait_response(0, status_ticket);
+        value = response_data(0, status_ticket)[31:0];
+        $display("[%0d] case status_clean: read taken at cycle %0d, STATUS taken at cycle %0d and returned 0x%08h at cycle %0d", now,
+                 accept_cycle(0, read_ticket), accept_cycle(0, status_ticket), value, response_cycle(0, status_ticket));
+        if (accept_cycle(0, status_ticket) != accept_cycle(0, read_ticket) + 64'(delays[i])) begin
+          fail($sformatf("case status_clean: STATUS taken at cycle %0d, not %0d cycles after the read (cycle %0d)",
+                         accept_cycle(0, status_ticket), delays[i], accept_cycle(0, read_ticket)));
+        end
+        if (answered(0, read_ticket)) begin
+          fail($sformatf("case status_clean: the read was answered at cycle %0d, before its STATUS, so the case did not arise",
+                         response_cycle(0, read_ticket)));
+        end
+        if (value[2]) begin
+          fail($sformatf("case status_clean: STATUS 0x%08h, taken %0d cycles after a read on channel 0, shows channel 0 clean with that read outstanding",
+                         value, delays[i]));
+        end
+        if (!value[3]) fail($sformatf("case status_clean: STATUS 0x%08h shows idle channel 1 not clean", value));
+        wait_response(0, read_ticket);
+        $display("[%0d] case status_clean: read answered at cycle %0d", now, response_cycle(0, read_ticket));
+        wait_quiet("in case status_clean");
+      end
+      set_both(100, 100, 100, 10, 10, 100, 0);
+      flush_and_check();
+    endtask
+
   endclass
 
   // run
@@ -2954,6 +3179,9 @@ module iecc_tb;
       "reset_all": bench.test_reset_all();
       "reset_both": bench.test_reset_both();
       "random": bench.test_random();
+      "request_room": bench.test_request_room();
+      "isolation_queue": bench.test_isolation_queue();
+      "status_clean": bench.test_status_clean();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     bench.wait_idle("at the end");

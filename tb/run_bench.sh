@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=${BENCH_DIR:-$root/build/bench}
 threads=${BENCH_THREADS:-2}
 period=${BENCH_PERIOD_NS:-1.25}
-tests=${*:-"workload stream wstream mixed hazards errors bypass config reset_ecc reset_all reset_both random"}
+tests=${*:-"workload stream wstream mixed hazards errors bypass config reset_ecc reset_all reset_both random request_room isolation_queue status_clean"}
 
 mkdir -p "$out"
 
@@ -40,9 +40,11 @@ for test in $tests; do
   start=$(date +%s.%N)
   "$out/obj/iecc_tb" $args +period_ns="$period" > "$out/$test.log" 2>&1 || true
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { print end - start }')
-  last=$(grep -v -E '^(FIGURE |- (Verilator|S i m|.*: Verilog ))' "$out/$test.log" | grep -v '^ *$' | tail -n 1)
-  printf '%-12s %6.2f s  %s\n' "$test" "$seconds" "$last"
-  grep '^FIGURE' "$out/$test.log" | sed 's/^/             /' || true
+  # Skip the simulator's own stop lines, so that a failing run shows the bench's verdict or the assertion that stopped it.
+  last=$(grep -v -E '^(FIGURE |- (Verilator|S i m|.*: Verilog )|%Error: .*: Verilog \$stop|Aborting\.\.\.|\[[0-9]+\] %Error: .*iecc_tb\.finish)' "$out/$test.log" \
+    | grep -v '^ *$' | tail -n 1)
+  printf '%-15s %6.2f s  %s\n' "$test" "$seconds" "$last"
+  grep '^FIGURE' "$out/$test.log" | sed 's/^/                /' || true
   if [ "$last" != "BENCH PASS" ]; then status=1; fi
 done
 exit $status
