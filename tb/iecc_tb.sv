@@ -50,6 +50,11 @@ module iecc_tb;
   localparam int HELD_PORT_CYCLES = 400;
   localparam int HELD_ISOLATION_CYCLES = 600;
   localparam int STATUS_LATENCY = 150;
+  localparam logic [25:0] ISOLATED_FILL_BASE = 26'h1A0;
+  localparam int ISOLATED_FILL_GROUPS = 4;
+  localparam int ISOLATED_FILL_LATENCY = 200;
+  localparam int ISOLATED_FILL_CYCLES = 400;
+  localparam int ISOLATED_PORT_CYCLES = 50;
 
   typedef struct packed {
     logic [1:0] op;
@@ -380,12 +385,11 @@ module iecc_tb;
     random_state = random_seed(seed, 64'h7E57);
   end
 
-  // Hold the assertions off until the reset has acted, because the design's reset registers power up unknown.
-  // Test request_room keeps them off, because a failing one stops the simulation before the scoreboard can judge the lost request.
+  // Hold the assertions off until the reset has acted, because the design's reset registers power up unknown
   initial begin
     $assertoff;
     @(posedge live);
-    if (test_name != "request_room") $asserton;
+    $asserton;
   end
 
   // clock
@@ -2476,6 +2480,8 @@ module iecc_tb;
 
       isolation_under_traffic();
 
+      isolation_queue();
+
       $display("[%0d] power down the ECC domain and return to the bypass", now);
       enable_ecc(1'b0);
       pwr_iso_en = 1'b1;
@@ -2486,6 +2492,15 @@ module iecc_tb;
       traffic(1'b1, PROFILE_BYPASS);
       tick(800);
       stop_traffic("after the last bypass traffic");
+
+      $display("[%0d] power up the ECC domain again", now);
+      pwr_iso_en = 1'b0;
+      tick(4);
+      pwr_ecc_rst_n = 1'b1;
+      tick(6);
+      enable_ecc(1'b1);
+
+      fill_under_isolation();
     endtask
 
     // Write CTRL and present a request right behind it, in both directions
@@ -2657,6 +2672,8 @@ module iecc_tb;
       tick(20);
       cfg_read(1, REG_STATUS, value);
       if (!value[2]) fail($sformatf("STATUS 0x%08h shows channel 0 not clean after its read", value));
+
+      status_clean();
 
       $display("[%0d] BIST with a read waiting on channel 0", now);
       cfg_write(0, REG_CMD, 32'h2);
@@ -2943,6 +2960,8 @@ module iecc_tb;
       run_bist();
       readback(1024);
       flush_and_check();
+
+      request_room();
     endtask
 
     // Wait for the responses of a list of requests, and fail each one left without
@@ -3020,23 +3039,25 @@ module iecc_tb;
 
     // Full writes and reads over lines spread across the map, with the command port holding back at random
     task room_traffic();
-      $display("[%0d] full writes and reads over random lines for %0d cycles, command port ready in 60%% of cycles", now,
-               ROOM_CYCLES);
+      $display("[%0d] case request_room: full writes and reads over random lines for %0d cycles, command port ready in 60%% of cycles",
+               now, ROOM_CYCLES);
       set_both(60, 90, 100, 10, 20, 100, 0);
       traffic(1'b1, PROFILE_ROOM);
       tick(ROOM_CYCLES);
-      stop_traffic("after the random lines");
-      $display("[%0d] %0d and %0d requests over random lines answered", now, accepted_count(0), accepted_count(1));
+      stop_traffic("in case request_room");
+      $display("[%0d] case request_room: %0d and %0d requests answered in all", now, accepted_count(0), accepted_count(1));
       set_both(100, 100, 100, 10, 10, 100, 0);
       flush_and_check();
     endtask
 
-    task test_request_room();
-      start(1'b1);
+    // Run both parts of case request_room, each from a block reset, so that no parity line is resident at the start
+    task request_room();
+      pulse_reset(1'b1, 1'b0, 2);
+      tick(4);
       enable_ecc(1'b1);
       room_sequence();
 
-      // Start the random part from a block reset, which also drops whatever the first part left unanswered
+      // Start the random part from a block reset as well, which also drops whatever the first part left unanswered
       pulse_reset(1'b1, 1'b0, 2);
       tick(4);
       enable_ecc(1'b1);
@@ -3044,18 +3065,16 @@ module iecc_tb;
     endtask
 
     // Answer six full writes while their data bursts wait at a held command port, then isolate the domain around them
-    task test_isolation_queue();
+    task isolation_queue();
       logic [28:0] sectors[$];
       int tickets[$];
       on_place_t place;
       logic [63:0] held;
       int taken_before;
-      start(1'b1);
-      enable_ecc(1'b1);
       set_both(100, 100, 100, 10, 10, 100, 0);
 
       // Make the lines resident and dirty
-      $display("[%0d] full writes to slot 1 of groups 0x%07h to 0x%07h on channel 0", now, HELD_BASE,
+      $display("[%0d] case isolation_queue: full writes to slot 1 of groups 0x%07h to 0x%07h on channel 0", now, HELD_BASE,
                HELD_BASE + 26'(HELD_WRITES - 1));
       start_logs();
       for (int i = 0; i < HELD_WRITES; i++) begin
@@ -3063,7 +3082,7 @@ module iecc_tb;
         write(0, sectors[i], random_data());
       end
       wait_written(0, sectors);
-      wait_quiet("after the first writes");
+      wait_quiet("in case isolation_queue");
 
       // Hold the command port while six writes are answered at dispatch
       sectors.delete();
@@ -3075,26 +3094,26 @@ module iecc_tb;
         sectors.push_back({HELD_BASE + 26'(i), 3'd2});
         tickets.push_back(push(0, write_of(sectors[i])));
       end
-      wait_answered(0, tickets, sectors, 200, "with the command port held");
-      $display("[%0d] %0d writes to slot 2 answered %0d cycles into the hold, %0d write commands taken since it began", now,
-               HELD_WRITES, now - held, dram0.write_commands - taken_before);
+      wait_answered(0, tickets, sectors, 200, "with the command port held in case isolation_queue");
+      $display("[%0d] case isolation_queue: %0d writes to slot 2 answered %0d cycles into the hold, %0d write commands taken since it began",
+               now, HELD_WRITES, now - held, dram0.write_commands - taken_before);
 
       // Raise isolation with the bursts still queued, then open the command port under it
       pwr_iso_en = 1'b1;
-      $display("[%0d] pwr_iso_en raised with the command port held", now);
+      $display("[%0d] case isolation_queue: pwr_iso_en raised with the command port held", now);
       while (now - held < 64'(HELD_PORT_CYCLES)) tick();
       set_controller(0, 100, 100, 100, 10, 10);
-      $display("[%0d] command port open with isolation on", now);
+      $display("[%0d] case isolation_queue: command port open with isolation on", now);
       tick(HELD_ISOLATION_CYCLES);
       pwr_iso_en = 1'b0;
-      $display("[%0d] pwr_iso_en dropped with CTRL.ECC_EN still 1", now);
-      wait_quiet("after isolation");
+      $display("[%0d] case isolation_queue: pwr_iso_en dropped with CTRL.ECC_EN still 1", now);
+      wait_quiet("in case isolation_queue");
 
       // Every answered write must have reached the controller
       foreach (sectors[i]) begin
         place = on_place(sectors[i]);
         if (!logged(0, 1'b1, place.row, place.data_col)) begin
-          fail($sformatf("channel 0: write of sector 0x%07h, answered at cycle %0d, never reached the controller (row 0x%06h column %0d)",
+          fail($sformatf("case isolation_queue: channel 0: write of sector 0x%07h, answered at cycle %0d, never reached the controller (row 0x%06h column %0d)",
                          sectors[i], response_cycle(0, tickets[i]), place.row, place.data_col));
         end
       end
@@ -3102,20 +3121,18 @@ module iecc_tb;
       // Read the sectors back with ECC on
       tickets.delete();
       foreach (sectors[i]) tickets.push_back(push(0, read_of(sectors[i])));
-      wait_answered(0, tickets, sectors, 400, "reading back after isolation");
+      wait_answered(0, tickets, sectors, 400, "reading back case isolation_queue");
       flush_and_check();
     endtask
 
     // Read STATUS on channel 0 right behind an ECC read of that channel, while the read's data is still out
-    task test_status_clean();
+    task status_clean();
       int delays[6] = '{1, 2, 3, 4, 8, 32};
       logic [28:0] sector;
       int read_ticket;
       int status_ticket;
       logic [31:0] value;
       int waited;
-      start(1'b1);
-      enable_ecc(1'b1);
       set_both(100, 100, 100, STATUS_LATENCY, STATUS_LATENCY, 100, 0);
       sector = {26'h0123, 3'd4};
       foreach (delays[i]) begin
@@ -3155,6 +3172,163 @@ module iecc_tb;
       flush_and_check();
     endtask
 
+    // Return the number of parity reads of a list of groups that the controller has taken since a cycle and not answered
+    function int fills_out(int ch, logic [25:0] groups[$], logic [63:0] since);
+      on_place_t place;
+      int count;
+      count = 0;
+      foreach (groups[i]) begin
+        place = on_place({groups[i], 3'd0});
+        if (logged_at(ch, 1'b0, place.row, place.parity_col, since) != '0
+            && sb.returned_at(ch, 1'b1, {groups[i], 3'd0}) <= since) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Raise isolation over full writes that were answered at dispatch while the parity reads of their lines are out.
+    // No request is then outstanding, so isolation may change. In round 0 the controller has taken the parity reads,
+    // in round 1 the command port is held so that the first of them waits in the shell's command register.
+    task fill_under_isolation();
+      logic [25:0] groups[$];
+      logic [28:0] written[$];
+      logic [28:0] sectors[$];
+      int tickets[2][$];
+      stimulus_t stimulus;
+      logic [63:0] since;
+      logic [63:0] raised;
+      int out[2];
+      int beats[2];
+      logic stray[2];
+      logic complete;
+      string port_note;
+      set_both(100, 100, 100, 10, 10, 100, 0);
+
+      // Write every sector of the groups, then evict their lines
+      $display("[%0d] case fill_under_isolation: groups 0x%07h to 0x%07h and 0x%07h to 0x%07h written whole, then evicted", now,
+               ISOLATED_FILL_BASE, ISOLATED_FILL_BASE + 26'(ISOLATED_FILL_GROUPS - 1), ISOLATED_FILL_BASE + 26'd16,
+               ISOLATED_FILL_BASE + 26'(16 + ISOLATED_FILL_GROUPS - 1));
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < ISOLATED_FILL_GROUPS; i++) begin
+          for (int ch = 0; ch < 2; ch++) begin
+            for (int slot = 0; slot < 8; slot++) write(ch, {ISOLATED_FILL_BASE + 26'(16 * round + i), 3'(slot)}, random_data());
+          end
+        end
+      end
+      flush_and_check();
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < ISOLATED_FILL_GROUPS; i++) begin
+          for (int ch = 0; ch < 2; ch++) read(ch, {ISOLATED_FILL_BASE + 26'(16 * round + i) + 26'h100, 3'd0});
+        end
+      end
+      wait_quiet("in case fill_under_isolation");
+
+      for (int round = 0; round < 2; round++) begin
+        groups.delete();
+        written.delete();
+        for (int ch = 0; ch < 2; ch++) tickets[ch].delete();
+        for (int i = 0; i < ISOLATED_FILL_GROUPS; i++) groups.push_back(ISOLATED_FILL_BASE + 26'(16 * round + i));
+        port_note = "";
+        if (round == 1) port_note = ", command port held";
+        $display("[%0d] case fill_under_isolation: one full write to each of groups 0x%07h to 0x%07h, parity reads taking %0d cycles%s",
+                 now, groups[0], groups[$], ISOLATED_FILL_LATENCY, port_note);
+
+        // Miss on every group, each write answered at dispatch
+        start_logs();
+        since = now;
+        set_parity_latency(ISOLATED_FILL_LATENCY);
+        if (round == 1) begin
+          for (int ch = 0; ch < 2; ch++) set_controller(ch, 0, 100, 100, 10, 10);
+        end
+        foreach (groups[i]) begin
+          written.push_back({groups[i], 3'(3 * i + 1)});
+          stimulus = write_of(written[i]);
+          for (int ch = 0; ch < 2; ch++) tickets[ch].push_back(push(ch, stimulus));
+        end
+        for (int ch = 0; ch < 2; ch++) wait_answered(ch, tickets[ch], written, 200, "before isolation in case fill_under_isolation");
+
+        // Check that the case arises
+        out[0] = fills_out(0, groups, since);
+        out[1] = fills_out(1, groups, since);
+        for (int ch = 0; ch < 2; ch++) begin
+          if (round == 0 && out[ch] == 0) begin
+            fail($sformatf("case fill_under_isolation: channel %0d: no parity read out at the controller when pwr_iso_en rose, so the case did not arise",
+                           ch));
+          end
+        end
+        if (round == 1) begin
+          if (!(mc0_cmd_valid && !mc0_cmd_write && mc0_cmd_col % 9 == 8) || !(mc1_cmd_valid && !mc1_cmd_write && mc1_cmd_col % 9 == 8)) begin
+            fail("case fill_under_isolation: no parity read waits in the shell's command register when pwr_iso_en rises, so the case did not arise");
+          end
+        end
+
+        // Hold isolation over the parity data
+        beats[0] = dram0.read_beats;
+        beats[1] = dram1.read_beats;
+        stray = '{1'b0, 1'b0};
+        pwr_iso_en = 1'b1;
+        raised = now;
+        if (round == 0) begin
+          $display("[%0d] case fill_under_isolation: pwr_iso_en raised with every write answered, %0d and %0d parity reads out at the controller",
+                   now, out[0], out[1]);
+        end else begin
+          $display("[%0d] case fill_under_isolation: pwr_iso_en raised with every write answered and a parity read in the shell's command register",
+                   now);
+        end
+        while (now - raised < 64'(ISOLATED_FILL_CYCLES)) begin
+          if (round == 1 && now - raised == 64'(ISOLATED_PORT_CYCLES)) begin
+            for (int ch = 0; ch < 2; ch++) set_controller(ch, 100, 100, 100, 10, 10);
+            $display("[%0d] case fill_under_isolation: command port open with isolation on", now);
+          end
+          tick();
+          if (fab0_rsp_valid && !stray[0]) begin
+            fail($sformatf("case fill_under_isolation: channel 0: response with tag %0d under isolation, with no request outstanding",
+                           fab0_rsp_tag));
+            stray[0] = 1'b1;
+          end
+          if (fab1_rsp_valid && !stray[1]) begin
+            fail($sformatf("case fill_under_isolation: channel 1: response with tag %0d under isolation, with no request outstanding",
+                           fab1_rsp_tag));
+            stray[1] = 1'b1;
+          end
+        end
+        pwr_iso_en = 1'b0;
+        set_parity_latency(-1);
+        $display("[%0d] case fill_under_isolation: pwr_iso_en dropped, %0d and %0d read beats taken from the controller under isolation",
+                 now, dram0.read_beats - beats[0], dram1.read_beats - beats[1]);
+
+        // The isolation-enable register clears only at the edge that samples the drop, so a request taken there would still go to the bypass.
+        tick(4);
+
+        // Read every sector of the groups back
+        sectors.delete();
+        for (int ch = 0; ch < 2; ch++) tickets[ch].delete();
+        foreach (groups[i]) begin
+          for (int slot = 0; slot < 8; slot++) begin
+            sectors.push_back({groups[i], 3'(slot)});
+            for (int ch = 0; ch < 2; ch++) tickets[ch].push_back(push(ch, read_of(sectors[$])));
+          end
+        end
+        for (int ch = 0; ch < 2; ch++) wait_answered(ch, tickets[ch], sectors, 2000, "reading back case fill_under_isolation");
+        complete = 1'b1;
+        for (int ch = 0; ch < 2; ch++) begin
+          foreach (tickets[ch][i]) begin
+            if (!answered(ch, tickets[ch][i])) complete = 1'b0;
+          end
+        end
+
+        // A parity line left waiting for its fill holds its fill buffer, so a further round could not fill
+        if (!complete) begin
+          fail("case fill_under_isolation: reads of the written groups left without responses, so the case stops here");
+          return;
+        end
+        wait_quiet("in case fill_under_isolation");
+        $display("[%0d] case fill_under_isolation: every sector of the groups read back", now);
+        flush_and_check();
+      end
+    endtask
+
   endclass
 
   // run
@@ -3179,9 +3353,6 @@ module iecc_tb;
       "reset_all": bench.test_reset_all();
       "reset_both": bench.test_reset_both();
       "random": bench.test_random();
-      "request_room": bench.test_request_room();
-      "isolation_queue": bench.test_isolation_queue();
-      "status_clean": bench.test_status_clean();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     bench.wait_idle("at the end");
