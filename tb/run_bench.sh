@@ -40,9 +40,11 @@ for test in $tests; do
   start=$(date +%s.%N)
   "$out/obj/iecc_tb" $args +period_ns="$period" > "$out/$test.log" 2>&1 || true
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { print end - start }')
-  last=$(grep -v -E '^(FIGURE |- (Verilator|S i m|.*: Verilog ))' "$out/$test.log" | grep -v '^ *$' | tail -n 1)
-  printf '%-12s %6.2f s  %s\n' "$test" "$seconds" "$last"
-  grep '^FIGURE' "$out/$test.log" | sed 's/^/             /' || true
+  # Skip the simulator's own stop lines, so that a failing run shows the bench's verdict or the assertion that stopped it.
+  last=$(grep -v -E '^(FIGURE |- (Verilator|S i m|.*: Verilog )|%Error: .*: Verilog \$stop|Aborting\.\.\.|\[[0-9]+\] %Error: .*iecc_tb\.finish)' "$out/$test.log" \
+    | grep -v '^ *$' | tail -n 1)
+  printf '%-15s %6.2f s  %s\n' "$test" "$seconds" "$last"
+  grep '^FIGURE' "$out/$test.log" | sed 's/^/                /' || true
   if [ "$last" != "BENCH PASS" ]; then status=1; fi
 done
 exit $status
