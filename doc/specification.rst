@@ -498,8 +498,8 @@ Budgets
      - worst slack of -62 ps or better (5% of the period) by the end of the trial netlist
      - with scan flops, clock gates, on-chip variation and uncertainty in
    * - macro derates
-     - 50% late at SS, 30% early at FF
-     - The macros have only a typical view, and sign-off's 10% derate on such a view would hide about 100 ps of clock-to-output at SS. The kit's cells run 1.4 to 1.5 times their typical delay at SS and about 0.7 times at FF, so the SDC derates the macros towards each corner, with this reason beside the command.
+     - delays 50% late at SS and 30% early at FF, setup and hold times 50% up at SS and 10% up at FF
+     - The macros have only a typical view, and sign-off's 10% derate on such a view would hide about 100 ps of clock-to-output at SS. The kit's cells run 1.4 to 1.5 times their typical delay at SS and about 0.7 times at FF, so the SDC derates the macros towards each corner, with this reason beside the command. A delay derate leaves the checks at the macro inputs at their typical values, so the SDC scales those too, and never down.
 
 Figures set at the first synthesis
 ----------------------------------
@@ -532,4 +532,4 @@ The project's own checks are the floorplan check (``make check-floorplan``), the
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9896b8c. The changes before it are those that the clock-tree runs called for (run P3) and the qualified write-gate enable that the four-state RTL run called for. A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
+The RTL is frozen at commit 9896b8c. The changes before it are those that the clock-tree runs called for (run P3) and the qualified write-gate enable that the four-state RTL run called for. A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The changes since the freeze are the request port's stall prediction in the ECC channel, the partition's controller lanes and read-data steering under isolation, and the STATUS clean bits (Design review, R35 to R38), each with a testbench case that fails without it.
