@@ -3,7 +3,7 @@ Design review
 
 The plan in Specification was checked against the requirements before any design work. Each finding below was shown with a concrete case, and each has a fix in the plan and a test or run that covers it. The fixes are given as they were built.
 
-A run named ``+test=...`` is a run of the testbench, and a case named after a finding (case R1, for example) is the part of the run that prints that name. The message model is ``models/iecc_messages.m`` and the pipeline model is ``models/iecc_pipeline.m``, both run by ``make model``. The scan flush simulation is ``make scan-flush`` (``tests/netlist/scan_flush.sh``) and the four-state switch-off simulation of the final netlist is ``make xprop-netlist`` (``tests/xprop/run_switch_off.sh``). The early IR estimate and the early sign-off checks are flow runs at placement. The full sign-off checks run on the routed levels, which ``make signoff`` rebuilds to GDS. The figures of every run stand in the run records, not here. Rows R17 to R21 come from a second check of the plan, R22 from reading the pairing queue's RTL against the models, R23 to R32 from reading the first pass of both levels to GDS (runs P7 and T5), R33 from reading the slew misses of runs P8 and T6, and R34 from reading the clock arrivals of runs E1 and T6.
+A run named ``+test=...`` is a run of the testbench, and a case named after a finding (case R1, for example) is the part of the run that prints that name. The message model is ``models/iecc_messages.m`` and the pipeline model is ``models/iecc_pipeline.m``, both run by ``make model``. The scan flush simulation is ``make scan-flush`` (``tests/netlist/scan_flush.sh``) and the four-state switch-off simulation of the final netlist is ``make xprop-netlist`` (``tests/xprop/run_switch_off.sh``). The early IR estimate and the early sign-off checks are flow runs at placement. The full sign-off checks run on the routed levels, which ``make signoff`` rebuilds to GDS. The figures of every run stand in the run records, not here. Rows R17 to R21 come from a second check of the plan, R22 from reading the pairing queue's RTL against the models, R23 to R32 from reading the first pass of both levels to GDS (runs P7 and T5), R33 from reading the slew misses of runs P8 and T6, R34 from reading the clock arrivals of runs E1 and T6, and R35 to R41 from reading the signed-off design of runs P9 and T7 against Interface and the sign-off configuration.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -184,3 +184,38 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
      - Neither level met the skew limit of Specification (Clocking) after the tree: 118.6 ps at SS in the partition (run E1) and 78.8 ps at the top (run T6), against 62.5 ps. The tree builder builds one tree for the clock gates and one for the free registers, and balances the two only coarsely. In E1 the free registers' tree spreads over 94 ps by itself, its latest sinks hang on leaves with 20 to 31 ps of wire from their parent, and fewer than 4% of the sinks fall outside the best 62.5 ps window.
      - A skew ECO on the routed level (``scripts/eco_skew.tcl``) swaps cells of the clock tree for their threshold-voltage twins, which moves nothing and changes no wire, until the skew at SS and at FF is within 55 ps. It reads both corners in one session, each sink's arrivals from its paths by corner, since the pin properties merge the corners. It refuses a swap that takes setup WNS under -10 ps or hold WNS under 0, and the threshold-voltage ECO after it repairs setup and hold at both corners.
      - Run S1: on a copy of T6, five swaps took the skew to 53.2 ps at SS and 37.5 ps at FF by ``make measure``'s script, with setup and hold at SS unchanged. On a copy of E1, 41 swaps took it to 55.2 ps at SS and 67.8 ps at FF, which still misses the limit at FF because the ECO reads only SS; the threshold-voltage ECO after it ended at +0.12 ps of setup and +4.98 ps of hold. The ECO read only SS in S1. Run S2 reads both corners: on P9 it took the skew from 103.1 ps to 55.6 ps at SS and from 69.0 ps to 54.0 ps at FF in 36 swaps, and ``make measure`` passes on P9's final database. Signoff's slack check on P9 and ``make measure`` on the top's next build cover the rest.
+   * - R35
+     - function
+     - With ECC on, ten full writes on channel 1 (groups 0x700693 to 0xac7396, of which 0x722593 evicts the dirty line of 0x700693 and 0x728013 shares its parity column) make the channel raise ``req_ready`` while stage 1 is full. A request in stage 2 waits on a port conflict, and the prediction behind the registered ready judges it on this cycle's room and waits, while a parity write-back queued at this edge stops it in the next cycle. The request in stage 1 is overwritten and never answered.
+     - A request that stays in stage 2 is judged on the room after this edge's inserts and dispatches, and the port also stalls on a write-back queued at this edge and on a sure hit whose line buffer loads or drops at this edge.
+     - Case ``request_room`` of ``+test=random``: the ten writes, then random full writes and reads over lines whose rows agree in bits 5 to 1 with the command port ready 60% of the time. It fails on the RTL before the fix through the design's assertion ``request_room``, and without assertions by requests that get no response. The stream, write-stream and mixed rates stay at 1,000, 500 and 1,000.
+   * - R36
+     - function
+     - With ECC on, writes answered at dispatch while the controller holds ``mcN_cmd_ready`` low are lost when ``pwr_iso_en`` rises before their bursts leave. The shell's command and write-data registers stay ready to the partition while its outputs are clamped, so each command and beat counts as sent and is discarded.
+     - The partition's lanes of both registers are ready only while isolation is off and stays off at this edge, so the bursts wait and leave once it drops.
+     - Case ``isolation_queue`` of ``+test=bypass``, which fails on the RTL before the fix with four writes that never reach the controller and reads that return the old data.
+   * - R37
+     - function
+     - A parity fill read of the partition that is in the command register or at the controller when ``pwr_iso_en`` rises returns its data under isolation. The read-data register sorts beats by the ECC-path select, so the beat leaves as a fabric response that answers no request, and the partition never gets its fill.
+     - Each command-register entry carries its source, the guard counts the partition's reads from the controller's accept, and beats go to the partition lane while that count is not zero. Under isolation the beat waits in the shell.
+     - Case ``fill_under_isolation`` of ``+test=bypass``, with two parity reads at the controller in one round and one held in the shell's command register in the other. It fails on the RTL before the fix with stray responses (tags 128 and 129) and wrong read-back flags.
+   * - R38
+     - function
+     - ``STATUS`` read in the cycle after an ECC read on channel 0 shows both channels clean (0x0000000c), because it samples the partition's registered clean flag.
+     - The shell masks each channel's clean bit in the cycle of a transfer into the partition and in the next one.
+     - Case ``status_clean`` of ``+test=config``, which reads ``STATUS`` 1 to 32 cycles after the read and fails on the RTL before the fix at 1 cycle.
+   * - R39
+     - sign-off
+     - ``set_timing_derate -cell_delay`` scales the macros' clock-to-output arcs but leaves the setup and hold times at their inputs typical, so every path into the ten macros was checked at SS against 50 ps where the derate gives 75 ps.
+     - The SDC also derates the macros' checks: setup times by the late factor, and hold times by 1.5 at SS and 1.1 at TT and FF.
+     - sta on one flip-flop into ``fakeram_256x128/ce_in``: 75 ps of setup and hold in the slow role, 55 ps in the fast one, 75 ps and 55 ps in the flow's. The sign-off slack check and flat timing of the next layout of both levels have not run.
+   * - R40
+     - hand-off
+     - The UPF named ``iso_q`` as the isolation signal, while the clamps close on ``iso_q`` gated by ``scan_en``, so a power-aware simulation of the hand-off would close them in shift.
+     - The UPF names the net ``clamp``, kept by name through synthesis, and ``scripts/handoff/power_intent.py`` requires every clamp gate's enable to be closed exactly when that signal is active.
+     - The power-intent check on a netlist synthesized from the shell, which passes with the new UPF and fails with ``iso_q`` named, and its bad case in ``scripts/handoff/checks_bad.sh``. It has not run on a final hand-off netlist.
+   * - R41
+     - sign-off
+     - Sign-off's power and IR averaged the whole workload run, with its warm-up, flush, BIST and read-back, while the limit is set at the partial-write storm's power.
+     - The ``[power]`` tables of both levels take the storm's window as the run prints it (1,299 ns to 6,299 ns).
+     - The power and IR checks of the next sign-off run of both levels, which have not run.
