@@ -45,6 +45,7 @@ module iecc_tb;
   localparam int QUEUED_FILL_CYCLES = 120;
   localparam int CLEAN_RACE_DELAYS = 8;
   localparam int ROOM_CYCLES = 10000;
+  localparam int DRAIN_ROUNDS = 14;
   localparam logic [25:0] HELD_BASE = 26'h150_0028;
   localparam int HELD_WRITES = 6;
   localparam int HELD_PORT_CYCLES = 400;
@@ -2962,6 +2963,7 @@ module iecc_tb;
       flush_and_check();
 
       request_room();
+      sure_hit_drain();
     endtask
 
     // Wait for the responses of a list of requests, and fail each one left without
@@ -3062,6 +3064,43 @@ module iecc_tb;
       tick(4);
       enable_ecc(1'b1);
       room_traffic();
+    endtask
+
+    // Hold a full write that hits the line buffer in stage 2 on the drain of a write to another line.
+    // Once the buffer has moved on, the waiting write needs the room of a miss, and with one write-data
+    // slot left it stays in stage 2 while a read stands in stage 1.
+    task sure_hit_drain();
+      logic [25:0] buffered;
+      logic [25:0] other;
+      buffered = 26'h6E0;
+      other = 26'h6E1;
+      set_latency(10);
+      for (int writes = 0; writes < DRAIN_ROUNDS; writes++) begin
+        begin_case("sure_hit_drain", $sformatf("%0d full writes to group 0x%0h with the command port held, then W 0x%0h, two reads, W 0x%0h and three reads",
+                                               writes, buffered, sector_addr({other, 3'd1}), sector_addr({buffered, 3'd3})));
+
+        // Load the line buffer with a changed line
+        send(read_of({other, 3'd0}));
+        send(write_of({buffered, 3'd0}));
+        wait_quiet("in case sure_hit_drain");
+
+        // Fill write-data slots behind a held command port
+        for (int ch = 0; ch < 2; ch++) set_controller(ch, 0, 100, 100, 10, 10);
+        for (int i = 0; i < writes; i++) send(write_of({buffered, 3'(i % 8)}));
+
+        // Drain the buffer three operations ahead of the write
+        send(write_of({other, 3'd1}));
+        send(read_of({buffered, 3'd1}));
+        send(read_of({buffered, 3'd2}));
+        send(write_of({buffered, 3'd3}));
+        send(read_of({buffered, 3'd4}));
+        send(read_of({buffered, 3'd5}));
+        send(read_of({buffered, 3'd6}));
+        tick(40);
+        for (int ch = 0; ch < 2; ch++) set_controller(ch, 100, 100, 100, 10, 10);
+        show_case("sure_hit_drain");
+      end
+      flush_and_check();
     endtask
 
     // Answer six full writes while their data bursts wait at a held command port, then isolate the domain around them
