@@ -193,7 +193,7 @@ A lookup reserves for an allocation unless its line is in the line buffer, which
 
 The merges pending keep their full sector number, so the first two waits are exact. The last wait is conservative. It keeps every allocation of an index, and every eviction, in order with the newer requests to that index.
 
-``req_ready`` is registered, so the channel raises it only when the request that may arrive can surely enter stage 1. That is while stage 1 or stage 2 will be empty, or while nothing can stop cycle 2 at the next edge. The check is conservative, and its count of resources for a sure hit is the one that cycle 2 uses, so that a request accepted on it never finds stage 2 stopped. It counts as a possible stop a miss, clean or line-buffer change in cycle 4, a fill, merge or flush in progress, resources below a full request's need, a partial write, and for the request in stage 1 any fill entry, merge pending or operation in cycles 2 to 5 on its index with another line, or any queued write-back.
+``req_ready`` is registered, so the channel raises it only when the request that may arrive can surely enter stage 1. That is while stage 1 or stage 2 will be empty, or while nothing can stop cycle 2 at the next edge. The check is conservative, and its count of resources for a sure hit is the one that cycle 2 uses, so that a request accepted on it never finds stage 2 stopped. It counts as a possible stop a miss, clean or line-buffer change in cycle 4, a fill, merge or flush in progress, resources below a full request's need, a partial write, and for the request in stage 1 any fill entry, merge pending or operation in cycles 2 to 5 on its index with another line, or any queued write-back. A request that stays in stage 2 is judged on the next cycle: on the resources left after this edge's inserts and dispatches, on a write-back queued at this edge, and on a line-buffer load or drop in cycle 5 that ends its sure hit.
 
 Bypass in cycle 4
 ~~~~~~~~~~~~~~~~~
