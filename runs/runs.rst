@@ -276,3 +276,13 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0 by ``signoff`` beyond the stock blocks' rules; LVS clean
      - 4,262 of shell cells; die 69,938 um2, utilization 48.7%
      - Top level rebuilt on P9
+   * - P10
+     - ``iecc_ecc``
+     - rebuild from synthesis on the revised request port and the macros' check derate, on a new build machine; global route; detailed route started, not ended
+     - -4.93 at global route after the slew hook (flow's estimate; -0.36 in the stage report)
+     - 0 in the stage report
+     - +10.0 at global route (flow's estimate)
+     - global route 0 on every layer; 0 slew misses on the global routes after the hook (44 before it)
+     - not routed
+     - 28,806 with macros, 49.2% of the core
+     - Partition rebuilt on the revised request port

@@ -1,0 +1,73 @@
+Partition rebuilt on the revised request port
+=============================================
+
+Run P10 rebuilds the partition from synthesis (``make partition-grt``, twelve threads, commit 892f57a for the partition's RTL and constraints) on a new build machine, whose build folder started empty. Against P9 it changes two things, and nothing in the flow's settings, floorplan or grid:
+
+- the ECC channel's request port judges a request that stays in stage 2 on the next cycle's room and waits (Design review, R35);
+- the SDC derates the macros' setup and hold times as well as their delays, which the flow's sessions take as 1.5 for setup and 1.1 for hold (R39).
+
+The detailed route started at the end of this record's work and had not ended when the work stopped, so nothing here is routed, finished or signed off.
+
+Stages
+------
+
+.. list-table:: Stage times and repair against run P9
+   :header-rows: 1
+
+   * - figure
+     - P9
+     - P10
+   * - synthesis to global route
+     - 1 hour 56 minutes
+     - 2 hours 3 minutes, beside bench, mutation and proof runs
+   * - synthesis, and floorplan with macros, taps and grid
+     - not recorded
+     - 6 and 4.6 min
+   * - global placement, resizing, detailed placement
+     - 23, 7 and 8 min
+     - 17, 7 and 8 min
+   * - clock-tree stage
+     - 28 min
+     - 38 min, beside mutation and proof runs
+   * - endpoints under the 10 ps hold margin after the tree, and hold buffers there
+     - 4,453 and 271
+     - 4,405 and 381
+   * - global-route stage, with its repair and the slew hook
+     - 35 min
+     - 38 min
+   * - endpoints under the hold margin after global routing, and hold buffers there
+     - 222 and 222
+     - 348 and 349
+   * - slew misses on the global routes before the hook, and after it
+     - 127 and 0
+     - 44 and 0
+   * - overflow after global routing
+     - none on any layer
+     - none on any layer
+   * - cells and macros after global routing (before the hook)
+     - 28,628 um2, 48.9% of the core
+     - 28,806 um2, 49.2% of the core
+
+Synthesis gives 25,068 um2 of cells and macros, and the global route 1,326,371 um of wire. The global-route repair inserted 150 setup buffers. The tree stage inserted 110 more hold buffers than P9's, and the global-route stage 127 more. The flow's sessions now hold the macros' inputs to 55 ps of hold time in place of 50 ps; how many of the extra buffers stand at macro inputs was not counted.
+
+Timing at global route
+----------------------
+
+The repair after the tree began at -245.3 ps (1,735 endpoints) and ended at +0.42 ps. The repair at global route found 856 endpoints under 0, ended at +0.06 ps, and the stage report then reads -0.36 ps at one endpoint. The hook's slew repair then took it to -4.93 ps, with hold at +10.0 ps::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    Total          6592115       1891269           28.69%             0 /  0 /  0
+    post_grt_repair: slew misses on the global routes: 44 before, 0 after repair_design, 0 after 0 stronger drivers and 0 buffers of their own
+    worst slack max -4.93
+    worst slack min 10.00
+
+That is within the gate for detailed routing (no overflow, setup no worse than -20 ps, hold met). The worst path of the stage report runs from ``u_ch0/u_pcache/dirty_q[137]`` through the 256-way pick of the candidate's dirty bit, the write-back reservation and the room comparisons to ``u_ch0/req_ready``, the path that the request port's prediction lengthened. The threshold-voltage ECO after the route is there for a miss of this size, as on P9.
+
+.. image:: pictures/p10_iecc_ecc_grt.png
+
+The picture shows P10's global-route database with the supply straps hidden. The placement is P9's in its shape.
+
+Not run
+-------
+
+The detailed route, the finish, the ECO on sign-off's parasitics, sign-off and the project's checks on the layout have not run. The top level has not been rebuilt on P10.
