@@ -280,7 +280,7 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - ``iecc_ecc``
      - rebuild from synthesis on the revised request port and the macros' check derate, on a new build machine; global route; detailed route started, not ended
      - -4.93 at global route after the slew hook (flow's estimate; -0.36 in the stage report)
-     - 0 in the stage report
+     - -0.0004 in the stage report
      - +10.0 at global route (flow's estimate)
      - global route 0 on every layer; 0 slew misses on the global routes after the hook (44 before it)
      - not routed
