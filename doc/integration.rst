@@ -101,6 +101,8 @@ IR drop
 
 The block's limit is 3% of each supply at 1.25 times the power of the partial-write storm. Static drop is linear in current, so that is 2.4% at the storm's own power, which is the power that sign-off measures. The drops of the two levels add, so the block takes 1.2% at the top on each of VDD, VDD_ECC and VSS, and 1.2% in the partition on VDD_ECC and VSS (Specification, Budgets).
 
+The figures of P9 and T7 below average the power of the whole workload run. Sign-off now takes the storm's own window, from 1,299 ns to 6,299 ns of that run, and has not yet run on a layout with it.
+
 .. list-table:: Drop measured so far (every figure an estimate, because the SRAM power rests on typical-only views)
    :header-rows: 1
 
@@ -356,7 +358,7 @@ The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V 
 What is not closed
 ------------------
 
-Sign-off passes at both levels: the partition as run P9 after its ECO, and the top as run T7 after its ECO, built from synthesis on P9's views. Every check of ``signoff`` passes at both levels, including timing in every mode and corner, electrical limits, IR, routing, DRC, LVS, the RTL comparison, the gate-level runs and the check that the top holds a passing partition. The project's own checks leave these items open:
+The current RTL, the macros' check derate and the power window differ from those of the signed-off runs, and the revised partition is laid out only to global routing (run P10), so the revised design has no sign-off run yet. Before the revision, sign-off passed at both levels: the partition as run P9 after its ECO, and the top as run T7 after its ECO, built from synthesis on P9's views. Every check of ``signoff`` passes at both levels, including timing in every mode and corner, electrical limits, IR, routing, DRC, LVS, the RTL comparison, the gate-level runs and the check that the top holds a passing partition. The project's own checks leave these items open:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -371,8 +373,11 @@ Sign-off passes at both levels: the partition as run P9 after its ECO, and the t
      - 1.302% on VDD_ECC and 1.206% on VSS against 1.2%, vectorless, at placement. ``signoff`` on the workload gives 0.99% and 1.02% on P9.
      - P8
    * - surviving mutants
-     - three survivors without a killing test or a proof: top 99 and 103, and partition 100. Partition 101 is proved, and sign-off still counts it as a survivor.
+     - three survivors without a killing test or a proof: top 100 and 104, and partition 100. Partition 101 is proved, and sign-off still counts it as a survivor.
      - bench of this release
+   * - the revised design
+     - the partition at global route, setup -4.93 ps at SS by the flow's estimate and hold met; its detailed route, the top, sign-off and the layout checks have not run
+     - P10
    * - release
      - the signed-off databases were built stage by stage in one build folder; no clean checkout's ``make signoff`` has yet run on them
      - P9 and T7
