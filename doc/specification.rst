@@ -154,11 +154,11 @@ Always-on shell
 
 Every bus port of both channels has a two-entry register slice (``reg_slice``), a head register and a skid register. Each of the two loads through its own clock gate, and the head takes either the input or the skid register through one AND-OR gate a bit. The slice's ready output is a register. The request slice sorts each request into a lane as it is captured (configuration, bypass or partition), and the read-data slice into the partition or bypass lane. A request that waits at the head of the slice holds the one behind it.
 
-The bypass multiplexers are AND-OR gates, one a bit. The partition's side is enabled by the ECC-path select, and the bypass side by the valid of the bypass lane, which is never set with ECC on. With ECC on, the command and write-data registers take the clamped partition outputs, and with ECC off they take the bypass request.
+The bypass multiplexers are AND-OR gates, one a bit. The partition's side is enabled by the ECC-path select, and the bypass side by the valid of the bypass lane, which is never set with ECC on. With ECC on, the command and write-data registers take the clamped partition outputs, and with ECC off they take the bypass request. Their partition lanes are ready only while isolation is off, so the partition's bursts wait under isolation.
 
 The response merge of each channel keeps a vector of 256 bits, one for each fabric tag. A bit is set when the partition takes a request with that tag and cleared when the partition answers it. After a partition reset, the merge answers every tag still set with the lost-request response of Interface (Resets), one tag at a time, and the partition lane of the request register waits until the vector is empty. Configuration replies and the write acknowledgements of ECC off go through an eight-entry queue, whose entry is reserved when the request is taken. The queue and the lost-request answers take turns with the main source, which is the partition's responses with ECC on and the bypass read data with ECC off.
 
-The channel guard counts at the controller pins. It counts the partition's read commands that the controller has taken on ``mcN_cmd`` and not yet answered on ``mcN_rd``, and the write-data register counts the write commands that the controller has taken ahead of their beats. While the partition is in reset, the shell discards the partition's commands, beats and read data that are still in its controller-side registers, so a command that the controller has not taken is never issued. The guard drops read beats from the start of the reset until no read of the partition is outstanding. Once the reset ends, it sends one zero-mask beat for each owed write command. The partition and the bypass are kept off the command and write-data registers until the guard has put its last zero-mask beat into the write-data register and every old read has returned. A new command can then reach the controller before those beats, which keep their place in the beat order.
+The channel guard counts at the controller pins. It counts the partition's read commands that the controller has taken on ``mcN_cmd`` and not yet answered on ``mcN_rd``, and the write-data register counts the write commands that the controller has taken ahead of their beats. While the partition is in reset, the shell discards the partition's commands, beats and read data that are still in its controller-side registers, so a command that the controller has not taken is never issued. Each entry of the command register carries its source, and every read beat goes to the partition's lane while a read of the partition is outstanding, also under isolation. The guard drops read beats from the start of the reset until no read of the partition is outstanding. Once the reset ends, it sends one zero-mask beat for each owed write command. The partition and the bypass are kept off the command and write-data registers until the guard has put its last zero-mask beat into the write-data register and every old read has returned. A new command can then reach the controller before those beats, which keep their place in the beat order.
 
 Request pipeline
 ----------------
