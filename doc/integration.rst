@@ -116,8 +116,8 @@ The figures of P9 and T7 below average the power of the whole workload run. Sign
      - P9 after its ECO (P8 and E1 had the same figures)
    * - partition, early
      - 1.2%
-     - 1.302% on VDD_ECC and 1.206% on VSS, vectorless, at placement. This estimate fails, while the drop on the workload passes.
-     - P8 placement
+     - 1.331% on VDD_ECC and 1.359% on VSS, vectorless, at placement (1.302% and 1.206% on P8's). This estimate fails, while the drop on the workload passes on P9.
+     - P10 placement
    * - top
      - 1.2%
      - 0.28% on VDD, 0.56% on VDD_ECC and 0.31% on VSS, by ``signoff`` on the workload, with the partition's power from its recorded run, on the current outline and bump plan
@@ -370,8 +370,8 @@ The current RTL, the macros' check derate and the power window differ from those
      - setup -1.75 ps at SS in ``ecc_on`` and ``ecc_off`` over 7 endpoints inside the partition, worst ``u_ch1/u_pcache/s5_resident[20]`` to ``u_ch1/req_ready``, where the partition's own sign-off has +1.3 ps. Hold is met in every mode (+1.0 ps at FF), and setup at FF and in ``shift``. Treat the partition's internal setup margin at SS as about 3 ps thinner than its own figure.
      - P9 and T7
    * - partition early IR estimate
-     - 1.302% on VDD_ECC and 1.206% on VSS against 1.2%, vectorless, at placement. ``signoff`` on the workload gives 0.99% and 1.02% on P9.
-     - P8
+     - 1.331% on VDD_ECC and 1.359% on VSS against 1.2%, vectorless, at placement of P10 (1.302% and 1.206% on P8's). ``signoff`` on the workload gives 0.99% and 1.02% on P9.
+     - P10
    * - surviving mutants
      - three survivors without a killing test or a proof: top 100 and 104, and partition 100. Partition 101 is proved, and sign-off still counts it as a survivor.
      - bench of this release

@@ -67,6 +67,24 @@ That is within the gate for detailed routing (no overflow, setup no worse than -
 
 The picture shows P10's global-route database with the supply straps hidden. The placement is P9's in its shape.
 
+Early IR estimate
+-----------------
+
+``make ir-partition PARTITION_CORES=2`` on P10's detailed placement, beside the detailed route::
+
+    early_ir: 54351 via stacks from M2 up
+    early_ir: iecc_ecc cells 123.70 mW, macros and blocks 35.20 mW, total 158.90 mW
+    early_ir: iecc_ecc VDD_ECC worst drop 9.32 mV, 1.331% of 0.70 V, over 2040 source points
+    early_ir: iecc_ecc VSS worst drop 9.51 mV, 1.359% of 0.70 V, over 1972 source points
+    early_ir: FAIL
+
+It misses the 1.2% limit by more than P8's estimate did (1.302% and 1.206%), with the worst point among channel 1's cells near x = 260 um, y = 111 um, where P8 had one of its two encoder peaks. The grid and the via stacks are P8's; the assumed cell power rose from 120.6 mW to 123.7 mW. Sign-off's drop on the workload, which this estimate stands ahead of, passed on P9 at 0.99% and 1.02%, and has not run on P10.
+
+Restart of the detailed route
+-----------------------------
+
+The first start of ``make partition-route`` synthesized the partition again, because its stage list read every file in rtl/ and the shell's sources had changed after the partition's synthesis. The rerun's databases matched the first run's in every checksum up to the pin placement (``1_synth`` 4710c098f521ec1d796f to ``3_2_place_iop`` 15b91c4bc75ca3025d77), so it was stopped in global placement, the later stages' results were given newer dates in their own order, and the route started again 17 minutes after the first start. The partition's configuration now names only the partition's sources, so a change of the shell no longer dates its stages. A synthesis with the new list in a folder of its own gave the same netlist and the same ``1_synth`` checksum (4710c098f521ec1d796f).
+
 Not run
 -------
 

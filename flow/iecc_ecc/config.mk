@@ -7,7 +7,8 @@ export WORK_HOME = $(PROJECT_ROOT)/build/flow/iecc_ecc
 include $(PROJECT_ROOT)/flow/common.mk
 
 # synthesis
-export VERILOG_FILES ?= $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
+# Leave the shell's sources out, so that a change of the shell does not date the partition's stages
+export VERILOG_FILES ?= $(sort $(wildcard $(addprefix $(PROJECT_ROOT)/rtl/,clock_gate.sv iecc_ecc.sv ecc_*.sv sram_*.sv rf_*.sv prefix_adder.sv)))
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/iecc_ecc_flow.sdc
 export SDC_FILE = $(FLOW_SDC)
 export ADDITIONAL_LEFS = $(MACRO_LEFS)
