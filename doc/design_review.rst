@@ -188,7 +188,7 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
      - function
      - With ECC on, ten full writes on channel 1 (groups 0x700693 to 0xac7396, of which 0x722593 evicts the dirty line of 0x700693 and 0x728013 shares its parity column) make the channel raise ``req_ready`` while stage 1 is full. A request in stage 2 waits on a port conflict, and the prediction behind the registered ready judges it on this cycle's room and waits, while a parity write-back queued at this edge stops it in the next cycle. The request in stage 1 is overwritten and never answered.
      - A request that stays in stage 2 is judged on the room after this edge's inserts and dispatches, and the port also stalls on a write-back queued at this edge and on a sure hit whose line buffer loads or drops at this edge.
-     - Case ``request_room`` of ``+test=random``: the ten writes, then random full writes and reads over lines whose rows agree in bits 5 to 1 with the command port ready 60% of the time. It fails on the RTL before the fix through the design's assertion ``request_room``, and without assertions by requests that get no response. The stream, write-stream and mixed rates stay at 1,000, 500 and 1,000.
+     - Case ``request_room`` of ``+test=random``: the ten writes, then random full writes and reads over lines whose rows agree in bits 5 to 1 with the command port ready 60% of the time. It fails on the RTL before the fix through the design's assertion ``request_room``, and without assertions by requests that get no response. Case ``sure_hit_drain`` of the same run covers the line-buffer term. The stream, write-stream and mixed rates stay at 1,000, 500 and 1,000, and all twelve runs pass on a copy of the RTL with ``PAIRQ_DEPTH`` at 24.
    * - R36
      - function
      - With ECC on, writes answered at dispatch while the controller holds ``mcN_cmd_ready`` low are lost when ``pwr_iso_en`` rises before their bursts leave. The shell's command and write-data registers stay ready to the partition while its outputs are clamped, so each command and beat counts as sent and is discarded.
