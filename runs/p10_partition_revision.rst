@@ -6,7 +6,7 @@ Run P10 rebuilds the partition from synthesis (``make partition-grt``, twelve th
 - the ECC channel's request port judges a request that stays in stage 2 on the next cycle's room and waits (Design review, R35);
 - the SDC derates the macros' setup and hold times as well as their delays, which the flow's sessions take as 1.5 for setup and 1.1 for hold (R39).
 
-The detailed route started at the end of this record's work and had not ended when the work stopped, so nothing here is routed, finished or signed off.
+The detailed route had not ended when the work stopped, so nothing here is routed, finished or signed off.
 
 Stages
 ------
@@ -84,6 +84,19 @@ Restart of the detailed route
 -----------------------------
 
 The first start of ``make partition-route`` synthesized the partition again, because its stage list read every file in rtl/ and the shell's sources had changed after the partition's synthesis. The rerun's databases matched the first run's in every checksum up to the pin placement (``1_synth`` 4710c098f521ec1d796f to ``3_2_place_iop`` 15b91c4bc75ca3025d77), so it was stopped in global placement, the later stages' results were given newer dates in their own order, and the route started again 17 minutes after the first start. The partition's configuration now names only the partition's sources, so a change of the shell no longer dates its stages. A synthesis with the new list in a folder of its own gave the same netlist and the same ``1_synth`` checksum (4710c098f521ec1d796f).
+
+Detailed route, first iterations
+---------------------------------
+
+``make partition-route`` ran on twelve threads, beside a CI run on six threads for its first hour. Its first iteration ended at 43,004 violations (P9: 43,170) in 1 hour 13 minutes (P9: 55 minutes), at a peak of 46.7 GB, and its snapshot is ``build/flow/iecc_ecc/route_snapshots/pass1/drt_iter0.odb``::
+
+    [INFO DRT-0199]   Number of violations = 43004.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0   1826     91    508     52   1171     99    885     10    104      1     22
+    eolKeepOut           0  10092      0    958      0   1755      0    300      0     57      0      0
+    [INFO DRT-0267] cpu time = 13:44:29, elapsed time = 01:13:33, memory = 42979.53 (MB), peak = 46722.99 (MB)
+
+The router's memory then stood at 47 GB with up to 1.5 GB in swap, and its second iteration was at 60% (22,389 violations) after 72 minutes when the work stopped. The route is to go on from the snapshot with ``make partition-route-resume ROUTE_RESUME_FROM=build/flow/iecc_ecc/route_snapshots/pass1/drt_iter0.odb ROUTE_PASS=2`` on this build folder, or from synthesis on a new one.
 
 Not run
 -------

@@ -278,11 +278,11 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - Top level rebuilt on P9
    * - P10
      - ``iecc_ecc``
-     - rebuild from synthesis on the revised request port and the macros' check derate, on a new build machine; global route; detailed route started, not ended
+     - rebuild from synthesis on the revised request port and the macros' check derate, on a new build machine; global route; detailed route stopped in its second iteration (43,004 violations after the first)
      - -4.93 at global route after the slew hook (flow's estimate; -0.36 in the stage report)
      - -0.0004 in the stage report
      - +10.0 at global route (flow's estimate)
      - global route 0 on every layer; 0 slew misses on the global routes after the hook (44 before it)
-     - not routed
+     - not routed to the end
      - 28,806 with macros, 49.2% of the core
      - Partition rebuilt on the revised request port
