@@ -376,7 +376,7 @@ The current RTL, the macros' check derate and the power window differ from those
      - three survivors without a killing test or a proof: top 100 and 104, and partition 100. Partition 101 is proved, and sign-off still counts it as a survivor.
      - bench of this release
    * - the revised design
-     - the partition at global route, setup -4.93 ps at SS by the flow's estimate and hold met; its detailed route, the top, sign-off and the layout checks have not run
+     - the partition at global route, setup -4.93 ps at SS by the flow's estimate and hold met; its detailed route stopped in its second iteration, and the top, sign-off and the layout checks have not run
      - P10
    * - release
      - the signed-off databases were built stage by stage in one build folder; no clean checkout's ``make signoff`` has yet run on them
