@@ -3,7 +3,7 @@ Design review
 
 The plan in Specification was checked against the requirements before any design work. Each finding below was shown with a concrete case, and each has a fix in the plan and a test or run that covers it. The fixes are given as they were built.
 
-A run named ``+test=...`` is a run of the testbench, and a case named after a finding (case R1, for example) is the part of the run that prints that name. The message model is ``models/iecc_messages.m`` and the pipeline model is ``models/iecc_pipeline.m``, both run by ``make model``. The scan flush simulation is ``make scan-flush`` (``tests/netlist/scan_flush.sh``) and the four-state switch-off simulation of the final netlist is ``make xprop-netlist`` (``tests/xprop/run_switch_off.sh``). The early IR estimate and the early sign-off checks are flow runs at placement. The full sign-off checks run on the routed levels, which ``make signoff`` rebuilds to GDS. The figures of every run stand in the run records, not here. Rows R17 to R21 come from a second check of the plan, R22 from reading the pairing queue's RTL against the models, R23 to R32 from reading the first pass of both levels to GDS (runs P7 and T5), R33 from reading the slew misses of runs P8 and T6, R34 from reading the clock arrivals of runs E1 and T6, and R35 to R41 from reading the signed-off design of runs P9 and T7 against Interface and the sign-off configuration.
+A run named ``+test=...`` is a run of the testbench, and a case named after a finding (case R1, for example) is the part of the run that prints that name. The message model is ``models/iecc_messages.m`` and the pipeline model is ``models/iecc_pipeline.m``, both run by ``make model``. The scan flush simulation is ``make scan-flush`` (``tests/netlist/scan_flush.sh``) and the four-state switch-off simulation of the final netlist is ``make xprop-netlist`` (``tests/xprop/run_switch_off.sh``). The early IR estimate and the early sign-off checks are flow runs at placement. The full sign-off checks run on the routed levels, which ``make signoff`` rebuilds to GDS. The figures of every run stand in the run records, not here. Rows R17 to R21 come from a second check of the plan, R22 from reading the pairing queue's RTL against the models, R23 to R32 from reading the first pass of both levels to GDS (runs P7 and T5), R33 from reading the slew misses of runs P8 and T6, R34 from reading the clock arrivals of runs E1 and T6, R35 to R41 from reading the signed-off design of runs P9 and T7 against Interface and the sign-off configuration, and R42 from reading the shell's RTL after the fix of R36.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -219,3 +219,8 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
      - Sign-off's power and IR averaged the whole workload run, with its warm-up, flush, BIST and read-back, while the limit is set at the partial-write storm's power.
      - The ``[power]`` tables of both levels take the storm's window as the run prints it (1,299 ns to 6,299 ns).
      - The power and IR checks of the next sign-off run of both levels, which have not run.
+   * - R42
+     - function, open
+     - Write commands of the partition that are already in the shell's command register when ``pwr_iso_en`` rises still go to the controller, while their beats wait in the partition's lane of the write-data register. If ``pwr_ecc_rst_n`` then resets the domain under isolation, the reset drops those beats, and the guard owes no zero-mask beat for them, because it counts owed beats only with the ECC path selected. The controller then holds write commands that get no beat.
+     - None in the RTL of this revision. Interface (Power sequence) allows a reset of the domain under isolation only when ``STATUS`` showed both channels clean before isolation rose, as the switch-off sequence does.
+     - No test. The weakness was found by reading the shell's RTL while writing case ``isolation_queue``, and no bench case drives a reset under isolation with queued write bursts.
