@@ -87,6 +87,10 @@ ECO_PORT_BUFFERS ?= 1
 # voltage, which changes no footprint and no wire, so it needs no routing. Its setup guard (ps) is
 # the setup slack that a cell slowed for hold must keep at its output.
 ECO_VT_SETUP_GUARD ?= 5
+# The threshold-voltage ECO repairs setup up to this margin (ps), which covers the 3 ps by which
+# setup inside the partition read worse in flat timing than in the partition's own sign-off run
+# (runs P9 and T7: -1.75 ps flat against +1.3 ps alone)
+ECO_SETUP_MARGIN ?= 5
 ECO_VT_PASSES ?= 2
 # The skew ECO (scripts/eco_skew.tcl) runs first when ECO_SKEW is 1: threshold-voltage twins of the
 # clock tree's cells, judged at the slow and the fast corner together, as make measure judges them,
@@ -108,7 +112,7 @@ ifeq ($(ECO_SKEW),1)
 	$(PARTITION_FLOW) run $(ECO_SKEW_ARGS)
 	@grep -q "^eco_skew: wrote" build/flow/iecc_ecc/logs/asap7/iecc_ecc/$(or $(FLOW_VARIANT),base)/eco_skew.log || { echo "partition-eco-vt: the skew ECO did not write its database"; exit 1; }
 endif
-	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/eco_vt.tcl ECO_VT_SOURCE=$(ECO_VT_SOURCE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) ECO_VT_PASSES=$(ECO_VT_PASSES) RUN_LOG_NAME_STEM=eco_vt
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/eco_vt.tcl ECO_VT_SOURCE=$(ECO_VT_SOURCE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_VT_PASSES=$(ECO_VT_PASSES) RUN_LOG_NAME_STEM=eco_vt
 	@grep -q "^eco_vt: wrote" build/flow/iecc_ecc/logs/asap7/iecc_ecc/$(or $(FLOW_VARIANT),base)/eco_vt.log || { echo "partition-eco-vt: the ECO did not write its database"; exit 1; }
 	$(PARTITION_FLOW) do-6_report do-gds
 top-eco-vt:
@@ -116,7 +120,7 @@ ifeq ($(ECO_SKEW),1)
 	$(TOP_FLOW) run $(ECO_SKEW_ARGS) ECO_SKEW_BLOCKS=iecc_ecc
 	@grep -q "^eco_skew: wrote" $(TOP_LOGS)/eco_skew.log || { echo "top-eco-vt: the skew ECO did not write its database"; exit 1; }
 endif
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/eco_vt.tcl ECO_VT_SOURCE=$(ECO_VT_SOURCE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) ECO_VT_PASSES=$(ECO_VT_PASSES) RUN_LOG_NAME_STEM=eco_vt
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/eco_vt.tcl ECO_VT_SOURCE=$(ECO_VT_SOURCE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_VT_SETUP_GUARD=$(ECO_VT_SETUP_GUARD) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_VT_PASSES=$(ECO_VT_PASSES) RUN_LOG_NAME_STEM=eco_vt
 	@grep -q "^eco_vt: wrote" $(TOP_LOGS)/eco_vt.log || { echo "top-eco-vt: the ECO did not write its database"; exit 1; }
 	$(TOP_FLOW) do-6_report do-gds
 # The threshold-voltage ECO of each level on sign-off's parasitics, once for each route: sign-off

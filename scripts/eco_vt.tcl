@@ -7,8 +7,8 @@
 # 6_final.spef), and the result is written as the flow's 6_1_fill.odb, from which
 # 'make do-6_report do-gds' writes the final database, netlist, parasitics and GDS again.
 #
-# - setup: along each path under 0, from its end back to its start, a cell takes its faster twin
-#   while the path's setup slack improves and the hold slack at the cell's output stays at or
+# - setup: along each path under the setup margin (ECO_SETUP_MARGIN), from its end back to its
+#   start, a cell takes its faster twin while the path's setup slack improves and the hold slack at the cell's output stays at or
 #   above the hold margin (ECO_HOLD_MARGIN);
 # - hold: along each path under the hold margin, a cell takes its slower twin while the path's
 #   hold slack improves and the setup slack at the cell's output stays at or above
@@ -30,6 +30,7 @@ set db [ord::get_db]
 set ps [sta::time_sta_ui 1e-12]
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN) * $ps}]
 set setup_guard [expr {$::env(ECO_VT_SETUP_GUARD) * $ps}]
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) * $ps : 0.0}]
 puts "eco_vt: 1 ps is $ps in the timer's unit"
 
 # The resizer estimates the nets of a swapped cell from the global routes, as the routed ECO does
@@ -227,7 +228,7 @@ proc swap_slew_drivers {} {
 # file (one pass on P8 read -1273 ps of setup that a fresh session did not see); the file read
 # again puts them back, and the next pass judges on it.
 for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
-    swap_paths max 1 0.0 $hold_margin
+    swap_paths max 1 $setup_margin $hold_margin
     swap_paths min -1 $hold_margin $setup_guard
     swap_slew_drivers
     read_corner_parasitics

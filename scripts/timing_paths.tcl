@@ -7,6 +7,11 @@ set ::env(IECC_CORNER_ROLE) slow
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+# From the tree stage on, TIMING_PROPAGATED=1 times the built tree in place of ideal clocks
+if {[info exists ::env(TIMING_PROPAGATED)] && $::env(TIMING_PROPAGATED)} {
+    set_propagated_clock [all_clocks]
+    puts "timing_paths: propagated clocks"
+}
 
 # Set aside the paths from the registers that TIMING_HIDE names, to see what the worst ones hide
 if {[info exists ::env(TIMING_HIDE)]} {
