@@ -57,15 +57,17 @@ partition-route:
 	$(PARTITION_FLOW) route
 
 # Go on with a stopped detailed route of the partition from one of its snapshots
-# (scripts/route_resume.tcl): ROUTE_RESUME_FROM names the snapshot and ROUTE_PASS numbers the new
-# pass (2, 3 and so on), whose own snapshots go to a folder of their own. The result is the stage's
-# 5_2_route.odb, and make partition-finish goes on from it.
+# (scripts/route_resume.tcl, which steps the router: one incremental pass that finds the
+# violations again, then the router's repair rows from ROUTE_RESUME_ROW on): ROUTE_RESUME_FROM
+# names the snapshot and ROUTE_PASS numbers the new pass (2, 3 and so on) in its log's name. The
+# stepped pass writes no snapshot. The result is the stage's 5_2_route.odb, and make
+# partition-finish goes on from it.
 .PHONY: partition-route-resume
 partition-route-resume:
 	@test -f "$(ROUTE_RESUME_FROM)" || { echo "ROUTE_RESUME_FROM must name a route snapshot"; exit 1; }
 	@test "$(ROUTE_PASS)" -gt 1 2>/dev/null || { echo "ROUTE_PASS must be 2 or more"; exit 1; }
 	cp $(ROUTE_RESUME_FROM) $(PARTITION_RESULTS)/5_2_route_resume.odb
-	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/route_resume.tcl ROUTE_PASS=$(ROUTE_PASS) RUN_LOG_NAME_STEM=5_2_route_pass$(ROUTE_PASS)
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/route_resume.tcl ROUTE_PASS=$(ROUTE_PASS) $(if $(ROUTE_RESUME_ROW),ROUTE_RESUME_ROW=$(ROUTE_RESUME_ROW)) RUN_LOG_NAME_STEM=5_2_route_pass$(ROUTE_PASS)
 partition-finish:
 	$(PARTITION_FLOW) finish
 
