@@ -98,7 +98,52 @@ Detailed route, first iterations
 
 The router's memory then stood at 47 GB with up to 1.5 GB in swap, and its second iteration was at 60% (22,389 violations) after 72 minutes when the work stopped. The route is to go on from the snapshot with ``make partition-route-resume ROUTE_RESUME_FROM=build/flow/iecc_ecc/route_snapshots/pass1/drt_iter0.odb ROUTE_PASS=2`` on this build folder, or from synthesis on a new one.
 
+Resumed route from the snapshot
+-------------------------------
+
+On the same build folder the next session ran ``make partition-route-resume ROUTE_RESUME_FROM=build/flow/iecc_ecc/route_snapshots/pass1/drt_iter0.odb ROUTE_PASS=2`` with the resume script of that time, a plain ``detailed_route`` on the snapshot. It was stopped after 29 minutes, for two causes read from its log:
+
+- Pin access ran again (10 min 47 s) with the snapshot's wires in place, and the first pass then reported two pins without an access point::
+
+      [ERROR DRT-1231] Pin u_ch0/u_pairq/g_slot\[6\].slot_value\[81\]$_DFF_P_/D does not have access point
+      [ERROR DRT-1231] Pin u_ch0/u_pcache/valid_q\[99\]$_SDFFE_PP0P_/D does not have access point
+
+- On a database that holds wires, the router runs the first three rows of its schedule as incremental passes, and the first two visit every worker of the die. The first pass was at 10% after 10 min 47 s, with 0 violations counted, which is as slow as a full iteration, so two such passes would have cost more than they saved.
+
+``scripts/route_resume.tcl`` now steps the router (``detailed_route -single_step_dr``, then ``drt::step_dr`` and ``drt::step_end``): it takes the access points stored in the snapshot (``-no_pin_access``), runs one incremental pass, and then the router's own repair rows from row 3, with the rip-up-all rows run as near-violation rows. The stepped resume has been run only on the flow's small example design (``gcd``), from a snapshot after iteration 0 with 63 violations: 431 nets kept their wires, pin access did not run, the incremental pass counted 49 violations and row 3 left 0. An incremental recheck of that result by the router counted 6, where the same recheck counted 4 on the same design routed in one run with 0 violations reported, so the recheck is not a measure of either. It has not run on the partition.
+
+Detailed route from the global route
+------------------------------------
+
+The route then started again from the global-route database (``make partition-route``, twelve threads) at 03:28. The first nine minutes of an unintended second start of the same stage ran beside the resumed pass: ``make top-grt`` was started without ``PARTITION_STAGE=5_1_grt``, so its ``views`` prerequisite asked for the partition's final database and started the partition's route. It was stopped at 03:15 in its pin access, before it wrote any result.
+
+The first iteration ended as on the first start, at 43,004 violations, in 1 h 38 min 56 s (the first start: 1 h 13 min 33 s), at a peak of 47.8 GB. The top's global-route run on three threads shared the machine for its first 45 minutes::
+
+    [INFO DRT-0199]   Number of violations = 43004.
+    [INFO DRT-0267] cpu time = 18:31:07, elapsed time = 01:38:56, memory = 44940.14 (MB), peak = 47764.02 (MB)
+
+The second iteration ended at 5,731 violations (P9: 5,801) in 2 h 30 min 21 s, and its snapshot was kept as ``build/flow/iecc_ecc/route_snapshots/p10_drt_iter1.odb``::
+
+    [INFO DRT-0199]   Number of violations = 5731.
+    [INFO DRT-0267] cpu time = 28:45:24, elapsed time = 02:30:21, memory = 43682.87 (MB), peak = 47780.49 (MB)
+
+The third iteration, the last that rips up every net, could not end before the work stopped, so the route was stopped at its start, and the stepped resume was started from the second iteration's snapshot (``make partition-route-resume ROUTE_RESUME_FROM=build/flow/iecc_ecc/route_snapshots/p10_drt_iter1.odb ROUTE_PASS=2``), to see its start on the partition: the script found all 126,486 nets with wires, set the router up without pin access in about 3 minutes (track assignment 57 s), and began its incremental pass at 08:32 with no DRT-1231 logged; at 12 threads its memory stood at 15 GB after 3 minutes of the pass. Its rate was not read before the stop. It ends with the stop. From that snapshot, the resume's incremental pass and the router's repair rows from row 3 are what remains of the route.
+
+Top level at global route on P10's global-route views
+------------------------------------------------------
+
+To judge the revised shell at the top before the partition is routed, ``make views PARTITION_STAGE=5_1_grt`` wrote the partition's views from its global-route database (each corner in a session of its own), and ``make top-grt PARTITION_STAGE=5_1_grt NUM_CORES=3`` built the top from synthesis to global route beside the partition's route. It took 44 minutes: the floorplan with its timing repair 8 min 38 s, global placement 3 min 47 s, the tree stage 6 min 55 s (2,294 hold buffers) and global route 15 min 56 s, each under 1.8 GB.
+
+- Global route: no overflow on any layer, 224,395 um of wire.
+- The slew hook: 225 misses before, 44 after ``repair_design``, 0 after 12 stronger drivers and 10 buffers of its own.
+- The stage report, on the flow's constraints with ``scan_en`` free: setup -12.94 ps, from ``scan_en`` into the partition; after the hook -28.76 ps and hold +10.03 ps. Sign-off holds ``scan_en`` constant in every mode it times.
+- ``scripts/timing_paths.tcl`` at SS with ``TIMING_PROPAGATED=1`` and the top's mode SDCs: no failing setup endpoint in ``ecc_on`` (worst +44.86 ps) or ``ecc_off`` (+245.92 ps). Its worst hold, -157.1 ps at ``mc1_rd_data[140]`` into the shell's read skid register, comes from the script, which applies the mode SDC without the port budgets that the flow sets after the tree; the flow's own report at the same stage reads +10.03 ps.
+
+.. image:: pictures/t8_iecc_grt_preview.png
+
+The picture shows the top's global-route database: the shell's strip along the north edge and the partition's abstract below it. These views are of a partition that is not yet routed, so the top is to be built again on P10's final views; this run shows only that the revised shell meets setup at global route.
+
 Not run
 -------
 
-The detailed route, the finish, the ECO on sign-off's parasitics, sign-off and the project's checks on the layout have not run. The top level has not been rebuilt on P10.
+The end of the detailed route, the finish, the ECO on sign-off's parasitics (now with a setup margin of 5 ps, ``ECO_SETUP_MARGIN``, for flat timing), sign-off and the project's checks on the layout have not run. The top level has been built on P10's global-route views to global routing only, and not on P10's final views.

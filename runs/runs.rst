@@ -278,7 +278,7 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - Top level rebuilt on P9
    * - P10
      - ``iecc_ecc``
-     - rebuild from synthesis on the revised request port and the macros' check derate, on a new build machine; global route; detailed route stopped in its second iteration (43,004 violations after the first)
+     - rebuild from synthesis on the revised request port and the macros' check derate, on a new build machine; global route; detailed route started again from the global route and stopped at the start of its third iteration (43,004 violations after the first, 5,731 after the second)
      - -4.93 at global route after the slew hook (flow's estimate; -0.36 in the stage report)
      - -0.0004 in the stage report
      - +10.0 at global route (flow's estimate)
@@ -286,3 +286,13 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - not routed to the end
      - 28,806 with macros, 49.2% of the core
      - Partition rebuilt on the revised request port
+   * - T8
+     - ``iecc``
+     - ``make top-grt PARTITION_STAGE=5_1_grt NUM_CORES=3`` from synthesis on P10's global-route views, beside P10's route; stopped at global route, to judge the revised shell
+     - -12.94 in the stage report, -28.76 after the slew hook, both from ``scan_en`` (flow's constraints); no failing endpoint at SS in ``ecc_on`` (+44.86) or ``ecc_off`` by ``scripts/timing_paths.tcl``
+     - not read
+     - +10.03 at global route (flow's estimate)
+     - global route 0 on every layer; 0 slew misses on the global routes after the hook (44 before it)
+     - not routed
+     - not read
+     - P10 record, section Top level at global route on P10's global-route views
