@@ -127,7 +127,7 @@ The second iteration ended at 5,731 violations (P9: 5,801) in 2 h 30 min 21 s, a
     [INFO DRT-0199]   Number of violations = 5731.
     [INFO DRT-0267] cpu time = 28:45:24, elapsed time = 02:30:21, memory = 43682.87 (MB), peak = 47780.49 (MB)
 
-The third iteration, the last that rips up every net, could not end before the work stopped, so the route was stopped at its start, and the stepped resume was started from the second iteration's snapshot (``make partition-route-resume ROUTE_RESUME_FROM=build/flow/iecc_ecc/route_snapshots/p10_drt_iter1.odb ROUTE_PASS=2``), to see its start on the partition: the script found all 126,486 nets with wires, set the router up without pin access in about 3 minutes (track assignment 57 s), and began its incremental pass at 08:32 with no DRT-1231 logged; at 12 threads its memory stood at 15 GB after 3 minutes of the pass. Its rate was not read before the stop. It ends with the stop. From that snapshot, the resume's incremental pass and the router's repair rows from row 3 are what remains of the route.
+The third iteration, the last that rips up every net, could not end before the work stopped, so the route was stopped at its start, and the stepped resume was started from the second iteration's snapshot (``make partition-route-resume ROUTE_RESUME_FROM=build/flow/iecc_ecc/route_snapshots/p10_drt_iter1.odb ROUTE_PASS=2``), to see its start on the partition: the script found all 126,486 nets with wires, set the router up without pin access in about 3 minutes (track assignment 57 s), and began its incremental pass at 08:32 with no DRT-1231 logged; at 12 threads its memory stood at 15 GB after 3 minutes of the pass. Its incremental pass was at 40% (4,069 violations counted) at 09:17, about 11 minutes for each tenth, so a whole pass takes about 1 h 50 min. It ends with the stop. From that snapshot, the resume's incremental pass and the router's repair rows from row 3 are what remains of the route.
 
 Top level at global route on P10's global-route views
 ------------------------------------------------------
