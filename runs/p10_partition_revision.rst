@@ -127,7 +127,7 @@ The second iteration ended at 5,731 violations (P9: 5,801) in 2 h 30 min 21 s, a
     [INFO DRT-0199]   Number of violations = 5731.
     [INFO DRT-0267] cpu time = 28:45:24, elapsed time = 02:30:21, memory = 43682.87 (MB), peak = 47780.49 (MB)
 
-The third iteration, the last that rips up every net, could not end before the work stopped, so the route was stopped at its start, and the stepped resume was started from the second iteration's snapshot (``make partition-route-resume ROUTE_RESUME_FROM=build/flow/iecc_ecc/route_snapshots/p10_drt_iter1.odb ROUTE_PASS=2``), to see its start on the partition: the script found all 126,486 nets with wires, set the router up without pin access in about 3 minutes (track assignment 57 s), and began its incremental pass at 08:32 with no DRT-1231 logged; at 12 threads its memory stood at 15 GB after 3 minutes of the pass. Its incremental pass was at 40% (4,069 violations counted) at 09:17, about 11 minutes for each tenth, so a whole pass takes about 1 h 50 min. It ends with the stop. From that snapshot, the resume's incremental pass and the router's repair rows from row 3 are what remains of the route.
+The third iteration, the last that rips up every net, could not end before the work stopped, so the route was stopped at its start, and the stepped resume was started from the second iteration's snapshot (``make partition-route-resume ROUTE_RESUME_FROM=build/flow/iecc_ecc/route_snapshots/p10_drt_iter1.odb ROUTE_PASS=2``), to see its start on the partition: the script found all 126,486 nets with wires, set the router up without pin access in about 3 minutes (track assignment 57 s), and began its incremental pass at 08:32 with no DRT-1231 logged; at 12 threads its memory stood at 15 GB after 3 minutes of the pass. Its incremental pass was at 40% (4,069 violations counted) at 09:17, about 11 minutes for each tenth, so a whole pass takes about 1 h 50 min. It ended with that session's stop.
 
 Top level at global route on P10's global-route views
 ------------------------------------------------------
@@ -143,7 +143,78 @@ To judge the revised shell at the top before the partition is routed, ``make vie
 
 The picture shows the top's global-route database: the shell's strip along the north edge and the partition's abstract below it. These views are of a partition that is not yet routed, so the top is to be built again on P10's final views; this run shows only that the revised shell meets setup at global route.
 
+Stepped resume to the end
+-------------------------
+
+The next session, on the same build folder, ran ``make partition-route-resume ROUTE_RESUME_FROM=build/flow/iecc_ecc/route_snapshots/p10_drt_iter1.odb ROUTE_PASS=2`` on twelve threads from 15:07, with nothing else running. It ended with no violations after row 8, in 4 hours 17 minutes, at a peak of 47.8 GB, with 6 GB in swap at one reading. Its log (``5_2_route_pass2.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - time
+   * - set-up without pin access
+     - (5,731 in the snapshot)
+     - 64 s for the router's set-up
+   * - incremental pass (row 0, rip-up mode 3)
+     - 10,544
+     - 1 h 36 min 30 s
+   * - row 3 (size 7, offset 0)
+     - 303
+     - 1 h 23 min 28 s
+   * - row 4 (offset -1)
+     - 31
+     - 17 min 4 s
+   * - row 5 (offset -2)
+     - 5
+     - 22 min 8 s
+   * - row 6 (offset -3)
+     - 2
+     - 4 min 43 s
+   * - row 7 (offset -4)
+     - 2
+     - 2 min 32 s
+   * - row 8 (offset -5)
+     - 0
+     - 26 min 52 s
+
+The incremental pass did not lower the count. Its table by layer equals the second iteration's on every cut-spacing, end-of-line, short and end-of-line keep-out entry, and the recheck entries (930) are gone; the only growth is in metal spacing on M1 (53 to 3,269) and M2 (99 to 2,688)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    178      0    115      0      8      0      3      0
+    EOL                  0    248      0     43      0    100      0      9      0      1      0      1
+    Metal Spacing     3269   2688      0   1166      0    206      0     52      0      4      0      1
+    Short                0    126      2     33      2    143      0      8      0      7      0      0
+    eolKeepOut           0   1458      0    198      0    415      0     48      0      9      0      3
+
+So the pass served only to find the violations again, at the cost of a whole iteration, and about 5,800 spacing markers at the pins' first two layers came with the resumed state. Their cause was not traced; the access points taken from the database without a new pin access are the likeliest, and row 3 removed them all (its table has no M1 entry). From row 3 on, the count fell as it did on P9 from the router's iteration 3 (174, 13, 8, 8, 0).
+
+The route then ran its antenna check: no net or pin violation, so the antenna repair did not run. The routed design has 1,087,930 um of wire (P9: 1,077,359) and 28,809 um2 of cells and macros, 49% of the core.
+
+Counted from the global route, the route took 1 h 39 min and 2 h 30 min for the first two iterations, and 4 h 17 min for the resume, about 8 h 26 min of routing against P9's 5 h 4 min in one run. The resume's incremental pass alone took 1 h 36 min. A resume from a snapshot after iteration 1 saves time only against a fresh route.
+
+Finish
+------
+
+``make partition-finish`` then wrote the fill, the final database, netlist, parasitics and GDS in 18 minutes. The flow's final report, on the flow's own extraction with both corners loaded and the flow's constraints::
+
+    tns max -327.71
+    wns max -26.94
+    setup violation count 45
+    hold violation count 0
+    max slew violation count 0
+    max cap violation count 0
+
+The worst setup path runs from the input port ``mc1_cmd_ready`` to ``u_ch1/u_pairq/wd_data[174]`` (-26.94 ps), and the worst between registers from ``u_ch0/u_pairq/occupied_q[9]`` to ``u_ch0/u_pcache/fill_owned_q[7]`` (-12.57 ps). The worst hold path meets by 1.81 ps. P9's final report read -24.75 ps of setup and -175.25 ps of total negative slack (P10: -327.71 ps) at the same point, and its ECO took the worst setup slack to +1.3 ps at sign-off.
+
+.. image:: pictures/p10_iecc_ecc_routed.png
+
+The picture shows the finished database before its ECO: the ten macros along the west, south and east edges, the channels' logic between them, and the M6 and M7 routes over the macros towards the shell's edge in the north.
+
+The finished databases before the ECO are kept in the build folder as ``route_snapshots/p10_pre_eco`` (``6_final`` and ``6_1_fill``), so that an ECO that stops before its stamp can start again from them.
+
 Not run
 -------
 
-The end of the detailed route, the finish, the ECO on sign-off's parasitics (now with a setup margin of 5 ps, ``ECO_SETUP_MARGIN``, for flat timing), sign-off and the project's checks on the layout have not run. The top level has been built on P10's global-route views to global routing only, and not on P10's final views.
+``make partition-eco-once`` (sign-off's extraction, then the skew ECO and the threshold-voltage ECO with the setup margin of 5 ps, ``ECO_SETUP_MARGIN``) started at 19:42 and had not ended when the work stopped, so P10 has no ECO, no timing views from its final database, no sign-off run and none of the project's layout checks. The top has been built on P10's global-route views to global routing only (T8), and not on P10's final views.

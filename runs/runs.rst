@@ -278,13 +278,13 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - Top level rebuilt on P9
    * - P10
      - ``iecc_ecc``
-     - rebuild from synthesis on the revised request port and the macros' check derate, on a new build machine; global route; detailed route started again from the global route and stopped at the start of its third iteration (43,004 violations after the first, 5,731 after the second)
-     - -4.93 at global route after the slew hook (flow's estimate; -0.36 in the stage report)
-     - -0.0004 in the stage report
-     - +10.0 at global route (flow's estimate)
-     - global route 0 on every layer; 0 slew misses on the global routes after the hook (44 before it)
-     - not routed to the end
-     - 28,806 with macros, 49.2% of the core
+     - rebuild from synthesis on the revised request port and the macros' check derate, on a new build machine; detailed route from the global route to its second iteration (5,731 violations), then the stepped resume from that snapshot to 0 violations after row 8; finish; the ECO not yet run
+     - -26.94 in the flow's final report (-4.93 at global route after the slew hook)
+     - -0.328 in the flow's final report
+     - +1.81 in the flow's final report
+     - global route 0 on every layer; 0 slew misses in the final report
+     - 0 router violations after row 8 of the resume; antenna check 0; not judged by ``signoff``
+     - 28,809 with macros, 49% of the core
      - Partition rebuilt on the revised request port
    * - T8
      - ``iecc``
