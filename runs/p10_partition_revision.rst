@@ -110,7 +110,7 @@ On the same build folder the next session ran ``make partition-route-resume ROUT
 
 - On a database that holds wires, the router runs the first three rows of its schedule as incremental passes, and the first two visit every worker of the die. The first pass was at 10% after 10 min 47 s, with 0 violations counted, which is as slow as a full iteration, so two such passes would have cost more than they saved.
 
-``scripts/route_resume.tcl`` now steps the router (``detailed_route -single_step_dr``, then ``drt::step_dr`` and ``drt::step_end``): it takes the access points stored in the snapshot (``-no_pin_access``), runs one incremental pass, and then the router's own repair rows from row 3, with the rip-up-all rows run as near-violation rows. The stepped resume has been run only on the flow's small example design (``gcd``), from a snapshot after iteration 0 with 63 violations: 431 nets kept their wires, pin access did not run, the incremental pass counted 49 violations and row 3 left 0. An incremental recheck of that result by the router counted 6, where the same recheck counted 4 on the same design routed in one run with 0 violations reported, so the recheck is not a measure of either. It has not run on the partition.
+``scripts/route_resume.tcl`` now steps the router (``detailed_route -single_step_dr``, then ``drt::step_dr`` and ``drt::step_end``): it takes the access points stored in the snapshot (``-no_pin_access``), runs one incremental pass, and then the router's own repair rows from row 3, with the rip-up-all rows run as near-violation rows. Before the partition, the stepped resume was run on the flow's small example design (``gcd``), from a snapshot after iteration 0 with 63 violations: 431 nets kept their wires, pin access did not run, the incremental pass counted 49 violations and row 3 left 0. An incremental recheck of that result by the router counted 6, where the same recheck counted 4 on the same design routed in one run with 0 violations reported, so the recheck is not a measure of either. Its run on the partition is in section Stepped resume to the end.
 
 Detailed route from the global route
 ------------------------------------
