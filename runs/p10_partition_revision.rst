@@ -214,6 +214,34 @@ The picture shows the finished database before its ECO: the ten macros along the
 
 The finished databases before the ECO are kept in the build folder as ``route_snapshots/p10_pre_eco`` (``6_final`` and ``6_1_fill``), so that an ECO that stops before its stamp can start again from them.
 
+Layout checks before the ECO
+----------------------------
+
+The ECO swaps cells only for their threshold-voltage twins, which share their footprint and pins, so it changes no wire. To judge the route before it, a copy of the finished database and GDS (variant ``p10pre``) was given to ``signoff run signoff/iecc_ecc.toml -D variant=p10pre --only routing,antenna,drc,lvs --out build/signoff_p10pre``, beside the ECO::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  lvs          7 of 7 items passed, 498 s
+    PASS  drc          3 of 3 items passed, 1309 s
+            note: the deck ran on 126 of the die's 629 windows; --seed draws others
+            note: 83453 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  routing      5 of 5 items passed, 2100 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    figures: wire_length_um=1.0879e+06
+    SIGNOFF PARTIAL iecc_ecc (not signed off): 3 passed; not applicable: antenna; ...
+
+This is a partial run on the database before the ECO, not sign-off. Its DRC, as in every run of this check, covers a sample of the die's windows.
+
+ECO
+---
+
+``make partition-eco-once`` started at 19:42: sign-off's extraction of the finished database (SS and FF), then the skew ECO, which ended at 20:30::
+
+    eco_skew: 22098 clock sinks, 5778 cells on the clock network
+    eco_skew: before the swaps: slow 105.0 ps (329.8 to 434.8 ps), fast 72.7 ps (193.5 to 266.2 ps), setup WNS -26.94 ps, hold WNS 1.87 ps
+    eco_skew: after 28 swaps: slow 54.9 ps (354.0 to 408.9 ps), fast 54.3 ps (203.4 to 257.8 ps) against a target of 55 ps at each corner, setup WNS -26.89 ps, hold WNS 0.52 ps over slow, fast
+
+It refused 10 swaps (P9: 36 swaps, 12 refused, from 103.1 ps at SS). The threshold-voltage ECO then started on the skew ECO's database; its result is in section Not run.
+
 Not run
 -------
 
