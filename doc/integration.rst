@@ -358,7 +358,7 @@ The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V 
 What is not closed
 ------------------
 
-The current RTL, the macros' check derate and the power window differ from those of the signed-off runs, and the revised partition is routed and finished but has not had its ECO (run P10), so the revised design has no sign-off run yet. Before the revision, sign-off passed at both levels: the partition as run P9 after its ECO, and the top as run T7 after its ECO, built from synthesis on P9's views. Every check of ``signoff`` passes at both levels, including timing in every mode and corner, electrical limits, IR, routing, DRC, LVS, the RTL comparison, the gate-level runs and the check that the top holds a passing partition. The project's own checks leave these items open:
+The current RTL, the macros' check derate and the power window differ from those of the signed-off runs, and the revised partition is routed and finished, with its ECO not yet through its final report (run P10), so the revised design has no sign-off run yet. Before the revision, sign-off passed at both levels: the partition as run P9 after its ECO, and the top as run T7 after its ECO, built from synthesis on P9's views. Every check of ``signoff`` passes at both levels, including timing in every mode and corner, electrical limits, IR, routing, DRC, LVS, the RTL comparison, the gate-level runs and the check that the top holds a passing partition. The project's own checks leave these items open:
 
 .. list-table:: Open items
    :header-rows: 1

@@ -240,9 +240,18 @@ ECO
     eco_skew: before the swaps: slow 105.0 ps (329.8 to 434.8 ps), fast 72.7 ps (193.5 to 266.2 ps), setup WNS -26.94 ps, hold WNS 1.87 ps
     eco_skew: after 28 swaps: slow 54.9 ps (354.0 to 408.9 ps), fast 54.3 ps (203.4 to 257.8 ps) against a target of 55 ps at each corner, setup WNS -26.89 ps, hold WNS 0.52 ps over slow, fast
 
-It refused 10 swaps (P9: 36 swaps, 12 refused, from 103.1 ps at SS). The threshold-voltage ECO then started on the skew ECO's database; its result is in section Not run.
+It refused 10 swaps (P9: 36 swaps, 12 refused, from 103.1 ps at SS). The threshold-voltage ECO then ran on the skew ECO's database, on the same parasitics, with the setup margin of 5 ps (``ECO_SETUP_MARGIN``), and wrote its result as ``6_1_fill.odb`` at 20:53::
+
+    eco_vt: after the swaps
+    worst slack max 5.02
+    worst slack min 5.31
+    tns max 0.00
+    eco_vt: max slew violations 0
+    eco_vt: 240 swaps
+
+These are the ECO's own figures on sign-off's parasitics, with both corners loaded in one session; they are not sign-off's. The flow's final report and GDS on that database (``do-6_report do-gds``, 31 minutes on P9) had started and had not ended when the work stopped, so ``6_final`` is still the database before the ECO and the ECO's stamp is not written.
 
 Not run
 -------
 
-``make partition-eco-once`` (sign-off's extraction, then the skew ECO and the threshold-voltage ECO with the setup margin of 5 ps, ``ECO_SETUP_MARGIN``) started at 19:42 and had not ended when the work stopped, so P10 has no ECO, no timing views from its final database, no sign-off run and none of the project's layout checks. The top has been built on P10's global-route views to global routing only (T8), and not on P10's final views.
+The ECO's final report and GDS (section ECO), the timing views from the final database, a whole sign-off run and the project's layout checks on P10 have not run. The top has been built on P10's global-route views to global routing only (T8), and not on P10's final views. The finished databases before the ECO are kept as ``route_snapshots/p10_pre_eco``, so that ``make partition-eco-once`` can run again in full from them.

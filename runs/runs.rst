@@ -278,7 +278,7 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - Top level rebuilt on P9
    * - P10
      - ``iecc_ecc``
-     - rebuild from synthesis on the revised request port and the macros' check derate, on a new build machine; detailed route from the global route to its second iteration (5,731 violations), then the stepped resume from that snapshot to 0 violations after row 8; finish; the ECO not yet run
+     - rebuild from synthesis on the revised request port and the macros' check derate, on a new build machine; detailed route from the global route to its second iteration (5,731 violations), then the stepped resume from that snapshot to 0 violations after row 8; finish; skew ECO (28 swaps) and threshold-voltage ECO (240 swaps, +5.02 setup and +5.31 hold by its own timing on sign-off's parasitics) written, their final report and GDS not run; routing, DRC and LVS pass before the ECO (partial signoff run)
      - -26.94 in the flow's final report (-4.93 at global route after the slew hook)
      - -0.328 in the flow's final report
      - +1.81 in the flow's final report
