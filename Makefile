@@ -345,6 +345,15 @@ measure:
 	exit $$status
 flat-timing:
 	bash scripts/flat_timing.sh
+# The worst setup at SS and hold at FF into the partition's macro inputs on its final database, with
+# mode ecc_on's constraints and sign-off's parasitics, each corner in a session of its own
+# (scripts/macro_checks.tcl). It reports the derated library checks; sign-off's slack judges them.
+MACRO_CHECK_SPEF_DIR ?= build/signoff/iecc_ecc/parasitics
+MACRO_CHECK_ARGS = RUN_SCRIPT=$(CURDIR)/scripts/macro_checks.tcl MACRO_CHECK_SDC=$(CURDIR)/constraints/iecc_ecc_ecc_on.sdc
+.PHONY: macro-checks
+macro-checks:
+	$(PARTITION_FLOW) run $(MACRO_CHECK_ARGS) CORNERS=slow MACRO_CHECK_CORNER=slow MACRO_CHECK_SPEF=$(CURDIR)/$(MACRO_CHECK_SPEF_DIR)/SS.spef RUN_LOG_NAME_STEM=macro_checks_slow
+	$(PARTITION_FLOW) run $(MACRO_CHECK_ARGS) CORNERS=fast MACRO_CHECK_CORNER=fast MACRO_CHECK_SPEF=$(CURDIR)/$(MACRO_CHECK_SPEF_DIR)/FF.spef RUN_LOG_NAME_STEM=macro_checks_fast
 signoff-partition:
 	signoff run signoff/iecc_ecc.toml
 signoff-top:

@@ -6,7 +6,7 @@ Run P10 rebuilds the partition from synthesis (``make partition-grt``, twelve th
 - the ECC channel's request port judges a request that stays in stage 2 on the next cycle's room and waits (Design review, R35);
 - the SDC derates the macros' setup and hold times as well as their delays, which the flow's sessions take as 1.5 for setup and 1.1 for hold (R39).
 
-The detailed route had not ended when the work stopped, so nothing here is routed, finished or signed off.
+Over three sessions on one build folder it was routed, finished and put through its ECO, and ``signoff`` then passes it in a whole run with ``--record`` (section Sign-off).
 
 Stages
 ------
@@ -240,7 +240,7 @@ ECO
     eco_skew: before the swaps: slow 105.0 ps (329.8 to 434.8 ps), fast 72.7 ps (193.5 to 266.2 ps), setup WNS -26.94 ps, hold WNS 1.87 ps
     eco_skew: after 28 swaps: slow 54.9 ps (354.0 to 408.9 ps), fast 54.3 ps (203.4 to 257.8 ps) against a target of 55 ps at each corner, setup WNS -26.89 ps, hold WNS 0.52 ps over slow, fast
 
-It refused 10 swaps (P9: 36 swaps, 12 refused, from 103.1 ps at SS). The threshold-voltage ECO then ran on the skew ECO's database, on the same parasitics, with the setup margin of 5 ps (``ECO_SETUP_MARGIN``), and wrote its result as ``6_1_fill.odb`` at 20:53::
+It refused 10 swaps (P9: 36 swaps, 12 refused, from 103.1 ps at SS). The threshold-voltage ECO then ran on the skew ECO's database, on the same parasitics, with the setup margin of 5 ps (``ECO_SETUP_MARGIN``), and wrote its result as ``6_1_fill.odb`` at 20:45::
 
     eco_vt: after the swaps
     worst slack max 5.02
@@ -249,9 +249,104 @@ It refused 10 swaps (P9: 36 swaps, 12 refused, from 103.1 ps at SS). The thresho
     eco_vt: max slew violations 0
     eco_vt: 240 swaps
 
-These are the ECO's own figures on sign-off's parasitics, with both corners loaded in one session; they are not sign-off's. The flow's final report and GDS on that database (``do-6_report do-gds``, 31 minutes on P9) had started and had not ended when the work stopped, so ``6_final`` is still the database before the ECO and the ECO's stamp is not written.
+These are the ECO's own figures on sign-off's parasitics, with both corners loaded in one session; they are not sign-off's. The flow's final report and GDS on that database (the last step of ``make partition-eco-vt``, ``do-6_report do-gds``) had started and had not ended when that session stopped.
+
+The next session, on the same build folder, ran that last step by hand on the ECO's ``6_1_fill.odb``, with the flow's command that ``make partition-eco-vt`` runs (``do-6_report do-gds``, twelve threads), and then wrote the ECO's stamp (``eco_vt.stamp``) by hand, as the recipe of ``make partition-eco-once`` does after it. It took 18 minutes. The flow's final report, on the flow's own extraction::
+
+    tns max 0.00
+    wns max 0.00
+    worst slack max 5.02
+    clk period_min = 1244.98 fmax = 803.23
+    setup violation count 0
+    hold violation count 0
+    max slew violation count 0
+    max cap violation count 0
+
+The ECO changes no wire, so the picture of the finished database above stands for the final one.
+
+Views
+-----
+
+``make -j3 views PARTITION_STAGE=6_final`` wrote the abstract and the three timing views from the final database, each corner in a session of its own, in 2 min 31 s.
+
+Sign-off
+--------
+
+``signoff run signoff/iecc_ecc.toml --record`` ran on the final database from 22:26 to 00:09 (1 h 43 min), beside the top's build (run T9). It passed at its first start::
+
+    PASS  slack        36 of 36 items passed, 925 s
+    PASS  power        3 of 3 items passed, 1090 s
+            note: activity is counted from 1299 to 6299 ns of the run's 19969.4
+    PASS  drc          3 of 3 items passed, 1581 s
+            note: the deck ran on 126 of the die's 629 windows; --seed draws others
+    PASS  rtl          7 of 7 items passed, 2046 s
+    PASS  ir           2 of 2 items passed, 2528 s
+    PASS  routing      5 of 5 items passed, 3455 s
+    PASS  sdc          20 of 20 items passed, 6156 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS iecc_ecc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check (lock, size, design, placement, structure, bench, coverage, crossings, equiv, mutants, grid, gatesim, parasitics, electrical, lvs, corners, macros) passed too. Its figures, recorded in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P9 after its ECO
+     - P10 after its ECO
+     - limit
+   * - setup slack at SS (ps)
+     - +1.3
+     - +0.6, ``mc0_rd_tag[1]`` to ``u_ch0/u_decode/syndrome_q[20]``
+     - not negative
+   * - hold slack (ps)
+     - +7.6 at FF
+     - +8.0 at FF, ``u_ch0/s1_data[42]`` to ``u_ch0/s2_data[42]``
+     - not negative
+   * - power at TT (mW, estimate)
+     - 78.8 over the whole workload run
+     - 81.5 over the storm, 1,299 to 6,299 ns
+     - recorded
+   * - static IR drop (estimate)
+     - 0.99% VDD_ECC, 1.02% VSS
+     - 0.99% VDD_ECC (6.93 mV), 1.02% VSS (7.13 mV), both at ``u_ch0/u_rmw/u_mask/u_macro``
+     - 1.2%
+   * - worst slew and capacitance
+     - within limits
+     - 294 ps of 320 ps at SS, 17.5 fF of 23.0 fF; 0 pins over
+     - Liberty's
+   * - wire length (um)
+     - 1,077,359
+     - 1,087,930
+     - recorded
+   * - cells at synthesis
+     - 113,406
+     - 114,030
+     - recorded
+
+The setup slack now includes the macros' setup times at 1.5 times their typical value at SS, which P9's did not. The power over the storm is 3.5% above P9's average over the whole run, and the drop is the same to two figures.
+
+Macro checks on the layout
+--------------------------
+
+``scripts/macro_checks.tcl`` reports the worst path into the ten macros' inputs on the final database, one corner in a session of its own, with the mode ``ecc_on`` constraints and sign-off's parasitics (``build/signoff/iecc_ecc/parasitics``). ``make macro-checks`` runs it; these figures come from the same two sessions started with the flow's ``run`` target on one thread, before the target was written::
+
+    macro_checks: slow corner, 10 macros, 1460 input pins, path type max
+     -75.00 1479.60   library setup time
+    macro_checks: worst max slack at a macro input 2.07 ps
+    macro_checks: fast corner, 10 macros, 1460 input pins, path type min
+      55.00  319.47   library hold time
+    macro_checks: worst min slack at a macro input 15.08 ps
+
+The macros' Liberty gives 50 ps of setup and of hold, so the checks carry the derate of 1.5 at SS and 1.1 at FF. The worst setup path into a macro runs from ``mc0_rd_tag[0]`` to the mask register file of channel 0, and the worst hold path from ``u_ch1/u_pcache/drain_data_q[70]`` to that channel's low data macro. This report is not sign-off's, and sign-off's own slack covers these paths.
+
+Project checks on the partition
+-------------------------------
+
+``scripts/measure_design.py`` on the final database (the partition's half of ``make measure``) passes in 2 min 22 s: utilization 49.2% of the core, SLVT 13.7% of cells, skew 54.9 ps at SS and 54.3 ps at FF, insertion 408.9 ps at SS. The partition's half of ``make scan-flush`` (``tests/netlist/scan_flush.sh iecc_ecc``) passes: 24 chains flushed, and all 812 clock gates pass the clock in each of 1,895 shift cycles (315 s). The checks that need the top (the top's halves, ``make xprop-netlist``, ``make bist-netlist`` and ``make flat-timing``) follow the top's run T9.
 
 Not run
 -------
 
-The ECO's final report and GDS (section ECO), the timing views from the final database, a whole sign-off run and the project's layout checks on P10 have not run. The top has been built on P10's global-route views to global routing only (T8), and not on P10's final views. The finished databases before the ECO are kept as ``route_snapshots/p10_pre_eco``, so that ``make partition-eco-once`` can run again in full from them.
+The project's checks that need the top are in run T9's record. The partition's sign-off DRC, as in every run of that check, covers a sample of the die's windows.

@@ -278,13 +278,23 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - Top level rebuilt on P9
    * - P10
      - ``iecc_ecc``
-     - rebuild from synthesis on the revised request port and the macros' check derate, on a new build machine; detailed route from the global route to its second iteration (5,731 violations), then the stepped resume from that snapshot to 0 violations after row 8; finish; skew ECO (28 swaps) and threshold-voltage ECO (240 swaps, +5.02 setup and +5.31 hold by its own timing on sign-off's parasitics) written, their final report and GDS not run; routing, DRC and LVS pass before the ECO (partial signoff run)
+     - rebuild from synthesis on the revised request port and the macros' check derate, on a new build machine; detailed route from the global route to its second iteration (5,731 violations), then the stepped resume from that snapshot to 0 violations after row 8; finish; routing, DRC and LVS pass before the ECO (partial signoff run); the ECO is the next row
      - -26.94 in the flow's final report (-4.93 at global route after the slew hook)
      - -0.328 in the flow's final report
      - +1.81 in the flow's final report
      - global route 0 on every layer; 0 slew misses in the final report
      - 0 router violations after row 8 of the resume; antenna check 0; not judged by ``signoff``
      - 28,809 with macros, 49% of the core
+     - Partition rebuilt on the revised request port
+   * - P10 ECO
+     - ``iecc_ecc``
+     - ``make partition-eco-once`` on P10: sign-off's extraction, the skew ECO at both corners (28 swaps), the threshold-voltage ECO (240 swaps); its last step (the flow's final report and GDS) run by hand in the next session and the stamp written; views; ``SIGNOFF PASS`` with ``--record``
+     - +0.6 by ``signoff`` at SS, with the macros' checks derated (+5.02 in the flow's final report)
+     - 0 by ``signoff``
+     - +8.0 at FF by ``signoff``
+     - as P10
+     - as P10; no wire changed; ``signoff`` routing, DRC and LVS pass
+     - cell area 18,725 by ``signoff``; skew 54.9 ps at SS and 54.3 ps at FF, utilization 49.2%, SLVT 13.7% by ``make measure``'s script
      - Partition rebuilt on the revised request port
    * - T8
      - ``iecc``

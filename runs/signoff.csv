@@ -21,25 +21,25 @@ iecc,setup_slack_ns,0.141036
 iecc,synth_cells,22629
 iecc,timed_endpoints,42820
 iecc,wire_length_um,174566
-iecc_ecc,bench_cycles,15792
+iecc_ecc,bench_cycles,15975
 iecc_ecc,bench_mixed_sectors_per_kcycle,1000
-iecc_ecc,bench_partial_write_sectors_per_kcycle,217
+iecc_ecc,bench_partial_write_sectors_per_kcycle,215
 iecc_ecc,bench_read_sectors_per_kcycle,1000
 iecc_ecc,bench_storm_end_ns,6299
 iecc_ecc,bench_storm_start_ns,1299
-iecc_ecc,bench_workload_bursts_per_kcycle,254
-iecc_ecc,bench_workload_partial_writes,424
-iecc_ecc,bench_workload_requests_per_kcycle,124
+iecc_ecc,bench_workload_bursts_per_kcycle,250
+iecc_ecc,bench_workload_partial_writes,420
+iecc_ecc,bench_workload_requests_per_kcycle,121
 iecc_ecc,bench_write_sectors_per_kcycle,500
-iecc_ecc,cell_area_um2,18547.6
+iecc_ecc,cell_area_um2,18724.6
 iecc_ecc,core_area_um2,58550.3
 iecc_ecc,die_area_um2,59690.7
 iecc_ecc,excepted_endpoints,0
 iecc_ecc,exceptions,2
-iecc_ecc,hold_slack_ns,0.007642
+iecc_ecc,hold_slack_ns,0.008038
 iecc_ecc,period_ns,1.25
-iecc_ecc,power_mw,78.8076
-iecc_ecc,setup_slack_ns,0.001285
-iecc_ecc,synth_cells,113406
+iecc_ecc,power_mw,81.5378
+iecc_ecc,setup_slack_ns,0.000625
+iecc_ecc,synth_cells,114030
 iecc_ecc,timed_endpoints,94874
-iecc_ecc,wire_length_um,1.07736e+06
+iecc_ecc,wire_length_um,1.08793e+06
