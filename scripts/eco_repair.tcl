@@ -92,6 +92,15 @@ puts "eco_repair: [sta::max_slew_violation_count] slew misses after $resized str
 # old names; they are few, and the hold misses lie on scan inputs, away from them.
 read_corner_parasitics
 
+# Slew again on the SPEF. The estimate from the global routes can miss a long two-pin net that the
+# detailed route made longer: on the top of run T9 it read no miss, while sign-off's parasitics put
+# 336 ps against the limit of 320 ps at one pin, whose driver has no stronger cell. The repair then
+# gives that net a buffer of its own; the nets that it splits keep no parasitics until sign-off.
+puts "eco_repair: [sta::max_slew_violation_count] slew misses on the SPEF"
+lassign [slew_nets_repair eco_spef [lindex [get_lib_cells */$::env(POST_GRT_BUFFER_CELL)] 0] \
+             $::env(POST_GRT_BUFFER_FRACTION)] spef_resized spef_buffers
+puts "eco_repair: $spef_resized stronger drivers and $spef_buffers buffers for the slew misses on the SPEF"
+
 # Setup by threshold-voltage swaps alone: a faster twin of a cell has the same footprint and pins,
 # so nothing moves and the routes stay. Only with ECO_SETUP=1.
 if {$::env(ECO_SETUP)} {
