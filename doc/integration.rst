@@ -3,7 +3,7 @@ Integration
 
 Snoqualmie-IECC is delivered as one hardened block, ``iecc``, that holds the ECC partition ``iecc_ecc`` as a hardened block of its own. You place one instance beside each GDDR6 channel controller, with its long north edge facing the controller. Interface gives the ports and registers, and Specification gives the design.
 
-Both levels are signed off by ``signoff`` (``SIGNOFF PASS``) on runs P9 and T7, each after its ECO. The project's own checks that are still open are listed under What is not closed, with their best figures and the runs that gave them. Run names (P9, T7 and so on) refer to the run records. Figures that rest on the typical-only SRAM views are estimates and are marked so.
+The partition is signed off by ``signoff`` (``SIGNOFF PASS iecc_ecc``) on run P10 after its ECO. The top, run T9 after its ECO, is not: one pin misses the slew limit (What is not closed). The project's own checks that are still open are listed under What is not closed, with their best figures and the runs that gave them. Run names (P10, T9 and so on) refer to the run records. Figures that rest on the typical-only SRAM views are estimates and are marked so.
 
 Outline
 -------
@@ -101,7 +101,7 @@ IR drop
 
 The block's limit is 3% of each supply at 1.25 times the power of the partial-write storm. Static drop is linear in current, so that is 2.4% at the storm's own power, which is the power that sign-off measures. The drops of the two levels add, so the block takes 1.2% at the top on each of VDD, VDD_ECC and VSS, and 1.2% in the partition on VDD_ECC and VSS (Specification, Budgets).
 
-The figures of P9 and T7 below average the power of the whole workload run. Sign-off now takes the storm's own window, from 1,299 ns to 6,299 ns of that run, and has not yet run on a layout with it.
+Sign-off takes the power of the storm's own window, from 1,299 ns to 6,299 ns of the workload run (81.5 mW at TT in the partition on P10, against 78.8 mW averaged over the whole run on P9).
 
 .. list-table:: Drop measured so far (every figure an estimate, because the SRAM power rests on typical-only views)
    :header-rows: 1
@@ -112,16 +112,16 @@ The figures of P9 and T7 below average the power of the whole workload run. Sign
      - run
    * - partition
      - 1.2%
-     - 0.99% on VDD_ECC and 1.02% on VSS (7.1 mV), worst at channel 0's mask register file, by ``signoff`` on the workload, with the top's M8 crossings as sources
-     - P9 after its ECO (P8 and E1 had the same figures)
+     - 0.99% on VDD_ECC and 1.02% on VSS (7.1 mV), worst at channel 0's mask register file, by ``signoff`` on the storm, with the top's M8 crossings as sources
+     - P10 after its ECO (P9 had the same figures on the whole workload run)
    * - partition, early
      - 1.2%
-     - 1.331% on VDD_ECC and 1.359% on VSS, vectorless, at placement (1.302% and 1.206% on P8's). This estimate fails, while the drop on the workload passes on P9.
+     - 1.331% on VDD_ECC and 1.359% on VSS, vectorless, at placement (1.302% and 1.206% on P8's). This estimate fails, while sign-off's drop on the storm passes on P10.
      - P10 placement
    * - top
      - 1.2%
-     - 0.28% on VDD, 0.56% on VDD_ECC and 0.31% on VSS, by ``signoff`` on the workload, with the partition's power from its recorded run, on the current outline and bump plan
-     - T7 after its ECO
+     - 0.28% on VDD, 0.58% on VDD_ECC and 0.32% on VSS, by ``signoff`` on the storm, with the partition's power from its recorded run, on the current outline and bump plan
+     - T9 after its ECO
 
 Clock
 -----
@@ -137,21 +137,21 @@ Every port budget counts from the mean arrival of ``clk`` at the top's registers
      - value
      - run
    * - top registers
-     - mean 359.4 ps (329.5 to 374.8 ps); 203.9 ps at FF
-     - T7
+     - mean 356.1 ps (331.5 to 382.0 ps); 202.4 ps at FF
+     - T9
    * - the partition's clock pin, at the top
-     - 42.7 ps; 20.8 ps at FF
-     - T7
+     - 41.9 ps; 20.4 ps at FF
+     - T9
    * - partition registers from the partition's own pin
-     - mean 366.1 ps (333.2 to 388.8 ps); 216.4 ps at FF
-     - P9 after its ECO
+     - mean 383.8 ps (354.0 to 408.9 ps); 225.7 ps at FF
+     - P10 after its ECO
    * - partition SRAM clock pins from the partition's own pin
-     - mean 356.1 ps (333.4 to 387.9 ps); 223.8 ps at FF
-     - P9 after its ECO
+     - mean 373.2 ps (354.4 to 408.4 ps); 228.6 ps at FF
+     - P10 after its ECO
 
-The partition's registers therefore arrive at about 409 ps through the block, about 49 ps after the top's mean at SS.
+The partition's registers therefore arrive at about 426 ps through the block, about 70 ps after the top's mean at SS (49 ps on P9 and T7).
 
-Specification (Clocking) limits the skew between the clock pins of one level to 62.5 ps at every corner, and ``make measure`` judges it over the register and macro clock pins. Both levels meet it. The partition has 55.6 ps at SS and 54.0 ps at FF, and the top 45.3 ps at SS and 37.6 ps at FF (runs P9 and T7). The tree builder leaves the partition at 103.1 ps at SS, because it builds the clock gates and the free registers two trees and balances them only coarsely (run S1 gives the cause). The skew ECO (``scripts/eco_skew.tcl``) then swaps cells of the tree for their threshold-voltage twins at both corners until both are within 55 ps, which takes 36 swaps on P9 (run S2). It changes no wire, so it needs no routing.
+Specification (Clocking) limits the skew between the clock pins of one level to 62.5 ps at every corner, and ``make measure`` judges it over the register and macro clock pins. Both levels meet it. The partition has 54.9 ps at SS and 54.3 ps at FF, and the top 50.5 ps at SS and 42.5 ps at FF (runs P10 and T9). The tree builder leaves the partition at about 105 ps at SS (105.0 ps on P10), because it builds the clock gates and the free registers two trees and balances them only coarsely (run S1 gives the cause). The skew ECO (``scripts/eco_skew.tcl``) then swaps cells of the tree for their threshold-voltage twins at both corners until both are within 55 ps, which took 36 swaps on P9 (run S2) and 28 on P10. It changes no wire, so it needs no routing.
 
 Port registers
 --------------
@@ -232,14 +232,14 @@ To switch ECC on:
 4. Release ``pwr_ecc_rst_n`` in a later cycle.
 5. Send the configuration packet. Write ``CTRL`` with bit 0 (``ECC_EN``) set. It takes effect for every later request.
 
-``STATUS`` bits 0 and 1 then read 0. The four-state switch-off simulation follows these steps on the layout netlists (``make xprop-netlist``). It passed on runs P7 and T5 before it was made to judge the shell's scan outputs. It then failed on T5, whose scan outputs were not gated, and it passes on P8 and T6, whose are, and on P9 and T7 after their ECOs.
+``STATUS`` bits 0 and 1 then read 0. The four-state switch-off simulation follows these steps on the layout netlists (``make xprop-netlist``). It passed on runs P7 and T5 before it was made to judge the shell's scan outputs. It then failed on T5, whose scan outputs were not gated, and it passes on P8 and T6, whose are, and on P10 and T9 after their ECOs.
 
 ``CMD.FLUSH`` writes back and invalidates every dirty parity line, so reads after a flush fetch their parity lines from DRAM again.
 
 Scan
 ----
 
-Scan is mux-D with the kit's ``SDFH`` flops. There are 30 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 5 are in the always-on shell. Chains 6 to 29 run through the partition as its chains 0 to 23 (top ``scan_in[k]`` to ``u_ecc/scan_in[k-6]``), and no chain crosses the domain boundary. In the current stitch each chain starts at a ``BUFx2`` from its ``scan_in`` pin, followed by an ``HB3xp67`` delay for hold, and ends at an ``AND2x2`` that ``scan_en`` opens, so every ``scan_out`` is low outside shift, and a ``BUFx2`` at the port follows the gate. Runs P9 and T7 have both. The flops are stitched clock group by clock group (the flops under one clock-gate copy, or on the free clock), in placement order.
+Scan is mux-D with the kit's ``SDFH`` flops. There are 30 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 5 are in the always-on shell. Chains 6 to 29 run through the partition as its chains 0 to 23 (top ``scan_in[k]`` to ``u_ecc/scan_in[k-6]``), and no chain crosses the domain boundary. In the current stitch each chain starts at a ``BUFx2`` from its ``scan_in`` pin, followed by an ``HB3xp67`` delay for hold, and ends at an ``AND2x2`` that ``scan_en`` opens, so every ``scan_out`` is low outside shift, and a ``BUFx2`` at the port follows the gate. Runs P10 and T9 have both. The flops are stitched clock group by clock group (the flops under one clock-gate copy, or on the free clock), in placement order.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -250,14 +250,14 @@ Scan is mux-D with the kit's ``SDFH`` flops. There are 30 chains, each from ``sc
      - run
    * - 0 to 5
      - shell
-     - 5,788 scan flops: 964 in chains 0 and 3, 965 in the others
-     - T7
+     - 5,794 scan flops: 965 in chains 0 and 3, 966 in the others
+     - T9
    * - 6 to 29
      - partition
      - 22,086 scan flops cut into equal chains: 921 in chains 9, 13, 17, 21, 25 and 29, and 920 in the others
-     - P9
+     - P10
 
-``SDFHx1`` has only a QN output, so every flop inverts. Take each chain's polarity from the netlist. A chain of 921 flops loads in 9.2 us at 100 MHz. Scan needs VDD_ECC up, because 24 of the chains run through ``u_ecc``, and the isolation clamps are held open while ``scan_en`` is high. The scan flush through every chain passes on the final netlists of runs P9 and T7 (``make scan-flush``: 30 chains and 27,874 scan flops traced, and every one of the 1,076 clock gates passes the clock in each of 1,983 shift cycles).
+``SDFHx1`` has only a QN output, so every flop inverts. Take each chain's polarity from the netlist. A chain of 921 flops loads in 9.2 us at 100 MHz. Scan needs VDD_ECC up, because 24 of the chains run through ``u_ecc``, and the isolation clamps are held open while ``scan_en`` is high. The scan flush through every chain passes on the final netlists of runs P10 and T9 (``make scan-flush``: 30 chains and 27,880 scan flops traced, and every one of the 1,076 clock gates passes the clock in each of 1,985 shift cycles).
 
 .. list-table:: Constraints of mode ``shift``
    :header-rows: 1
@@ -273,7 +273,7 @@ Scan is mux-D with the kit's ``SDFH`` flops. There are 30 chains, each from ``sc
    * - partition's own budgets
      - 600 ps on its scan ports (the top's 500 ps and 100 ps across the strip), 400 ps on every other port
 
-Every mode holds ``scan_en`` constant, so no mode times a change of it. Its path through the scan-enable buffer tree took more than one functional period in run P8, so allow it at least one shift period to settle before the next clock edge. Capture cycles run with ``scan_en`` low, which mode ``ecc_on`` times at 800 MHz. In runs P9 and T7 both levels meet setup and hold in ``shift``.
+Every mode holds ``scan_en`` constant, so no mode times a change of it. Its path through the scan-enable buffer tree took more than one functional period in run P8, so allow it at least one shift period to settle before the next clock edge. Capture cycles run with ``scan_en`` low, which mode ``ecc_on`` times at 800 MHz. In runs P10 and T9 both levels meet setup and hold in ``shift`` by their own sign-off runs; read together in flat timing, hold misses by 5.8 ps at FF at the scan input of one partition chain (What is not closed).
 
 Memory BIST
 -----------
@@ -302,7 +302,7 @@ The BIST runs a March C- test on all ten macros at once (Interface, Memory BIST)
    * - 21 to 25
      - the same five macros of channel 1
 
-Bits 4 to 6 read 0 while isolation is on. While the BIST runs, ECC requests wait in the request port register, and the request port stays open for configuration requests, so you can poll ``STATUS``. A configuration request that arrives behind a waiting ECC request on the same channel waits with it until the test ends, so poll from a channel that has no ECC request waiting. The BIST simulation of the final netlists, which polls ``STATUS`` this way and plants one faulty macro at a time, passes on runs P9 and T7 after their ECOs (``make bist-netlist``).
+Bits 4 to 6 read 0 while isolation is on. While the BIST runs, ECC requests wait in the request port register, and the request port stays open for configuration requests, so you can poll ``STATUS``. A configuration request that arrives behind a waiting ECC request on the same channel waits with it until the test ends, so poll from a channel that has no ECC request waiting. The BIST simulation of the final netlists, which polls ``STATUS`` this way and plants one faulty macro at a time, passes on runs P10 and T9 after their ECOs (``make bist-netlist``).
 
 Hand-off views
 --------------
@@ -358,7 +358,7 @@ The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V 
 What is not closed
 ------------------
 
-The current RTL, the macros' check derate and the power window differ from those of the signed-off runs, and the revised partition is routed and finished, with its ECO not yet through its final report (run P10), so the revised design has no sign-off run yet. Before the revision, sign-off passed at both levels: the partition as run P9 after its ECO, and the top as run T7 after its ECO, built from synthesis on P9's views. Every check of ``signoff`` passes at both levels, including timing in every mode and corner, electrical limits, IR, routing, DRC, LVS, the RTL comparison, the gate-level runs and the check that the top holds a passing partition. The project's own checks leave these items open:
+The partition of run P10 passes every check of ``signoff``, including timing in every mode and corner with the macros' checks derated, electrical limits, IR on the storm, routing, DRC, LVS, the RTL comparison and the gate-level runs. The top of run T9 passes every other check (``SIGNOFF OPEN iecc``: 28 checks pass and electrical is open), with setup +109.0 ps at SS and hold +8.0 ps at FF, IR at most 0.58%, and the check that it holds a passing partition. These items are open:
 
 .. list-table:: Open items
    :header-rows: 1
@@ -366,21 +366,21 @@ The current RTL, the macros' check derate and the power window differ from those
    * - item
      - best figure
      - run
+   * - slew at the top
+     - one pin over the 320 ps limit at SS in every mode: ``g_channel[0].u_rsp/_4718_/B2`` at 336.4 ps, the only load of a two-pin net 172 um long in the shell whose driver is the kit's strongest and fastest AO32. The routed ECO that buffers it did not finish its detailed route.
+     - T9 after its ECO
    * - flat timing of both levels
-     - setup -1.75 ps at SS in ``ecc_on`` and ``ecc_off`` over 7 endpoints inside the partition, worst ``u_ch1/u_pcache/s5_resident[20]`` to ``u_ch1/req_ready``, where the partition's own sign-off has +1.3 ps. Hold is met in every mode (+1.0 ps at FF), and setup at FF and in ``shift``. Treat the partition's internal setup margin at SS as about 3 ps thinner than its own figure.
-     - P9 and T7
+     - hold -5.8 ps at FF in every mode over 5 endpoints, worst ``scan_in[25]`` to the first flop of the partition's chain 19, where the top's own sign-off on the partition's views meets hold. Setup is met in every mode (+2.0 ps at SS inside the partition), and hold at SS. Give the scan inputs of the partition's chains some margin of hold at FF in your scan timing.
+     - P10 and T9
    * - partition early IR estimate
-     - 1.331% on VDD_ECC and 1.359% on VSS against 1.2%, vectorless, at placement of P10 (1.302% and 1.206% on P8's). ``signoff`` on the workload gives 0.99% and 1.02% on P9.
+     - 1.331% on VDD_ECC and 1.359% on VSS against 1.2%, vectorless, at placement of P10 (1.302% and 1.206% on P8's). ``signoff`` on the storm gives 0.99% and 1.02% on P10.
      - P10
    * - surviving mutants
      - three survivors without a killing test or a proof: top 100 and 104, and partition 100. Partition 101 is proved, and sign-off still counts it as a survivor.
      - bench of this release
-   * - the revised design
-     - the partition at global route, setup -4.93 ps at SS by the flow's estimate and hold met; its detailed route stopped in its second iteration, and the top, sign-off and the layout checks have not run
-     - P10
    * - release
-     - the signed-off databases were built stage by stage in one build folder; no clean checkout's ``make signoff`` has yet run on them
-     - P9 and T7
+     - the databases were built stage by stage in one build folder; no clean checkout's ``make signoff`` has yet run on them
+     - P10 and T9
 
 What you must provide
 ---------------------

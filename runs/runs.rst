@@ -306,3 +306,13 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - not routed
      - not read
      - P10 record, section Top level at global route on P10's global-route views
+   * - T9
+     - ``iecc``
+     - ``make top-finish PARTITION_STAGE=6_final`` from synthesis on P10's final views (3 h 5 min, eight threads), then ``make top-eco-once`` (no skew swap, 34 threshold-voltage swaps); the routed ECO for the one slew miss stopped in its detailed route; whole ``signoff`` run with ``--record``
+     - +109.0 by ``signoff`` at SS (+11.09 in the flow's final report after the ECO)
+     - 0 by ``signoff``
+     - +8.0 at FF by ``signoff``
+     - global route 0 on every layer; 0 slew misses on the global routes after the hook (112 before it)
+     - 0 router violations after iteration 6 (11,243 after iteration 0); ``signoff`` DRC and LVS pass; one pin over the slew limit at SS (``SIGNOFF OPEN``)
+     - die 69,938 um2, utilization 49.0%, SLVT 14.0% of cells by ``make measure``'s script
+     - Top level rebuilt on the revised partition

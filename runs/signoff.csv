@@ -1,26 +1,26 @@
 name,figure,value
-iecc,bench_cycles,15792
+iecc,bench_cycles,15975
 iecc,bench_mixed_sectors_per_kcycle,1000
-iecc,bench_partial_write_sectors_per_kcycle,217
+iecc,bench_partial_write_sectors_per_kcycle,215
 iecc,bench_read_sectors_per_kcycle,1000
 iecc,bench_storm_end_ns,6299
 iecc,bench_storm_start_ns,1299
-iecc,bench_workload_bursts_per_kcycle,254
-iecc,bench_workload_partial_writes,424
-iecc,bench_workload_requests_per_kcycle,124
+iecc,bench_workload_bursts_per_kcycle,250
+iecc,bench_workload_partial_writes,420
+iecc,bench_workload_requests_per_kcycle,121
 iecc,bench_write_sectors_per_kcycle,500
-iecc,cell_area_um2,4262
+iecc,cell_area_um2,4274.62
 iecc,core_area_um2,67536.9
 iecc,die_area_um2,69937.8
 iecc,excepted_endpoints,0
 iecc,exceptions,4
-iecc,hold_slack_ns,0.006668
+iecc,hold_slack_ns,0.008018
 iecc,period_ns,1.25
-iecc,power_mw,83.0506
-iecc,setup_slack_ns,0.141036
-iecc,synth_cells,22629
-iecc,timed_endpoints,42820
-iecc,wire_length_um,174566
+iecc,power_mw,86.1387
+iecc,setup_slack_ns,0.109022
+iecc,synth_cells,22661
+iecc,timed_endpoints,42852
+iecc,wire_length_um,174179
 iecc_ecc,bench_cycles,15975
 iecc_ecc,bench_mixed_sectors_per_kcycle,1000
 iecc_ecc,bench_partial_write_sectors_per_kcycle,215

@@ -66,7 +66,7 @@ output=$(bash scripts/flat_timing.sh "${flat_inputs[@]}" --partition-spef "$buil
     --out "$build/flat_missing" 2>&1)
 status=$?
 echo "$output" | grep "FAIL"
-judge "flat_timing missing SPEF" "$status" "$output" "FAIL $build/missing.spef does not exist"
+judge "flat_timing missing SPEF" "$status" "$output" "FAIL .*$build/missing.spef does not exist"
 
 # flat timing with a constraint that matches nothing
 cat >"$build/flat_bad.sdc" <<'EOF'
