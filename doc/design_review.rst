@@ -178,7 +178,7 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
      - sign-off
      - Slew misses reached both final databases (P8: 46 pins, T6: 160) though the flow repairs slew with a 30% margin. The flow's global-route stage repairs slew before its timing repair, whose clones and rebuffers then leave misses that no later stage repairs: P8 had none after the tree and 152 at global route, T6 38 and 206. Of T6's, repair_design left 41 on long two-pin nets, because it judges a wire by the layers' unit RC and not by the global routes' parasitics that the slew check reads.
      - A hook after the global-route stage (``scripts/post_grt_repair.tcl``) runs repair_design again and then gives each net that still misses a stronger driver or one buffer (``scripts/slew_nets.tcl``). The routed ECO uses the same repair after its own repair_design.
-     - A probe of the hook on T6's global-route database: 206 misses on the global routes, 41 after repair_design, none after 20 stronger drivers and one buffer. Run P9, the first build with the hook, at global route: 127 misses before it, none after it. Run T7: 160 before it, none after it. signoff's electrical check passes on P9 and on T7, each after its ECO.
+     - A probe of the hook on T6's global-route database: 206 misses on the global routes, 41 after repair_design, none after 20 stronger drivers and one buffer. Run P9, the first build with the hook, at global route: 127 misses before it, none after it. Run T7: 160 before it, none after it. signoff's electrical check passes on P9 and on T7, each after its ECO, and on P10. On T9 the hook left 0 of 112 misses on the global routes, and sign-off then found one pin at 336.4 ps at SS on a two-pin net 172 um long that the estimate put under the limit; the routed ECO now repairs slew on sign-off's parasitics too, and its detailed route for that one buffer did not finish (``signoff/pending``, row ``iecc:electrical``).
    * - R34
      - clocking
      - Neither level met the skew limit of Specification (Clocking) after the tree: 118.6 ps at SS in the partition (run E1) and 78.8 ps at the top (run T6), against 62.5 ps. The tree builder builds one tree for the clock gates and one for the free registers, and balances the two only coarsely. In E1 the free registers' tree spreads over 94 ps by itself, its latest sinks hang on leaves with 20 to 31 ps of wire from their parent, and fewer than 4% of the sinks fall outside the best 62.5 ps window.
@@ -208,17 +208,17 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
      - sign-off
      - ``set_timing_derate -cell_delay`` scales the macros' clock-to-output arcs but leaves the setup and hold times at their inputs typical, so every path into the ten macros was checked at SS against 50 ps where the derate gives 75 ps.
      - The SDC also derates the macros' checks: setup times by the late factor, and hold times by 1.5 at SS and 1.1 at TT and FF.
-     - sta on one flip-flop into ``fakeram_256x128/ce_in``: 75 ps of setup and hold in the slow role, 55 ps in the fast one, 75 ps and 55 ps in the flow's. The sign-off slack check and flat timing of the next layout of both levels have not run.
+     - sta on one flip-flop into ``fakeram_256x128/ce_in``: 75 ps of setup and hold in the slow role, 55 ps in the fast one, 75 ps and 55 ps in the flow's. On the layout of run P10, ``make macro-checks`` reads 75 ps of library setup time at SS and 55 ps of hold at FF at the macros' inputs, with +2.07 ps and +15.08 ps of slack, and sign-off passes the partition with setup +0.6 ps at SS. Sign-off's slack check passes at the top (T9). Flat timing of P10 and T9 meets setup in every mode and misses hold at FF by 5.8 ps at one partition chain's scan input, away from the macros (row ``flat_timing``).
    * - R40
      - hand-off
      - The UPF named ``iso_q`` as the isolation signal, while the clamps close on ``iso_q`` gated by ``scan_en``, so a power-aware simulation of the hand-off would close them in shift.
      - The UPF names the net ``clamp``, kept by name through synthesis, and ``scripts/handoff/power_intent.py`` requires every clamp gate's enable to be closed exactly when that signal is active.
-     - The power-intent check on a netlist synthesized from the shell, which passes with the new UPF and fails with ``iso_q`` named, and its bad case in ``scripts/handoff/checks_bad.sh``. It has not run on a final hand-off netlist.
+     - The power-intent check on a netlist synthesized from the shell, which passes with the new UPF and fails with ``iso_q`` named, and its bad case in ``scripts/handoff/checks_bad.sh``. On the hand-off views of P10 and T9, ``make handoff-check`` passes the check (1,249 clamps on 32 enable nets), and ``make handoff-bad`` sees its bad case fail.
    * - R41
      - sign-off
      - Sign-off's power and IR averaged the whole workload run, with its warm-up, flush, BIST and read-back, while the limit is set at the partial-write storm's power.
      - The ``[power]`` tables of both levels take the storm's window as the run prints it (1,299 ns to 6,299 ns).
-     - The power and IR checks of the next sign-off run of both levels, which have not run.
+     - Sign-off's power and IR checks on P10 and T9 (each note: activity counted from 1299 to 6299 ns): 81.5 mW in the partition with 0.99% and 1.02% of drop, and 86.1 mW at the top with at most 0.58%, all estimates. On the whole run P9 had 78.8 mW and T7 83.1 mW.
    * - R42
      - function, open
      - Write commands of the partition that are already in the shell's command register when ``pwr_iso_en`` rises still go to the controller, while their beats wait in the partition's lane of the write-data register. If ``pwr_ecc_rst_n`` then resets the domain under isolation, the reset drops those beats, and the guard owes no zero-mask beat for them, because it counts owed beats only with the ECC path selected. The controller then holds write commands that get no beat.
