@@ -179,6 +179,6 @@ These checks ran side by side on the top's final database from ``make top-eco-on
 Bad inputs, and what did not run
 --------------------------------
 
-``make checks-bad`` ran on P10 and T9 in 28 min 56 s and failed: its layout checks' cases passed (``checks_bad: PASS, each check fails on its bad input``), and then ``tests/measure_bad.sh`` missed one case, ``measure_bad: FAIL flat_timing missing SPEF let this pass: FAIL build/measure/bad/missing.spef does not exist``. Flat timing did fail on the missing SPEF, but it names every input by its absolute path, which the case's expected message did not allow for, so the target stopped before ``tests/flat_timing_bad.sh``. With the expectation corrected, ``bash tests/measure_bad.sh`` passed (3 passed, 0 failed, 3 min 17 s) and ``bash tests/flat_timing_bad.sh`` passed (3 passed, 0 failed, 1 min 16 s), each run on its own; ``make checks-bad`` has not run again as a whole.
+``make checks-bad`` ran on P10 and T9 in 28 min 56 s and failed: its layout checks' cases passed (``checks_bad: PASS, each check fails on its bad input``), and then ``tests/measure_bad.sh`` missed one case, ``measure_bad: FAIL flat_timing missing SPEF let this pass: FAIL build/measure/bad/missing.spef does not exist``. Flat timing did fail on the missing SPEF, but it names every input by its absolute path, which the case's expected message did not allow for, so the target stopped before ``tests/flat_timing_bad.sh``. With the expectation corrected, ``bash tests/measure_bad.sh`` passed (3 passed, 0 failed, 3 min 17 s) and ``bash tests/flat_timing_bad.sh`` passed (3 passed, 0 failed, 1 min 16 s), each run on its own. ``make checks-bad`` then ran again as a whole and passed in 24 min 56 s: ``checks_bad: PASS, each check fails on its bad input``, ``3 passed, 0 failed`` in each of the other two scripts.
 
 No clean checkout's ``make signoff`` has run, and ``make ci`` was not run locally in this session; nothing that it runs changed.
