@@ -220,7 +220,7 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
      - The ``[power]`` tables of both levels take the storm's window as the run prints it (1,299 ns to 6,299 ns).
      - Sign-off's power and IR checks on P10 and T9 (each note: activity counted from 1299 to 6299 ns): 81.5 mW in the partition with 0.99% and 1.02% of drop, and 86.1 mW at the top with at most 0.58%, all estimates. On the whole run P9 had 78.8 mW and T7 83.1 mW.
    * - R42
-     - function, open
-     - Write commands of the partition that are already in the shell's command register when ``pwr_iso_en`` rises still go to the controller, while their beats wait in the partition's lane of the write-data register. If ``pwr_ecc_rst_n`` then resets the domain under isolation, the reset drops those beats, and the guard owes no zero-mask beat for them, because it counts owed beats only with the ECC path selected. The controller then holds write commands that get no beat.
-     - None in the RTL of this revision. Interface (Power sequence) allows a reset of the domain under isolation only when ``STATUS`` showed both channels clean before isolation rose, as the switch-off sequence does.
-     - No test. The weakness was found by reading the shell's RTL while writing case ``isolation_queue``, and no bench case drives a reset under isolation with queued write bursts.
+     - function
+     - With ECC on, the partition's bursts that cross isolation meet bypass bursts in the shell's controller-side registers. Write commands of the partition that the controller has taken while their beats wait in the isolated partition get the beat of a later bypass write, because the write credit counts the commands of both sources. A partition beat that returns under isolation stays at the head of the read-data register, so bypass reads behind it are never answered. A reset of the partition under isolation neither discards those registers' partition entries nor owes zero-mask beats, because both act only with the ECC path selected.
+     - The guard counts the partition's write commands that have entered the command register ahead of their beats, and its reads whose data it has not yet taken. While either count is not zero, the request port accepts nothing that would take the bypass path, the partition keeps the channel's lanes once isolation drops, and a partition reset discards the controller-side registers' entries and owes a zero-mask beat for each write command that the controller holds. After ``ECC_EN`` is cleared under isolation, the partition also keeps its lanes until it is idle.
+     - ``+test=isolation``, six cases. ``beats_under_isolation`` and ``commands_under_isolation`` fail on the RTL before the fix with bypass requests accepted under isolation, a write of the partition applied with the data of the one before it, and bypass reads that get no response. ``bypass_after_beats`` and ``bypass_after_commands`` clear ``ECC_EN`` under isolation and fail with writes and parity reads of the partition that never reach the controller. ``reset_after_beats`` and ``reset_after_commands`` reset the partition under isolation and fail with no zero-mask beat for the four owed write commands and bypass reads that get no response.

@@ -305,7 +305,9 @@ Both resets are synchronous to ``clk`` and are registered in the shell. A reset 
 Power sequence
 --------------
 
-To switch ECC off, you stop traffic, write ``CMD.FLUSH``, wait until ``STATUS`` shows both channels clean, write ``CTRL`` to 0, raise ``pwr_iso_en`` and then drop VDD_ECC. To switch ECC on, you raise VDD_ECC with ``pwr_ecc_rst_n`` low, drop ``pwr_iso_en``, release ``pwr_ecc_rst_n`` and write ``CTRL.ECC_EN``. DRAM contents are not kept across a switch. ``pwr_iso_en`` must change only while no request is outstanding. Isolation alone keeps the powered domain's parity lines and queued bursts, and the bursts leave once it drops. Read data of the domain that returns under isolation waits in the shell until isolation drops, and bypass reads sent meanwhile return after it. Reset the domain under isolation (``pwr_ecc_rst_n`` low with ``pwr_iso_en`` high) only when ``STATUS`` showed both channels clean before isolation rose, as in the switch-off sequence: write bursts of the domain that wait under isolation are dropped by such a reset, and write commands of theirs that had already reached the controller then get no beat (Design review, R42).
+To switch ECC off, you stop traffic, write ``CMD.FLUSH``, wait until ``STATUS`` shows both channels clean, write ``CTRL`` to 0, raise ``pwr_iso_en`` and then drop VDD_ECC. To switch ECC on, you raise VDD_ECC with ``pwr_ecc_rst_n`` low, drop ``pwr_iso_en``, release ``pwr_ecc_rst_n`` and write ``CTRL.ECC_EN``. DRAM contents are not kept across a switch. ``pwr_iso_en`` must change only while no request is outstanding. Isolation alone keeps the powered domain's parity lines and queued bursts, and the bursts leave once it drops, also when ``ECC_EN`` was cleared meanwhile. Read data of the domain that returns under isolation waits in the shell until isolation drops or a reset of the domain drops it.
+
+Bypass bursts never share the shell's registers with bursts of the domain that are still owed. While isolation is on, a channel's request port therefore accepts nothing, configuration requests included, as long as that channel's domain owes a data beat to a write command that it has passed to the shell, or has not yet taken the read data of a read that it has passed to the shell. The port accepts again once isolation drops or a reset of the domain ends. If ``ECC_EN`` was cleared under isolation (through the other channel), the domain's queued bursts leave after isolation drops ahead of every bypass burst of the channel, and its port accepts nothing until they have left. A reset of the domain under isolation completes the owed write commands and drops the read data as Resets describes.
 
 While isolation is on, every output of the ECC domain is held at 0 (idle) in the shell, so the shell's outputs stay known with the domain unpowered. During scan shift the clamps are held open.
 

@@ -154,11 +154,11 @@ Always-on shell
 
 Every bus port of both channels has a two-entry register slice (``reg_slice``), a head register and a skid register. Each of the two loads through its own clock gate, and the head takes either the input or the skid register through one AND-OR gate a bit. The slice's ready output is a register. The request slice sorts each request into a lane as it is captured (configuration, bypass or partition), and the read-data slice into the partition or bypass lane. A request that waits at the head of the slice holds the one behind it.
 
-The bypass multiplexers are AND-OR gates, one a bit. The partition's side is enabled by the ECC-path select, and the bypass side by the valid of the bypass lane, which is never set with ECC on. With ECC on, the command and write-data registers take the clamped partition outputs, and with ECC off they take the bypass request. Their partition lanes are ready only while isolation is off, so the partition's bursts wait under isolation.
+The bypass multiplexers are AND-OR gates, one a bit. The partition's side is enabled by the channel's partition-lane select, and the bypass side by the valid of the bypass lane, which is never set while the partition has the lanes. The partition has a channel's lanes while isolation is off and ECC is on, while it still owes bursts (see the channel guard below), and, after ``ECC_EN`` was cleared under isolation, until it is idle. The command and write-data registers then take the clamped partition outputs, and otherwise they take the bypass request. Their partition lanes are ready only while isolation is off, so the partition's bursts wait under isolation.
 
 The response merge of each channel keeps a vector of 256 bits, one for each fabric tag. A bit is set when the partition takes a request with that tag and cleared when the partition answers it. After a partition reset, the merge answers every tag still set with the lost-request response of Interface (Resets), one tag at a time, and the partition lane of the request register waits until the vector is empty. Configuration replies and the write acknowledgements of ECC off go through an eight-entry queue, whose entry is reserved when the request is taken. The queue and the lost-request answers take turns with the main source, which is the partition's responses with ECC on and the bypass read data with ECC off.
 
-The channel guard counts at the controller pins. It counts the partition's read commands that the controller has taken on ``mcN_cmd`` and not yet answered on ``mcN_rd``, and the write-data register counts the write commands that the controller has taken ahead of their beats. While the partition is in reset, the shell discards the partition's commands, beats and read data that are still in its controller-side registers, so a command that the controller has not taken is never issued. Each entry of the command register carries its source, and every read beat goes to the partition's lane while a read of the partition is outstanding, also under isolation. The guard drops read beats from the start of the reset until no read of the partition is outstanding. Once the reset ends, it sends one zero-mask beat for each owed write command. The partition and the bypass are kept off the command and write-data registers until the guard has put its last zero-mask beat into the write-data register and every old read has returned. A new command can then reach the controller before those beats, which keep their place in the beat order.
+The channel guard counts at the controller pins. It counts the partition's read commands that the controller has taken on ``mcN_cmd`` and not yet answered on ``mcN_rd``, and the write-data register counts the write commands that the controller has taken ahead of their beats. The guard also counts what the partition owes: its write commands that have entered the command register ahead of their beats, and its reads that have entered it and whose data it has not yet taken. Both counts hold across isolation and clear when a partition reset ends. While either is not zero, the controller-side registers hold the partition's entries alone, because the request port accepts nothing while a request would take the bypass path. While the partition is in reset with ECC on, or while it is owed, the shell discards the partition's commands, beats and read data that are still in its controller-side registers, so a command that the controller has not taken is never issued. Each entry of the command register carries its source, and every read beat goes to the partition's lane while a read of the partition is outstanding, also under isolation. The guard drops read beats from the start of the reset until no read of the partition is outstanding. Once the reset ends, it sends one zero-mask beat for each owed write command. The partition and the bypass are kept off the command and write-data registers until the guard has put its last zero-mask beat into the write-data register and every old read has returned. A new command can then reach the controller before those beats, which keep their place in the beat order.
 
 Request pipeline
 ----------------
@@ -532,4 +532,4 @@ The project's own checks are the floorplan check (``make check-floorplan``), the
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9896b8c. The changes before it are those that the clock-tree runs called for (run P3) and the qualified write-gate enable that the four-state RTL run called for. A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The changes since the freeze are the request port's stall prediction in the ECC channel, the partition's controller lanes and read-data steering under isolation, and the STATUS clean bits (Design review, R35 to R38), each with a testbench case that fails without it.
+The RTL is frozen at commit 9896b8c. The changes before it are those that the clock-tree runs called for (run P3) and the qualified write-gate enable that the four-state RTL run called for. A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The changes since the freeze are the request port's stall prediction in the ECC channel, the partition's controller lanes and read-data steering under isolation, the STATUS clean bits, and the closed request port and partition reset over bursts that the partition still owes under isolation (Design review, R35 to R38 and R42), each with a testbench case that fails without it.

@@ -97,7 +97,6 @@ module iecc (
     logic ecc_path;
     logic ecc_in_reset;
     logic ecc_reset_next;
-    logic ecc_flush;
     logic bist_hold;
     (* keep *) logic clamp;
 
@@ -122,9 +121,6 @@ module iecc (
     assign ecc_in_reset   = ~ecc_domain_rst_n_q;
     assign ecc_reset_next = ~(rst_q & ecc_rst_q);
     assign ecc_path       = ~iso_q & ecc_en_q;
-
-    // Discard the partition's commands, beats and read data in the controller-side registers while it is in reset
-    assign ecc_flush = ecc_in_reset & ecc_path;
 
     // Hold the clamps open during scan shift, because iso_q is itself in a chain
     assign clamp = iso_q & ~scan_en;
@@ -251,7 +247,10 @@ module iecc (
     logic [1:0]        req_accept;
     logic [1:0]        req_ctrl_write;
     logic [1:0]        rsp_accept;
-    logic              req_allow;
+    logic [1:0]        req_allow;
+    logic [1:0]        ecc_lanes;
+    logic [1:0]        owed_q;
+    logic [1:0]        owed_d;
     logic [31:0]       read_id;
     logic [31:0]       read_ctrl;
     logic [31:0]       read_status;
@@ -334,12 +333,18 @@ module iecc (
         logic [1:0]   rd_take;
         logic [255:0] rd_data;
         logic [7:0]   rd_tag;
+        logic         ecc_flush;
+
+        // Discard the partition's commands, beats and read data in the controller-side registers while it is in
+        // reset, also under isolation while it is owed beats or read data
+        assign ecc_flush = ecc_in_reset & (ecc_path | owed_q[channel]);
 
         shell_ports u_ports (
             .clk            (clk),
             .rst_n          (shell_rst_n_q),
             .scan_en        (scan_en),
             .ecc_path       (ecc_path),
+            .ecc_lanes      (ecc_lanes[channel]),
             .ecc_flush      (ecc_flush),
             .fab_req_valid  (fab_req_valid[channel]),
             .fab_req_ready  (fab_req_ready[channel]),
@@ -367,7 +372,7 @@ module iecc (
             .mc_rd_ready    (mc_rd_ready[channel]),
             .mc_rd_data     (mc_rd_data[channel]),
             .mc_rd_tag      (mc_rd_tag[channel]),
-            .req_allow      (req_allow),
+            .req_allow      (req_allow[channel]),
             .req_ecc_hold   (drain_hold | bist_hold),
             .req_accept     (req_accept[channel]),
             .req_ctrl_write (req_ctrl_write[channel]),
@@ -440,12 +445,22 @@ module iecc (
         logic guard_busy;
         logic guard_next;
         logic guard_beat;
+        logic ecc_cmd_sent;
+        logic ecc_beat_sent;
 
         shell_guard u_guard (
             .clk             (clk),
             .rst_n           (shell_rst_n_q),
-            .ecc_path        (ecc_path),
+            .ecc_lanes       (ecc_lanes[channel]),
+            .ecc_flush       (ecc_flush),
             .ecc_in_reset    (ecc_in_reset),
+            .ecc_reset_next  (ecc_reset_next),
+            .ecc_cmd_sent    (ecc_cmd_sent),
+            .ecc_cmd_write   (part_cmd_write),
+            .ecc_beat_sent   (ecc_beat_sent),
+            .ecc_data_taken  (rd_valid[0] & rd_take[0]),
+            .owed_d          (owed_d[channel]),
+            .owed_q          (owed_q[channel]),
             .ecc_read_accept (ecc_read_accept),
             .rd_accept       (rd_accept),
             .write_owed      (write_owed),
@@ -460,8 +475,8 @@ module iecc (
         // Keep the partition off the controller ports until the guard is done, and drain it with ECC off.
         // Hold its lane while isolation is on or rises at this edge, because the clamped valid would
         // otherwise let the partition count a command or beat as sent that the shell never takes.
-        assign cmd_allow = {~iso_next & (~ecc_path | ~guard_next), 1'b1};
-        assign wd_allow  = ~iso_next & (~ecc_path | ~guard_next);
+        assign cmd_allow = {~iso_next & (~ecc_lanes[channel] | ~guard_next), 1'b1};
+        assign wd_allow  = ~iso_next & (~ecc_lanes[channel] | ~guard_next);
 
         assign rd_take[0] = part_rd_ready;
 
@@ -478,7 +493,7 @@ module iecc (
         shell_bypass u_bypass (
             .clk            (clk),
             .rst_n          (shell_rst_n_q),
-            .ecc_path       (ecc_path),
+            .ecc_lanes      (ecc_lanes[channel]),
             .req_valid      (req_valid[1]),
             .req_take       (req_take[1]),
             .req_write      (req_write),
@@ -496,6 +511,8 @@ module iecc (
             .ecc_wd_valid   (part_wd_valid),
             .ecc_wd_data    (part_wd_data),
             .ecc_wd_mask    (part_wd_mask),
+            .ecc_cmd_sent   (ecc_cmd_sent),
+            .ecc_beat_sent  (ecc_beat_sent),
             .guard_busy     (guard_busy),
             .guard_beat     (guard_beat),
             .cmd_ready      (cmd_ready),
@@ -593,6 +610,7 @@ module iecc (
         .clk             (clk),
         .rst_n           (shell_rst_n_q),
         .iso_q           (iso_q),
+        .iso_next        (iso_next),
         .ecc_in_reset    (ecc_in_reset),
         .ecc_reset_next  (ecc_reset_next),
         .cfg_valid       (cfg_valid),
@@ -609,6 +627,9 @@ module iecc (
         .req_ctrl_write  (req_ctrl_write),
         .rsp_accept      (rsp_accept),
         .req_allow       (req_allow),
+        .owed_q          (owed_q),
+        .owed_d          (owed_d),
+        .ecc_lanes       (ecc_lanes),
         .ecc_req_taken   (ecc_req_taken),
         .ctl_clean       (ctl_clean),
         .ctl_idle        (ctl_idle),

@@ -3,7 +3,7 @@
 module shell_bypass (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         ecc_path,
+    input  logic         ecc_lanes,
 
     // bypass lane of the request register
     input  logic         req_valid,
@@ -25,6 +25,8 @@ module shell_bypass (
     input  logic         ecc_wd_valid,
     input  logic [255:0] ecc_wd_data,
     input  logic [31:0]  ecc_wd_mask,
+    output logic         ecc_cmd_sent,
+    output logic         ecc_beat_sent,
 
     // guard
     input  logic         guard_busy,
@@ -80,31 +82,28 @@ module shell_bypass (
     assign ack_reserve = take_write;
 
     // partition transfers
-    logic ecc_cmd_sent;
-    logic ecc_beat_sent;
+    assign ecc_cmd_sent  = ecc_lanes & ecc_cmd_valid & cmd_ready[1];
+    assign ecc_beat_sent = ecc_lanes & ecc_wd_valid & wd_ecc_ready;
 
-    assign ecc_cmd_sent  = ecc_path & ecc_cmd_valid & cmd_ready[1];
-    assign ecc_beat_sent = ecc_path & ecc_wd_valid & wd_ecc_ready;
-
-    // Select the bypass with its own lane valid, which is never set with ECC on, so that each bit is one AND-OR gate
+    // Select the bypass with its own lane valid, which is never set while the partition has the lanes, so that each bit is one AND-OR gate
     logic ecc_select;
     logic byp_select;
 
-    assign ecc_select = ecc_path;
+    assign ecc_select = ecc_lanes;
     assign byp_select = req_valid;
 
     // command select
-    assign cmd_push  = ecc_path ? ecc_cmd_sent : req_take;
+    assign cmd_push  = ecc_lanes ? ecc_cmd_sent : req_take;
     assign cmd_write = (ecc_select & ecc_cmd_write) | (byp_select & req_write);
     assign cmd_row   = ({24{ecc_select}} & ecc_cmd_row) | ({24{byp_select}} & {1'b0, req_addr[33:11]});
     assign cmd_col   = ({6{ecc_select}} & ecc_cmd_col) | ({6{byp_select}} & req_addr[10:5]);
     assign cmd_tag   = ({8{ecc_select}} & ecc_cmd_tag) | ({8{byp_select}} & req_tag);
 
     // Fill owed beats with whatever data is at hand, because their mask is zero
-    assign wd_push = guard_beat | (ecc_path ? ecc_beat_sent : take_write);
+    assign wd_push = guard_beat | (ecc_lanes ? ecc_beat_sent : take_write);
     assign wd_data = ({256{ecc_select}} & ecc_wd_data) | ({256{byp_select}} & req_data);
     assign wd_mask = ({32{ecc_select & ~guard_beat}} & ecc_wd_mask) | ({32{byp_select & ~guard_beat}} & req_mask);
-    assign wd_ack  = ~ecc_path & ~guard_beat;
+    assign wd_ack  = ~ecc_lanes & ~guard_beat;
     assign wd_tag  = req_tag;
 
     // Acknowledge a write once its beat is taken, since its command went first

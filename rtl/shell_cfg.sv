@@ -4,6 +4,7 @@ module shell_cfg (
     input  logic             clk,
     input  logic             rst_n,
     input  logic             iso_q,
+    input  logic             iso_next,
     input  logic             ecc_in_reset,
     input  logic             ecc_reset_next,
 
@@ -25,7 +26,12 @@ module shell_cfg (
     input  logic [1:0]       req_accept,
     input  logic [1:0]       req_ctrl_write,
     input  logic [1:0]       rsp_accept,
-    output logic             req_allow,
+    output logic [1:0]       req_allow,
+
+    // partition lanes toward the controller
+    input  logic [1:0]       owed_q,
+    input  logic [1:0]       owed_d,
+    output logic [1:0]       ecc_lanes,
 
     // partition state, clamped
     input  logic [1:0]       ecc_req_taken,
@@ -179,7 +185,29 @@ module shell_cfg (
     // Close the ports with ECC on while the partition is in reset
     assign ecc_block_next = ~iso_q & ecc_en_d & (ecc_in_reset | ecc_reset_next);
 
-    assign req_allow = ~ctrl_hold_d & ~ecc_block_next;
+    // Keep the partition's lanes after ECC_EN is cleared under isolation until the partition is idle,
+    // because the bursts it queued under isolation leave only once isolation drops
+    logic [1:0] drain_q;
+    logic [1:0] drain_d;
+
+    for (genvar channel = 0; channel < 2; channel++) begin : g_lanes
+        assign drain_d[channel] = ~ecc_in_reset
+                                & ((iso_q & ecc_en_q) | (drain_q[channel] & (iso_q | ~ctl_idle[channel])));
+
+        assign ecc_lanes[channel] = ~iso_q & (ecc_en_q | owed_q[channel] | drain_q[channel]);
+
+        // Close the port while the partition's bursts would meet bypass bursts in the shell
+        assign req_allow[channel] = ~ctrl_hold_d & ~ecc_block_next
+                                  & ~((owed_d[channel] | (drain_d[channel] & ~iso_next)) & (iso_next | ~ecc_en_d));
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            drain_q <= '0;
+        end else begin
+            drain_q <= drain_d;
+        end
+    end
 
     // Keep requests out of the partition while BIST starts or runs; configuration requests still pass
     assign bist_hold = bist_pending_d | bist_busy;

@@ -3,8 +3,18 @@
 module shell_guard (
     input  logic       clk,
     input  logic       rst_n,
-    input  logic       ecc_path,
+    input  logic       ecc_lanes,
+    input  logic       ecc_flush,
     input  logic       ecc_in_reset,
+    input  logic       ecc_reset_next,
+
+    // partition transfers through the shell
+    input  logic       ecc_cmd_sent,
+    input  logic       ecc_cmd_write,
+    input  logic       ecc_beat_sent,
+    input  logic       ecc_data_taken,
+    output logic       owed_d,
+    output logic       owed_q,
 
     // controller transfers
     input  logic       ecc_read_accept,
@@ -42,7 +52,7 @@ module shell_guard (
 
     // Steer beats to the partition while any of its reads is out, also under isolation, because the
     // controller returns them ahead of every later bypass read
-    assign rd_lane[0] = ecc_path | ecc_reads;
+    assign rd_lane[0] = ecc_lanes | ecc_reads;
     assign rd_lane[1] = ~rd_lane[0];
     assign rd_drop    = drop;
 
@@ -61,10 +71,44 @@ module shell_guard (
 
     always_comb begin
         beats_d = beats_q;
-        if (ecc_in_reset & ecc_path) begin
+        if (ecc_flush) begin
             beats_d = write_owed;
         end else if (guard_beat) begin
             beats_d = beats_q - 8'd1;
+        end
+    end
+
+    // Count the partition's write commands ahead of their beats and its reads ahead of their data.
+    // While either count is not zero the controller-side registers hold partition entries alone,
+    // because no bypass request is accepted meanwhile.
+    logic [8:0] write_gap_q;
+    logic [8:0] write_gap_d;
+    logic [8:0] read_gap_q;
+    logic [8:0] read_gap_d;
+    logic       reset_release;
+
+    assign reset_release = ecc_in_reset & ~ecc_reset_next;
+
+    always_comb begin
+        write_gap_d = write_gap_q + {8'd0, ecc_cmd_sent & ecc_cmd_write} - {8'd0, ecc_beat_sent};
+        read_gap_d  = read_gap_q + {8'd0, ecc_cmd_sent & ~ecc_cmd_write} - {8'd0, ecc_data_taken};
+        if (reset_release) begin
+            write_gap_d = '0;
+            read_gap_d  = '0;
+        end
+    end
+
+    assign owed_d = (write_gap_d != 9'd0) | (read_gap_d != 9'd0);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_gap_q <= '0;
+            read_gap_q  <= '0;
+            owed_q      <= 1'b0;
+        end else begin
+            write_gap_q <= write_gap_d;
+            read_gap_q  <= read_gap_d;
+            owed_q      <= owed_d;
         end
     end
 

@@ -5,6 +5,7 @@ module shell_ports (
     input  logic         rst_n,
     input  logic         scan_en,
     input  logic         ecc_path,
+    input  logic         ecc_lanes,
     input  logic         ecc_flush,
 
     // fabric request pins
@@ -180,7 +181,7 @@ module shell_ports (
         .flush     (ecc_flush),
         .in_valid  (cmd_push),
         .in_lane   (1'b1),
-        .in_data   ({ecc_path, cmd_write, cmd_row, cmd_col, cmd_tag}),
+        .in_data   ({ecc_lanes, cmd_write, cmd_row, cmd_col, cmd_tag}),
         .in_allow  (cmd_allow),
         .in_ready  (cmd_ready),
         .in_room   (unused_cmd_room),

@@ -45,6 +45,14 @@ module iecc_dram
     logic [63:0] due;
   } return_t;
 
+  typedef struct packed {
+    logic [23:0] row;
+    logic [5:0] col;
+    logic [255:0] data;
+    logic [31:0] mask;
+    logic [63:0] cycle;
+  } applied_t;
+
   // settings, changed by the test
   int cmd_ready_pct;
   int wd_ready_pct;
@@ -68,6 +76,7 @@ module iecc_dram
   command_t command_queue[$];
   command_t command_log[$];
   logic [63:0] command_log_cycle[$];
+  applied_t write_log[$];
   beat_t beat_queue[$];
   return_t return_queue[$];
   logic [255:0] memory[logic [29:0]];
@@ -159,9 +168,30 @@ module iecc_dram
     return '0;
   endfunction
 
+  // Return the position in the write log of the first write applied at one place after a given cycle, or -1
+  function automatic int logged_write(logic [23:0] row, logic [5:0] col, logic [63:0] after);
+    foreach (write_log[i]) begin
+      if (write_log[i].row == row && write_log[i].col == col && write_log[i].cycle > after) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [255:0] written_data(int position);
+    return write_log[position].data;
+  endfunction
+
+  function automatic logic [31:0] written_mask(int position);
+    return write_log[position].mask;
+  endfunction
+
+  function automatic logic [63:0] written_cycle(int position);
+    return write_log[position].cycle;
+  endfunction
+
   function automatic void start_log();
     command_log.delete();
     command_log_cycle.delete();
+    write_log.delete();
     logging = 1'b1;
   endfunction
 
@@ -174,6 +204,7 @@ module iecc_dram
     command_t head;
     beat_t beat;
     return_t entry;
+    applied_t applied;
     logic [255:0] bits;
     int latency;
     while (command_queue.size() > 0) begin
@@ -183,6 +214,10 @@ module iecc_dram
         beat = beat_queue.pop_front();
         bits = mask_bits(beat.mask);
         if (beat.mask != '0) memory[{head.row, head.col}] = (peek(head.row, head.col) & ~bits) | (beat.data & bits);
+        if (logging) begin
+          applied = {head.row, head.col, beat.data, beat.mask, now + 64'd1};
+          write_log.push_back(applied);
+        end
       end else begin
         latency = latency_min;
         if (latency_max > latency_min) latency += 32'(random_next(random_state) % 64'(latency_max - latency_min + 1));

@@ -56,6 +56,18 @@ module iecc_tb;
   localparam int ISOLATED_FILL_LATENCY = 200;
   localparam int ISOLATED_FILL_CYCLES = 400;
   localparam int ISOLATED_PORT_CYCLES = 50;
+  localparam int OWED_BEAT_CYCLES = 350;
+  localparam int OWED_BEAT_DELAY = 30;
+  localparam int OWED_COMMAND_CYCLES = 330;
+  localparam int OWED_COMMAND_DELAY = 25;
+  localparam int OWED_ISOLATION_CYCLES = 300;
+  localparam int OWED_OPEN_CYCLES = 4;
+  localparam int OWED_RESET_DELAY = 20;
+  localparam int OWED_RESET_LIMIT = 400;
+  localparam int OWED_LATENCY = 6;
+  localparam int OWED_SLOW_LATENCY = 60;
+  localparam int OWED_BYPASS_REQUESTS = 12;
+  localparam logic [28:0] OWED_BYPASS_SECTOR = 29'h400_0000;
 
   typedef struct packed {
     logic [1:0] op;
@@ -3368,6 +3380,534 @@ module iecc_tb;
       end
     endtask
 
+    // cases of isolation over bursts that the ECC domain owes the controller
+    logic [28:0] resident_sectors[$];
+    logic [28:0] owed_sectors[$];
+    logic [255:0] owed_data[$];
+    int owed_tickets[$];
+    logic [63:0] owed_since;
+    logic [28:0] waiting_sectors[$];
+    int waiting_tickets[$];
+    logic [28:0] waiting_writes[$];
+    logic [255:0] waiting_data[$];
+    int status_ticket;
+
+    // Start a case from a block reset with ECC on, so that no parity line is resident and the controller is empty
+    task owed_start(string name, string what);
+      // Clear what a failed case may have left
+      pwr_iso_en = 1'b0;
+      pwr_ecc_rst_n = 1'b1;
+      pulse_reset(1'b1, 1'b0, 2);
+      tick(4);
+      enable_ecc(1'b1);
+      set_both(100, 100, 100, 10, 10, 100, 0);
+      start_logs();
+      resident_sectors.delete();
+      owed_sectors.delete();
+      owed_data.delete();
+      owed_tickets.delete();
+      waiting_sectors.delete();
+      waiting_tickets.delete();
+      waiting_writes.delete();
+      waiting_data.delete();
+      $display("[%0d] case %s: %s", now, name, what);
+    endtask
+
+    function void owed_write(logic [28:0] sector);
+      stimulus_t stimulus;
+      stimulus = write_of(sector);
+      owed_sectors.push_back(sector);
+      owed_data.push_back(stimulus.data);
+      owed_tickets.push_back(push(0, stimulus));
+    endfunction
+
+    // Six full writes whose commands the controller takes while it holds their beats, then isolation over them
+    task hold_beats(string name);
+      logic [2:0] slots[6] = '{3'd2, 3'd3, 3'd5, 3'd6, 3'd2, 3'd4};
+      logic [63:0] held;
+      int commands;
+      int beats;
+
+      // Make the lines resident
+      for (int i = 0; i < HELD_WRITES; i++) begin
+        resident_sectors.push_back({HELD_BASE + 26'(i), 3'd1});
+        write(0, resident_sectors[i], random_data());
+      end
+      wait_written(0, resident_sectors);
+      wait_quiet({"in case ", name});
+
+      // Hold write data while six writes are answered and their commands taken
+      held = now;
+      owed_since = now;
+      commands = dram0.write_commands;
+      beats = dram0.beats;
+      set_controller(0, 100, 0, 100, 10, 10);
+      foreach (slots[i]) owed_write({HELD_BASE + 26'(i), slots[i]});
+      wait_answered(0, owed_tickets, owed_sectors, 100, {"with write data held in case ", name});
+      for (int waited = 0; waited < 100 && dram0.write_commands - commands < HELD_WRITES; waited++) tick();
+      $display("[%0d] case %s: six writes answered %0d cycles into the hold, %0d write commands taken, %0d beats owed", now, name,
+               now - held, dram0.write_commands - commands, dram0.owed);
+      if (dram0.write_commands - commands != HELD_WRITES || dram0.beats != beats) begin
+        fail($sformatf("case %s: %0d write commands and %0d beats taken before isolation, not six commands and no beat, so the case did not arise",
+                       name, dram0.write_commands - commands, dram0.beats - beats));
+      end
+
+      // Raise isolation, then open the write data port under it
+      pwr_iso_en = 1'b1;
+      $display("[%0d] case %s: pwr_iso_en raised with every write answered", now, name);
+      while (now - held < 64'(OWED_BEAT_CYCLES)) tick();
+      set_controller(0, 100, 100, 100, 10, 10);
+      tick(OWED_BEAT_DELAY);
+      $display("[%0d] case %s: write data port open under isolation, %0d beats taken, %0d still owed", now, name,
+               dram0.beats - beats, dram0.owed);
+      if (dram0.owed == 0) fail($sformatf("case %s: no beat owed under isolation, so the case did not arise", name));
+    endtask
+
+    // Six full writes that miss while the command port is held, then isolation with a parity read in the shell.
+    // With hold_beat set, the controller opens its command port under isolation but keeps holding write data.
+    task hold_commands(string name, int latency, logic hold_beat);
+      logic [2:0] slots[6] = '{3'd7, 3'd2, 3'd5, 3'd5, 3'd2, 3'd6};
+      on_place_t place;
+      logic [63:0] held;
+      int commands;
+      int read_beats;
+
+      // Write the groups whole, then evict their lines
+      for (int g = 0; g < HELD_WRITES; g++) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          resident_sectors.push_back({HELD_BASE + 26'(g), 3'(slot)});
+          write(0, resident_sectors[$], random_data());
+        end
+      end
+      wait_idle({"in case ", name});
+      for (int g = 0; g < HELD_WRITES; g++) read(0, {HELD_BASE + 26'h100 + 26'(g), 3'd0});
+      wait_quiet({"in case ", name});
+
+      // Hold the command port while six writes miss and are answered
+      held = now;
+      owed_since = now;
+      set_controller(0, 0, 100, 100, latency, latency);
+      foreach (slots[i]) owed_write({HELD_BASE + 26'(i), slots[i]});
+      wait_answered(0, owed_tickets, owed_sectors, 100, {"with the command port held in case ", name});
+      $display("[%0d] case %s: six writes answered %0d cycles into the hold", now, name, now - held);
+
+      // Raise isolation and check that the first group's parity read waits in the shell's command register
+      place = on_place(owed_sectors[0]);
+      pwr_iso_en = 1'b1;
+      if (!(mc0_cmd_valid && !mc0_cmd_write && mc0_cmd_row == place.row && mc0_cmd_col == place.parity_col)) begin
+        fail($sformatf("case %s: no parity read of row 0x%06h column %0d in the shell's command register when pwr_iso_en rises, so the case did not arise",
+                       name, place.row, place.parity_col));
+      end
+      $display("[%0d] case %s: pwr_iso_en raised with the parity read of row 0x%06h column %0d (tag %0d) in the shell's command register",
+               now, name, mc0_cmd_row, mc0_cmd_col, mc0_cmd_tag);
+
+      // Open the command port under isolation
+      while (now - held < 64'(OWED_COMMAND_CYCLES)) tick();
+      commands = dram0.commands;
+      read_beats = dram0.read_beats;
+      set_controller(0, 100, hold_beat ? 0 : 100, 100, latency, latency);
+      tick(OWED_COMMAND_DELAY);
+      $display("[%0d] case %s: command port open under isolation%s, %0d commands and %0d read beats taken, %0d beats owed", now, name,
+               hold_beat ? " with write data held" : "", dram0.commands - commands, dram0.read_beats - read_beats, dram0.owed);
+      if (dram0.commands == commands) fail($sformatf("case %s: the controller took no command under isolation, so the case did not arise", name));
+      if (hold_beat && dram0.owed == 0) fail($sformatf("case %s: no beat owed with write data held, so the case did not arise", name));
+    endtask
+
+    // Present bypass requests on channel 0, writes and reads in turn, every other sector from a first one, then a STATUS read
+    function void present_bypass(int count, logic [28:0] first);
+      stimulus_t stimulus;
+      logic [28:0] sector;
+      for (int i = 0; i < count; i++) begin
+        sector = first + 29'(2 * i);
+        if (i % 2 == 0) begin
+          stimulus = write_of(sector);
+          waiting_writes.push_back(sector);
+          waiting_data.push_back(stimulus.data);
+        end else begin
+          stimulus = read_of(sector);
+        end
+        waiting_sectors.push_back(sector);
+        waiting_tickets.push_back(push(0, stimulus));
+      end
+      status_ticket = push(0, request(OP_CFG_READ, register_addr(REG_STATUS), '0, '0));
+    endfunction
+
+    // Wait for the STATUS read held behind the bypass requests, which may be taken no earlier than a given edge
+    task check_status_read(string name, logic [63:0] earliest);
+      for (int waited = 0; waited < OWED_RESET_LIMIT && !answered(0, status_ticket); waited++) tick();
+      if (!answered(0, status_ticket)) begin
+        fail($sformatf("case %s: the STATUS read held at channel 0 has no response", name));
+      end else if (accept_cycle(0, status_ticket) < earliest) begin
+        fail($sformatf("case %s: channel 0 accepted the held STATUS read at cycle %0d, before cycle %0d", name, accept_cycle(0, status_ticket),
+                       earliest));
+      end
+    endtask
+
+    // Check that channel 1, which owes nothing, keeps working under isolation
+    task other_channel(string name, logic clear_enable);
+      int tickets[$];
+      logic [28:0] sectors[$];
+      int ticket;
+      if (clear_enable) begin
+        ticket = push(1, request(OP_CFG_WRITE, register_addr(REG_CTRL), '0, '0));
+        for (int waited = 0; waited < 100 && !answered(1, ticket); waited++) tick();
+        if (!answered(1, ticket)) fail($sformatf("case %s: the CTRL write on channel 1 has no response 100 cycles into isolation", name));
+        $display("[%0d] case %s: CTRL.ECC_EN cleared through channel 1 under isolation", now, name);
+      end
+      sectors.push_back(OWED_BYPASS_SECTOR);
+      sectors.push_back(OWED_BYPASS_SECTOR);
+      tickets.push_back(push(1, write_of(OWED_BYPASS_SECTOR)));
+      tickets.push_back(push(1, read_of(OWED_BYPASS_SECTOR)));
+      wait_answered(1, tickets, sectors, 100, {"under isolation in case ", name});
+    endtask
+
+    // Hold isolation and check that channel 0 takes none of its waiting requests, and that nothing of them appears
+    task hold_closed(string name, int cycles);
+      off_place_t place;
+      int beats;
+      int answered_before;
+      logic ready_seen;
+      beats = dram0.beats;
+      answered_before = fab0.answered;
+      ready_seen = 1'b0;
+      for (int cycle = 0; cycle < cycles; cycle++) begin
+        tick();
+        if (fab0_req_ready && !ready_seen) begin
+          fail($sformatf("case %s: fab0_req_ready is high under isolation while the ECC domain of channel 0 owes the controller bursts", name));
+          ready_seen = 1'b1;
+        end
+      end
+      if (taken(0, status_ticket)) begin
+        fail($sformatf("case %s: channel 0 accepted its STATUS read at cycle %0d under isolation while its ECC domain owed the controller bursts",
+                       name, accept_cycle(0, status_ticket)));
+      end
+      foreach (waiting_tickets[i]) begin
+        if (taken(0, waiting_tickets[i])) begin
+          fail($sformatf("case %s: channel 0 accepted its request for sector 0x%07h at cycle %0d under isolation while its ECC domain owed the controller bursts",
+                         name, waiting_sectors[i], accept_cycle(0, waiting_tickets[i])));
+        end
+        place = off_place(waiting_sectors[i]);
+        if (logged(0, 1'b0, place.row, place.col) || logged(0, 1'b1, place.row, place.col)) begin
+          fail($sformatf("case %s: a command at row 0x%06h column %0d reached the controller under isolation while the port held its request", name,
+                         place.row, place.col));
+        end
+      end
+      if (dram0.beats != beats) begin
+        fail($sformatf("case %s: the controller took %0d beats of channel 0 while the port held its requests", name, dram0.beats - beats));
+      end
+      if (fab0.answered != answered_before) begin
+        fail($sformatf("case %s: %0d responses on channel 0 while the port held its requests", name, fab0.answered - answered_before));
+      end
+      $display("[%0d] case %s: channel 0 held %0d requests and a STATUS read at its port for %0d cycles under isolation", now, name,
+               waiting_tickets.size(), cycles);
+    endtask
+
+    // Drop isolation and wait for the requests held at channel 0, which may be taken only once it has dropped.
+    // With ECC_EN still set the port must open at once.
+    task drop_isolation(string name, logic at_once);
+      logic [63:0] dropped;
+      pwr_iso_en = 1'b0;
+      dropped = now;
+      $display("[%0d] case %s: pwr_iso_en dropped", now, name);
+      wait_answered(0, waiting_tickets, waiting_sectors, 2000, {"after isolation dropped in case ", name});
+      foreach (waiting_tickets[i]) begin
+        if (taken(0, waiting_tickets[i]) && accept_cycle(0, waiting_tickets[i]) <= dropped + 64'd1) begin
+          fail($sformatf("case %s: channel 0 accepted its request for sector 0x%07h at cycle %0d, before the first edge with isolation off (cycle %0d)",
+                         name, waiting_sectors[i], accept_cycle(0, waiting_tickets[i]), dropped + 64'd2));
+        end
+      end
+      if (at_once && taken(0, waiting_tickets[0]) && accept_cycle(0, waiting_tickets[0]) > dropped + 64'(OWED_OPEN_CYCLES)) begin
+        fail($sformatf("case %s: channel 0 took its first held request at cycle %0d, not within %0d cycles of the drop of pwr_iso_en (cycle %0d)",
+                       name, accept_cycle(0, waiting_tickets[0]), OWED_OPEN_CYCLES, dropped));
+      end
+      check_status_read(name, dropped + 64'd2);
+      $display("[%0d] case %s: channel 0 took the held requests at cycles %0d to %0d", now, name, accept_cycle(0, waiting_tickets[0]),
+               accept_cycle(0, waiting_tickets[$]));
+    endtask
+
+    // Check the write that the controller applied at each sector's data column: its own data with a full mask, or a zero mask
+    function void check_own_writes(string name, logic [28:0] sectors[$], logic [255:0] data[$], logic required, int zeros_expected);
+      on_place_t place;
+      int position;
+      int zeros;
+      zeros = 0;
+      foreach (sectors[i]) begin
+        place = on_place(sectors[i]);
+        position = dram0.logged_write(place.row, place.data_col, owed_since);
+        if (position < 0) begin
+          if (required) begin
+            fail($sformatf("case %s: no write reached row 0x%06h column %0d (sector 0x%07h) on channel 0", name, place.row, place.data_col,
+                           sectors[i]));
+          end
+        end else if (dram0.written_mask(position) == '0) begin
+          zeros++;
+        end else if (dram0.written_mask(position) != FULL_MASK || dram0.written_data(position) != data[i]) begin
+          fail($sformatf("case %s: the write of sector 0x%07h reached row 0x%06h column %0d at cycle %0d with mask 0x%08h and low word 0x%016h, not its own 0x%016h",
+                         name, sectors[i], place.row, place.data_col, dram0.written_cycle(position), dram0.written_mask(position),
+                         dram0.written_data(position)[63:0], data[i][63:0]));
+        end
+      end
+      if (zeros != zeros_expected) begin
+        fail($sformatf("case %s: %0d writes of channel 0 were completed with a zero mask, expected %0d", name, zeros, zeros_expected));
+      end
+    endfunction
+
+    // Read sectors back on channel 0 and wait for every response
+    task read_back(string name, logic [28:0] sectors[$]);
+      int tickets[$];
+      foreach (sectors[i]) tickets.push_back(push(0, read_of(sectors[i])));
+      wait_answered(0, tickets, sectors, 1000, {"reading back case ", name});
+      $display("[%0d] case %s: %0d sectors read back", now, name, sectors.size());
+    endtask
+
+    // Keep write beats owed to the controller under isolation, with a bypass write waiting at channel 0.
+    // With bypass set, ECC_EN is cleared through channel 1, so that the waiting write takes the bypass once the beats have left.
+    task beats_under_isolation(logic bypass);
+      string name;
+      string what;
+      off_place_t place;
+      logic [28:0] sectors[$];
+      int position;
+      int owed_position;
+      on_place_t owed_place;
+      if (bypass) begin
+        name = "bypass_after_beats";
+        what = "owed write beats under isolation, CTRL.ECC_EN cleared through channel 1, a bypass write waiting";
+      end else begin
+        name = "beats_under_isolation";
+        what = "owed write beats under isolation with CTRL.ECC_EN 1, a bypass write waiting";
+      end
+      owed_start(name, what);
+      hold_beats(name);
+
+      // Present the bypass write at the closed port
+      present_bypass(1, OWED_BYPASS_SECTOR);
+      other_channel(name, bypass);
+      hold_closed(name, OWED_ISOLATION_CYCLES);
+
+      // Drop isolation and let the owed beats leave
+      drop_isolation(name, !bypass);
+      wait_quiet({"in case ", name});
+      check_own_writes(name, owed_sectors, owed_data, 1'b1, 0);
+
+      if (bypass) begin
+        // Check the bypass write's beat behind the owed beats
+        place = off_place(waiting_sectors[0]);
+        position = dram0.logged_write(place.row, place.col, owed_since);
+        if (position < 0) begin
+          fail($sformatf("case %s: the bypass write never reached row 0x%06h column %0d", name, place.row, place.col));
+        end else begin
+          if (dram0.written_mask(position) != FULL_MASK || dram0.written_data(position) != waiting_data[0]) begin
+            fail($sformatf("case %s: the bypass write reached row 0x%06h column %0d with mask 0x%08h and low word 0x%016h, not its own 0x%016h", name,
+                           place.row, place.col, dram0.written_mask(position), dram0.written_data(position)[63:0], waiting_data[0][63:0]));
+          end
+          foreach (owed_sectors[i]) begin
+            owed_place = on_place(owed_sectors[i]);
+            owed_position = dram0.logged_write(owed_place.row, owed_place.data_col, owed_since);
+            if (owed_position > position) begin
+              fail($sformatf("case %s: the bypass write was applied at cycle %0d, ahead of the owed write of sector 0x%07h (cycle %0d)", name,
+                             dram0.written_cycle(position), owed_sectors[i], dram0.written_cycle(owed_position)));
+            end
+          end
+          $display("[%0d] case %s: bypass write applied at row 0x%06h column %0d at cycle %0d, after the owed beats", now, name, place.row,
+                   place.col, dram0.written_cycle(position));
+        end
+        read_back(name, waiting_sectors);
+        enable_ecc(1'b1);
+      end else begin
+        check_own_writes(name, waiting_writes, waiting_data, 1'b1, 0);
+      end
+
+      // Read every written sector back with ECC on
+      sectors = resident_sectors;
+      foreach (owed_sectors[i]) sectors.push_back(owed_sectors[i]);
+      if (!bypass) sectors.push_back(waiting_sectors[0]);
+      read_back(name, sectors);
+      flush_and_check();
+    endtask
+
+    // Parity reads and data writes queued in the ECC domain under isolation, with parity data waiting in the shell,
+    // and twelve bypass requests waiting at channel 0. With bypass set, ECC_EN is cleared through channel 1.
+    task commands_under_isolation(logic bypass);
+      string name;
+      string what;
+      on_place_t place;
+      off_place_t off;
+      logic [63:0] last_owed;
+      logic [63:0] first_bypass;
+      logic [63:0] cycle;
+      logic [28:0] sectors[$];
+      if (bypass) begin
+        name = "bypass_after_commands";
+        what = "owed parity reads and writes under isolation, CTRL.ECC_EN cleared through channel 1, bypass requests waiting";
+      end else begin
+        name = "commands_under_isolation";
+        what = "owed parity reads and writes under isolation with CTRL.ECC_EN 1, bypass requests waiting";
+      end
+      owed_start(name, what);
+      hold_commands(name, OWED_LATENCY, 1'b0);
+
+      // Present the bypass requests at the closed port
+      present_bypass(OWED_BYPASS_REQUESTS, OWED_BYPASS_SECTOR);
+      other_channel(name, bypass);
+      hold_closed(name, OWED_ISOLATION_CYCLES);
+
+      // Drop isolation and let the queued bursts leave
+      drop_isolation(name, !bypass);
+      wait_quiet({"in case ", name});
+      check_own_writes(name, owed_sectors, owed_data, 1'b1, 0);
+
+      if (bypass) begin
+        // Check that every bypass command follows the bursts of the held writes
+        last_owed = '0;
+        foreach (owed_sectors[i]) begin
+          place = on_place(owed_sectors[i]);
+          cycle = logged_at(0, 1'b1, place.row, place.data_col, owed_since);
+          if (cycle > last_owed) last_owed = cycle;
+          cycle = logged_at(0, 1'b0, place.row, place.parity_col, owed_since);
+          if (cycle == '0) begin
+            fail($sformatf("case %s: no parity read of row 0x%06h column %0d reached the controller", name, place.row, place.parity_col));
+          end
+          if (cycle > last_owed) last_owed = cycle;
+        end
+        first_bypass = '1;
+        foreach (waiting_sectors[i]) begin
+          off = off_place(waiting_sectors[i]);
+          cycle = logged_at(0, i % 2 == 0, off.row, off.col, owed_since);
+          if (cycle == '0) fail($sformatf("case %s: no bypass command reached row 0x%06h column %0d", name, off.row, off.col));
+          else if (cycle < first_bypass) first_bypass = cycle;
+        end
+        if (first_bypass <= last_owed) begin
+          fail($sformatf("case %s: a bypass command reached the controller at cycle %0d, before the last command of the held writes (cycle %0d)",
+                         name, first_bypass, last_owed));
+        end
+        $display("[%0d] case %s: last command of the held writes at cycle %0d, first bypass command at cycle %0d", now, name, last_owed,
+                 first_bypass);
+        read_back(name, waiting_writes);
+        enable_ecc(1'b1);
+      end else begin
+        check_own_writes(name, waiting_writes, waiting_data, 1'b1, 0);
+      end
+
+      // Read every sector of the groups back with ECC on
+      sectors = resident_sectors;
+      if (!bypass) begin
+        foreach (waiting_sectors[i]) sectors.push_back(waiting_sectors[i]);
+      end
+      read_back(name, sectors);
+      flush_and_check();
+    endtask
+
+    // Reset the ECC domain under isolation while it owes the controller beats or read data, with bypass requests waiting.
+    // The shell must complete each owed write command with a zero mask, drop the reads' data, and then serve the bypass.
+    task reset_under_isolation(logic commands, int length, int latency, logic hold_beat);
+      string name;
+      int owed;
+      int zeros;
+      int returns;
+      int tickets[$];
+      logic [28:0] sectors[$];
+      logic [63:0] released;
+      stimulus_t stimulus;
+      string steps;
+      if (commands) begin
+        name = "reset_after_commands";
+        steps = "commands_under_isolation";
+      end else begin
+        name = "reset_after_beats";
+        steps = "beats_under_isolation";
+      end
+      owed_start(name, $sformatf("the steps of case %s, then pwr_ecc_rst_n low for %0d cycles under isolation, read latency %0d%s", steps,
+                                 length, latency, hold_beat ? ", write data held until the reset" : ""));
+      if (commands) hold_commands(name, latency, hold_beat);
+      else hold_beats(name);
+      present_bypass(commands ? OWED_BYPASS_REQUESTS : 1, OWED_BYPASS_SECTOR);
+      hold_closed(name, OWED_RESET_DELAY);
+
+      // Reset the domain with isolation on
+      owed = dram0.owed;
+      zeros = dram0.zero_mask_beats;
+      returns = dram0.return_queue.size();
+      $display("[%0d] case %s: %0d write commands owed a beat and %0d read beats due at the controller", now, name, owed, returns);
+      pulse_reset(1'b0, 1'b1, length);
+      released = now;
+      set_controller(0, 100, 100, 100, latency, latency);
+
+      // Wait for the held requests, still under isolation
+      wait_answered(0, waiting_tickets, waiting_sectors, OWED_RESET_LIMIT, {"under isolation after the ECC-domain reset in case ", name});
+      foreach (waiting_tickets[i]) begin
+        if (taken(0, waiting_tickets[i]) && accept_cycle(0, waiting_tickets[i]) < released + 64'd3) begin
+          fail($sformatf("case %s: channel 0 accepted its request for sector 0x%07h at cycle %0d, before the ECC-domain reset ended (cycle %0d)",
+                         name, waiting_sectors[i], accept_cycle(0, waiting_tickets[i]), released + 64'd3));
+        end
+      end
+      check_status_read(name, released + 64'd3);
+      $display("[%0d] case %s: channel 0 took the held requests at cycles %0d to %0d", now, name, accept_cycle(0, waiting_tickets[0]),
+               accept_cycle(0, waiting_tickets[$]));
+
+      // Send bypass writes and reads after the reset, and read the held writes back
+      for (int i = 0; i < OWED_BYPASS_REQUESTS; i++) begin
+        sectors.push_back(OWED_BYPASS_SECTOR + 29'h80 + 29'(2 * i));
+        if (i % 2 == 0) stimulus = write_of(sectors[$]);
+        else stimulus = read_of(sectors[$]);
+        tickets.push_back(push(0, stimulus));
+      end
+      foreach (waiting_writes[i]) begin
+        sectors.push_back(waiting_writes[i]);
+        tickets.push_back(push(0, read_of(waiting_writes[i])));
+      end
+      wait_answered(0, tickets, sectors, OWED_RESET_LIMIT, {"under isolation after the ECC-domain reset in case ", name});
+      for (int waited = 0; waited < OWED_RESET_LIMIT && !dram_idle(0); waited++) tick();
+      if (!dram_idle(0)) begin
+        fail($sformatf("case %s: under isolation after the reset the controller still has %0d beats owed and %0d read beats waiting", name,
+                       dram0.owed, dram0.return_queue.size()));
+      end
+      $display("[%0d] case %s: %0d bypass requests answered under isolation after the reset, %0d zero-mask beats", now, name, tickets.size(),
+               dram0.zero_mask_beats - zeros);
+      if (dram0.zero_mask_beats - zeros != owed) begin
+        fail($sformatf("case %s: %0d zero-mask beats after the reset, expected one for each of the %0d write commands owed a beat", name,
+                       dram0.zero_mask_beats - zeros, owed));
+      end
+      check_own_writes(name, owed_sectors, owed_data, 1'b0, owed);
+
+      // Drop isolation and use the ECC path over the groups again
+      pwr_iso_en = 1'b0;
+      tick(4);
+      $display("[%0d] case %s: pwr_iso_en dropped, groups written whole again with ECC on", now, name);
+      sectors.delete();
+      for (int g = 0; g < HELD_WRITES; g++) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          sectors.push_back({HELD_BASE + 26'(g), 3'(slot)});
+          write(0, sectors[$], random_data());
+        end
+      end
+      wait_idle({"in case ", name});
+      read_back(name, sectors);
+      flush_and_check();
+    endtask
+
+    task test_isolation();
+      string only;
+      if (!$value$plusargs("case=%s", only)) only = "";
+      start(1'b1);
+      if (!(only inside {"", "beats_under_isolation", "bypass_after_beats", "commands_under_isolation", "bypass_after_commands",
+                         "reset_after_beats", "reset_after_commands"})) begin
+        fail($sformatf("unknown case %s", only));
+      end
+      if (only == "" || only == "beats_under_isolation") beats_under_isolation(1'b0);
+      if (only == "" || only == "bypass_after_beats") beats_under_isolation(1'b1);
+      if (only == "" || only == "commands_under_isolation") commands_under_isolation(1'b0);
+      if (only == "" || only == "bypass_after_commands") commands_under_isolation(1'b1);
+      if (only == "" || only == "reset_after_beats") begin
+        for (int length = 2; length <= 4; length++) reset_under_isolation(1'b0, length, OWED_LATENCY, 1'b0);
+      end
+      if (only == "" || only == "reset_after_commands") begin
+        reset_under_isolation(1'b1, 2, OWED_LATENCY, 1'b0);
+        reset_under_isolation(1'b1, 3, OWED_LATENCY, 1'b1);
+        reset_under_isolation(1'b1, 4, OWED_SLOW_LATENCY, 1'b0);
+      end
+    endtask
+
   endclass
 
   // run
@@ -3387,6 +3927,7 @@ module iecc_tb;
       "hazards": bench.test_hazards();
       "errors": bench.test_errors();
       "bypass": bench.test_bypass();
+      "isolation": bench.test_isolation();
       "config": bench.test_config();
       "reset_ecc": bench.test_reset_ecc();
       "reset_all": bench.test_reset_all();
