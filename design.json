@@ -69,7 +69,6 @@
       "+test=hazards",
       "+test=errors",
       "+test=bypass",
-      "+test=isolation",
       "+test=config",
       "+test=reset_ecc",
       "+test=reset_all",

@@ -223,4 +223,4 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
      - function
      - With ECC on, the partition's bursts that cross isolation meet bypass bursts in the shell's controller-side registers. Write commands of the partition that the controller has taken while their beats wait in the isolated partition get the beat of a later bypass write, because the write credit counts the commands of both sources. A partition beat that returns under isolation stays at the head of the read-data register, so bypass reads behind it are never answered. A reset of the partition under isolation neither discards those registers' partition entries nor owes zero-mask beats, because both act only with the ECC path selected.
      - The guard counts the partition's write commands that have entered the command register ahead of their beats, and its reads whose data it has not yet taken. While either count is not zero, the request port accepts nothing that would take the bypass path, the partition keeps the channel's lanes once isolation drops, and a partition reset discards the controller-side registers' entries and owes a zero-mask beat for each write command that the controller holds. After ``ECC_EN`` is cleared under isolation, the partition also keeps its lanes until it is idle.
-     - ``+test=isolation``, six cases. ``beats_under_isolation`` and ``commands_under_isolation`` fail on the RTL before the fix with bypass requests accepted under isolation, a write of the partition applied with the data of the one before it, and bypass reads that get no response. ``bypass_after_beats`` and ``bypass_after_commands`` clear ``ECC_EN`` under isolation and fail with writes and parity reads of the partition that never reach the controller. ``reset_after_beats`` and ``reset_after_commands`` reset the partition under isolation and fail with no zero-mask beat for the four owed write commands and bypass reads that get no response.
+     - Six cases at the end of ``+test=bypass`` (``+test=isolation`` runs them alone). ``beats_under_isolation`` and ``commands_under_isolation`` fail on the RTL before the fix with bypass requests accepted under isolation, a write of the partition applied with the data of the one before it, and bypass reads that get no response. ``bypass_after_beats`` and ``bypass_after_commands`` clear ``ECC_EN`` under isolation and fail with writes and parity reads of the partition that never reach the controller. ``reset_after_beats`` and ``reset_after_commands`` reset the partition under isolation and fail with no zero-mask beat for the four owed write commands and bypass reads that get no response.

@@ -3886,10 +3886,8 @@ module iecc_tb;
       flush_and_check();
     endtask
 
-    task test_isolation();
-      string only;
-      if (!$value$plusargs("case=%s", only)) only = "";
-      start(1'b1);
+    // Run the cases of isolation over owed bursts, or the one that only names
+    task isolation_cases(string only);
       if (!(only inside {"", "beats_under_isolation", "bypass_after_beats", "commands_under_isolation", "bypass_after_commands",
                          "reset_after_beats", "reset_after_commands"})) begin
         fail($sformatf("unknown case %s", only));
@@ -3906,6 +3904,13 @@ module iecc_tb;
         reset_under_isolation(1'b1, 3, OWED_LATENCY, 1'b1);
         reset_under_isolation(1'b1, 4, OWED_SLOW_LATENCY, 1'b0);
       end
+    endtask
+
+    task test_isolation();
+      string only;
+      if (!$value$plusargs("case=%s", only)) only = "";
+      start(1'b1);
+      isolation_cases(only);
     endtask
 
   endclass
@@ -3926,7 +3931,10 @@ module iecc_tb;
       "mixed": bench.test_mixed();
       "hazards": bench.test_hazards();
       "errors": bench.test_errors();
-      "bypass": bench.test_bypass();
+      "bypass": begin
+        bench.test_bypass();
+        bench.isolation_cases("");
+      end
       "isolation": bench.test_isolation();
       "config": bench.test_config();
       "reset_ecc": bench.test_reset_ecc();

@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=${BENCH_DIR:-$root/build/bench}
 threads=${BENCH_THREADS:-2}
 period=${BENCH_PERIOD_NS:-1.25}
-tests=${*:-"workload stream wstream mixed hazards errors bypass isolation config reset_ecc reset_all reset_both random"}
+tests=${*:-"workload stream wstream mixed hazards errors bypass config reset_ecc reset_all reset_both random"}
 
 mkdir -p "$out"
 
