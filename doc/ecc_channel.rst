@@ -496,7 +496,7 @@ Flush, clean and idle
 
 A ``flush`` pulse starts the flush sequencer. It walks the 256 indices and injects a clean operation for each dirty line, one index a cycle. It takes each index's dirty bit one cycle ahead, from flip-flops. It walks again while any line is dirty, so a line that was in flight or pinned during a walk, or dirtied behind the walk, is cleaned later. A clean that finds its line clean at cycle 4 does nothing. ``clean`` is high while the channel is idle and no line is dirty.
 
-``idle`` is high while the channel holds no request in its pipeline, no queued or registered burst, no outstanding read, no merge pending, no fill entry, no data in the return path and no response waiting.
+``idle`` is high while the channel holds no request in its pipeline, no queued or registered burst, no outstanding read, no merge pending, no fill entry, no data in the return path and no response waiting. It is built from registers by gates, so it shows the same cycle, and it is low in reset and in the first cycle after it. ``clean`` is a register and follows a cycle later.
 
 Memory test
 -----------

@@ -50,9 +50,12 @@ Besides the channels' bus ports, the partition has the control ports below.
    * - ``bist_done``, ``bist_fail``, ``bist_macro_fail[9:0]``
      - out
      - held until the next start or reset
-   * - ``ctl_idle[1:0]``, ``ctl_clean[1:0]``
+   * - ``ctl_idle[1:0]``
      - out
-     - registered, so they show the state of each channel (ECC channel, Flush, clean and idle) one cycle late
+     - the state of each channel in the same cycle, low in reset and in the first cycle after it (ECC channel, Flush, clean and idle)
+   * - ``ctl_clean[1:0]``
+     - out
+     - registered, so it shows the state of each channel one cycle late
 
 Address map
 -----------
@@ -154,7 +157,9 @@ Always-on shell
 
 Every bus port of both channels has a two-entry register slice (``reg_slice``), a head register and a skid register. Each of the two loads through its own clock gate, and the head takes either the input or the skid register through one AND-OR gate a bit. The slice's ready output is a register. The request slice sorts each request into a lane as it is captured (configuration, bypass or partition), and the read-data slice into the partition or bypass lane. A request that waits at the head of the slice holds the one behind it.
 
-The bypass multiplexers are AND-OR gates, one a bit. The partition's side is enabled by the channel's partition-lane select, and the bypass side by the valid of the bypass lane, which is never set while the partition has the lanes. The partition has a channel's lanes while isolation is off and ECC is on, while it still owes bursts (see the channel guard below), and, after ``ECC_EN`` was cleared under isolation, until it is idle. The command and write-data registers then take the clamped partition outputs, and otherwise they take the bypass request. Their partition lanes are ready only while isolation is off, so the partition's bursts wait under isolation.
+The bypass multiplexers are AND-OR gates, one a bit. The partition's side is enabled by the channel's partition-lane select, and the bypass side by the valid of the bypass lane, which is never set while the partition has the lanes. The partition has a channel's lanes while isolation is off and ECC is on, and while it still owes bursts (see the channel guard below). The command and write-data registers then take the clamped partition outputs, and otherwise they take the bypass request. Their partition lanes are ready only while isolation is off, so the partition's bursts wait under isolation.
+
+The shell marks a channel's partition as holding work when, with ECC on, its idle flag reads busy in the last cycle before the clamps close, or when a flush is sent to it under isolation with ECC on. A flush sent in the last cycle before the clamps close also counts as work, because the walk starts at the next edge. The mark clears when a partition reset starts, or once isolation is off and the idle flag reads idle. While it is set, the partition keeps the channel's lanes once isolation drops, and with ``ECC_EN`` clear the channel's request port accepts nothing, under isolation as well. A bypass burst therefore never reaches the controller ahead of a burst that the partition queued before ``ECC_EN`` was cleared under isolation, while a partition that was idle as isolation rose leaves the bypass open.
 
 The response merge of each channel keeps a vector of 256 bits, one for each fabric tag. A bit is set when the partition takes a request with that tag and cleared when the partition answers it. After a partition reset, the merge answers every tag still set with the lost-request response of Interface (Resets), one tag at a time, and the partition lane of the request register waits until the vector is empty. Configuration replies and the write acknowledgements of ECC off go through an eight-entry queue, whose entry is reserved when the request is taken. The queue and the lost-request answers take turns with the main source, which is the partition's responses with ECC on and the bypass read data with ECC off.
 
@@ -532,4 +537,4 @@ The project's own checks are the floorplan check (``make check-floorplan``), the
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9896b8c. The changes before it are those that the clock-tree runs called for (run P3) and the qualified write-gate enable that the four-state RTL run called for. A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The changes since the freeze are the request port's stall prediction in the ECC channel, the partition's controller lanes and read-data steering under isolation, the STATUS clean bits, and the closed request port and partition reset over bursts that the partition still owes under isolation (Design review, R35 to R38 and R42), each with a testbench case that fails without it.
+The RTL is frozen at commit 9896b8c. The changes before it are those that the clock-tree runs called for (run P3) and the qualified write-gate enable that the four-state RTL run called for. A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The changes since the freeze are the request port's stall prediction in the ECC channel, the partition's controller lanes and read-data steering under isolation, the STATUS clean bits, the closed request port and partition reset over bursts that the partition still owes under isolation, and the request port closed with ``ECC_EN`` cleared under isolation while the partition still holds work from before isolation, judged on the channel's idle flag, which now shows the same cycle (Design review, R35 to R38 and R42), each with a testbench case that fails without it.

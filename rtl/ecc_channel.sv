@@ -945,15 +945,21 @@ module ecc_channel #(
     assign idle_d = ~s1_valid & ~s2_valid & ~cache_busy & queue_empty & track_empty & merge_empty
         & ~buffer_valid_q & ~r1_valid & response_empty;
 
+    logic running_q;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            idle <= 1'b0;
+            running_q <= 1'b0;
             clean <= 1'b0;
         end else begin
-            idle <= idle_d;
+            running_q <= 1'b1;
             clean <= idle_d & ~dirty_any;
         end
     end
+
+    // Show idle in the same cycle, because the shell judges the channel's work in the last cycle
+    // before isolation closes the clamps
+    assign idle = running_q & idle_d;
 
     assign bist_fail = {merge_fail[1], merge_fail[0], cache_fail[2], cache_fail[1], cache_fail[0]};
 

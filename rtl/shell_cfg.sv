@@ -185,20 +185,41 @@ module shell_cfg (
     // Close the ports with ECC on while the partition is in reset
     assign ecc_block_next = ~iso_q & ecc_en_d & (ecc_in_reset | ecc_reset_next);
 
-    // Keep the partition's lanes after ECC_EN is cleared under isolation until the partition is idle,
-    // because the bursts it queued under isolation leave only once isolation drops
+    // Mark a partition that holds work with ECC on as the clamps close, or that is sent a flush under
+    // isolation with ECC on, because the bursts it queues leave only once isolation drops. The mark
+    // keeps the partition's lanes after isolation drops until the partition is idle, and with ECC_EN
+    // cleared it closes the port, under isolation too, so that no bypass burst passes the partition's.
     logic [1:0] drain_q;
     logic [1:0] drain_d;
+    logic [1:0] work_q;
+    logic       iso_last_q;
+    logic       iso_first;
+
+    // Keep the last open cycle's view, since the clamps hide the partition from the first edge
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            iso_last_q <= 1'b1;
+            work_q     <= '0;
+        end else begin
+            iso_last_q <= iso_q;
+            work_q     <= {2{ecc_en_q}} & (~ctl_idle | {2{ctl_flush}});
+        end
+    end
+
+    assign iso_first = iso_q & ~iso_last_q;
 
     for (genvar channel = 0; channel < 2; channel++) begin : g_lanes
         assign drain_d[channel] = ~ecc_in_reset
-                                & ((iso_q & ecc_en_q) | (drain_q[channel] & (iso_q | ~ctl_idle[channel])));
+                                & ((iso_first & work_q[channel])
+                                 | (iso_q & ecc_en_q & ctl_flush)
+                                 | (drain_q[channel] & (iso_q | ~ctl_idle[channel])));
 
         assign ecc_lanes[channel] = ~iso_q & (ecc_en_q | owed_q[channel] | drain_q[channel]);
 
-        // Close the port while the partition's bursts would meet bypass bursts in the shell
+        // Close the port while the partition's bursts would meet bypass bursts in the shell or at the controller
         assign req_allow[channel] = ~ctrl_hold_d & ~ecc_block_next
-                                  & ~((owed_d[channel] | (drain_d[channel] & ~iso_next)) & (iso_next | ~ecc_en_d));
+                                  & ~(owed_d[channel] & (iso_next | ~ecc_en_d))
+                                  & ~(drain_d[channel] & ~ecc_en_d);
     end
 
     always_ff @(posedge clk) begin

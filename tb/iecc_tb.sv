@@ -68,6 +68,23 @@ module iecc_tb;
   localparam int OWED_SLOW_LATENCY = 60;
   localparam int OWED_BYPASS_REQUESTS = 12;
   localparam logic [28:0] OWED_BYPASS_SECTOR = 29'h400_0000;
+  localparam int QUEUED_PORT_CYCLES = 300;
+  localparam int QUEUED_CTRL_DELAY = 38;
+  localparam int QUEUED_OFFER_CYCLES = 20;
+  localparam int QUEUED_LIMIT = 400;
+  localparam logic [28:0] QUEUED_BYPASS_SECTOR = 29'hC00_0185;
+  localparam logic [25:0] QUIET_BASE = 26'h150_0030;
+  localparam int QUIET_GROUPS = 4;
+  localparam int QUIET_SETTLE = 8;
+  localparam int QUIET_LIMIT = 40;
+  localparam logic [28:0] QUIET_BYPASS_SECTOR = 29'h400_0100;
+  localparam logic [25:0] WALK_BASE = 26'h160_0020;
+  localparam int WALK_GROUPS = 4;
+  localparam int WALK_TARGET = 2;
+  localparam int WALK_CYCLES = 300;
+  localparam int WALK_OFFER_CYCLES = 24;
+  localparam int WALK_LIMIT = 20;
+  localparam int WALK_DRAIN_LIMIT = 400;
 
   typedef struct packed {
     logic [1:0] op;
@@ -82,6 +99,7 @@ module iecc_tb;
   logic rst_n;
   logic pwr_ecc_rst_n;
   logic pwr_iso_en;
+  logic pwr_iso_en_port;
   logic scan_en;
   logic [29:0] scan_in;
   logic [29:0] scan_out;
@@ -206,7 +224,7 @@ module iecc_tb;
     .mc1_rd_ready   (mc1_rd_ready),
     .mc1_rd_data    (mc1_rd_data),
     .mc1_rd_tag     (mc1_rd_tag),
-    .pwr_iso_en     (pwr_iso_en),
+    .pwr_iso_en     (pwr_iso_en_port),
     .pwr_ecc_rst_n  (pwr_ecc_rst_n),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
@@ -305,7 +323,7 @@ module iecc_tb;
     .block_reset_history (block_reset_history),
     .ecc_reset_history   (ecc_reset_history),
     .now                 (now),
-    .pwr_iso_en          (pwr_iso_en),
+    .pwr_iso_en          (pwr_iso_en_port),
     .fab0_req_valid      (fab0_req_valid),
     .fab0_req_ready      (fab0_req_ready),
     .fab0_req_op         (fab0_req_op),
@@ -376,6 +394,7 @@ module iecc_tb;
     rst_n = 1'b0;
     pwr_ecc_rst_n = 1'b0;
     pwr_iso_en = 1'b1;
+    pwr_iso_en_port = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
     now = '0;
@@ -415,6 +434,10 @@ module iecc_tb;
       #(period_ns / 2.0);
     end
   end
+
+  // Apply the tests' isolation enable at the falling edge from a module process. Verilator does not update the design's
+  // combinational logic on a change made inside the test's class tasks, so the design would see pwr_iso_en a cycle late.
+  always @(negedge clk) pwr_iso_en_port <= pwr_iso_en;
 
   // The logic acts on a reset from the second edge after the first edge that samples it.
   always @(posedge clk) begin
@@ -3652,11 +3675,11 @@ module iecc_tb;
       end
     endfunction
 
-    // Read sectors back on channel 0 and wait for every response
-    task read_back(string name, logic [28:0] sectors[$]);
+    // Read sectors back on one channel and wait for every response
+    task read_back(string name, logic [28:0] sectors[$], int ch = 0);
       int tickets[$];
-      foreach (sectors[i]) tickets.push_back(push(0, read_of(sectors[i])));
-      wait_answered(0, tickets, sectors, 1000, {"reading back case ", name});
+      foreach (sectors[i]) tickets.push_back(push(ch, read_of(sectors[i])));
+      wait_answered(ch, tickets, sectors, 1000, {"reading back case ", name});
       $display("[%0d] case %s: %0d sectors read back", now, name, sectors.size());
     endtask
 
@@ -3886,10 +3909,490 @@ module iecc_tb;
       flush_and_check();
     endtask
 
+    // Full writes answered on channel 1 while their data bursts wait in the ECC domain, isolation over them, then
+    // CTRL.ECC_EN cleared through channel 0 and a bypass write offered at the ECC-off place of one of the waiting writes
+    task bypass_behind_queued_bursts();
+      string name;
+      logic [2:0] slots[6] = '{3'd2, 3'd5, 3'd5, 3'd4, 3'd2, 3'd6};
+      stimulus_t stimulus;
+      on_place_t place;
+      off_place_t target;
+      logic [255:0] target_data;
+      logic [255:0] stored;
+      logic [63:0] held;
+      logic [63:0] dropped;
+      logic [63:0] cycle;
+      logic [63:0] last_queued;
+      logic [28:0] sectors[$];
+      int tickets[$];
+      int commands;
+      int left;
+      int position;
+      int ctrl_ticket;
+      int bypass_ticket;
+      logic taken_early;
+      name = "bypass_behind_queued_bursts";
+      owed_start(name, "data bursts queued in the ECC domain of channel 1 under isolation, CTRL.ECC_EN cleared through channel 0, a bypass write to the place of one of them");
+
+      // Make the lines resident
+      for (int i = 0; i < HELD_WRITES; i++) begin
+        resident_sectors.push_back({HELD_BASE + 26'(i), 3'd1});
+        write(1, resident_sectors[i], random_data());
+      end
+      wait_written(1, resident_sectors);
+      wait_quiet({"in case ", name});
+
+      // Hold the command port while six writes are answered at dispatch
+      held = now;
+      owed_since = now;
+      commands = dram1.commands;
+      set_controller(1, 0, 100, 100, 10, 10);
+      foreach (slots[i]) begin
+        stimulus = write_of({HELD_BASE + 26'(i), slots[i]});
+        owed_sectors.push_back({HELD_BASE + 26'(i), slots[i]});
+        owed_data.push_back(stimulus.data);
+        owed_tickets.push_back(push(1, stimulus));
+      end
+      wait_answered(1, owed_tickets, owed_sectors, 100, {"with the command port held in case ", name});
+
+      // Raise isolation in the cycle after the last response
+      pwr_iso_en = 1'b1;
+      $display("[%0d] case %s: six writes answered %0d cycles into the hold, pwr_iso_en raised", now, name, now - held);
+      if (dram1.commands != commands) begin
+        fail($sformatf("case %s: the controller took %0d commands of channel 1 with its command port held", name, dram1.commands - commands));
+      end
+
+      // Open the command port under isolation, so that the shell's registers drain
+      while (now - held < 64'(QUEUED_PORT_CYCLES)) tick();
+      set_controller(1, 100, 100, 100, 10, 10);
+      while (now - held < 64'(QUEUED_PORT_CYCLES + QUEUED_CTRL_DELAY)) tick();
+      left = 0;
+      foreach (owed_sectors[i]) begin
+        place = on_place(owed_sectors[i]);
+        if (logged(1, 1'b1, place.row, place.data_col)) left++;
+      end
+      target = off_place(QUEUED_BYPASS_SECTOR);
+      place = on_place(owed_sectors[2]);
+      $display("[%0d] case %s: command port open under isolation, %0d of the six data writes taken, %0d beats owed", now, name, left,
+               dram1.owed);
+      if (logged(1, 1'b1, place.row, place.data_col) || place.row != target.row || place.data_col != target.col) begin
+        fail($sformatf("case %s: the data write of row 0x%06h column %0d does not wait in the ECC domain, so the case did not arise", name,
+                       target.row, target.col));
+      end
+
+      // Clear ECC_EN through channel 0, then offer the bypass write on channel 1
+      ctrl_ticket = push(0, request(OP_CFG_WRITE, register_addr(REG_CTRL), '0, '0));
+      for (int waited = 0; waited < 100 && !taken(0, ctrl_ticket); waited++) tick();
+      stimulus = write_of(QUEUED_BYPASS_SECTOR);
+      target_data = stimulus.data;
+      bypass_ticket = push(1, stimulus);
+      for (int waited = 0; waited < 100 && !answered(0, ctrl_ticket); waited++) tick();
+      if (!answered(0, ctrl_ticket)) fail($sformatf("case %s: the CTRL write on channel 0 has no response under isolation", name));
+      $display("[%0d] case %s: CTRL.ECC_EN cleared through channel 0 under isolation, bypass write of row 0x%06h column %0d offered on channel 1",
+               now, name, target.row, target.col);
+
+      // Hold isolation with the bypass write at the port, and wait for its response if the port took it
+      taken_early = 1'b0;
+      for (int waited = 0; waited < QUEUED_LIMIT && (waited < QUEUED_OFFER_CYCLES || sb.outstanding(1) != 0); waited++) begin
+        tick();
+        if (taken(1, bypass_ticket) && !taken_early) begin
+          fail($sformatf("case %s: channel 1 accepted the bypass write at cycle %0d under isolation while its ECC domain held queued bursts",
+                         name, accept_cycle(1, bypass_ticket)));
+          taken_early = 1'b1;
+        end
+      end
+
+      // Drop isolation with no request outstanding and let the queued bursts leave
+      pwr_iso_en = 1'b0;
+      dropped = now;
+      $display("[%0d] case %s: pwr_iso_en dropped", now, name);
+      tickets.push_back(bypass_ticket);
+      sectors.push_back(QUEUED_BYPASS_SECTOR);
+      wait_answered(1, tickets, sectors, QUEUED_LIMIT, {"after isolation dropped in case ", name});
+      wait_quiet({"in case ", name});
+
+      // Every queued write must reach the controller with its own data before the port takes the bypass write
+      last_queued = '0;
+      foreach (owed_sectors[i]) begin
+        place = on_place(owed_sectors[i]);
+        cycle = logged_at(1, 1'b1, place.row, place.data_col, owed_since);
+        if (cycle > last_queued) last_queued = cycle;
+        position = dram1.logged_write(place.row, place.data_col, owed_since);
+        if (position < 0) begin
+          fail($sformatf("case %s: the write of sector 0x%07h never reached row 0x%06h column %0d", name, owed_sectors[i], place.row,
+                         place.data_col));
+        end else if (dram1.written_mask(position) != FULL_MASK || dram1.written_data(position) != owed_data[i]) begin
+          fail($sformatf("case %s: the write of sector 0x%07h reached row 0x%06h column %0d with mask 0x%08h and low word 0x%016h, not its own 0x%016h",
+                         name, owed_sectors[i], place.row, place.data_col, dram1.written_mask(position),
+                         dram1.written_data(position)[63:0], owed_data[i][63:0]));
+        end
+      end
+      if (taken(1, bypass_ticket) && !taken_early) begin
+        if (accept_cycle(1, bypass_ticket) < last_queued || accept_cycle(1, bypass_ticket) <= dropped + 64'd1) begin
+          fail($sformatf("case %s: channel 1 accepted the bypass write at cycle %0d, before the queued writes had reached the controller (cycle %0d) after isolation dropped (cycle %0d)",
+                         name, accept_cycle(1, bypass_ticket), last_queued, dropped));
+        end
+        $display("[%0d] case %s: last queued write at the controller at cycle %0d, bypass write accepted at cycle %0d", now, name, last_queued,
+                 accept_cycle(1, bypass_ticket));
+      end
+
+      // The place must keep the bypass write's data
+      stored = dram_peek(1, target.row, target.col);
+      if (stored != target_data) begin
+        fail($sformatf("case %s: row 0x%06h column %0d holds low word 0x%016h once every burst has left, not the bypass write's 0x%016h", name,
+                       target.row, target.col, stored[63:0], target_data[63:0]));
+      end
+      read_back(name, sectors, 1);
+
+      // Read the other written sectors back with ECC on
+      enable_ecc(1'b1);
+      sectors = resident_sectors;
+      foreach (owed_sectors[i]) begin
+        if (i != 2) sectors.push_back(owed_sectors[i]);
+      end
+      read_back(name, sectors, 1);
+      flush_and_check();
+    endtask
+
+    // Offer a bypass write and read of two sectors on both channels, behind an optional request of one channel,
+    // and fail each request not answered within the bound
+    task quiet_bypass(string name, string where, int first_channel, int first_ticket);
+      int tickets0[$];
+      int tickets1[$];
+      logic [28:0] sectors0[$];
+      logic [28:0] sectors1[$];
+      logic [63:0] offered;
+      logic [63:0] last;
+      logic [28:0] sector;
+      int count;
+      offered = now;
+      if (first_ticket > 0) begin
+        if (first_channel == 0) tickets0.push_back(first_ticket);
+        else tickets1.push_back(first_ticket);
+        if (first_channel == 0) sectors0.push_back('0);
+        else sectors1.push_back('0);
+      end
+      for (int i = 0; i < 2; i++) begin
+        sector = QUIET_BYPASS_SECTOR + 29'(i);
+        tickets0.push_back(push(0, write_of(sector)));
+        tickets0.push_back(push(0, read_of(sector)));
+        tickets1.push_back(push(1, write_of(sector)));
+        tickets1.push_back(push(1, read_of(sector)));
+        repeat (2) sectors0.push_back(sector);
+        repeat (2) sectors1.push_back(sector);
+      end
+      wait_answered(0, tickets0, sectors0, QUIET_LIMIT, {where, " in case ", name});
+      wait_answered(1, tickets1, sectors1, QUIET_LIMIT, {where, " in case ", name});
+      foreach (tickets0[i]) begin
+        if (answered(0, tickets0[i]) && response_cycle(0, tickets0[i]) > offered + 64'(QUIET_LIMIT)) begin
+          fail($sformatf("case %s: channel 0: request for sector 0x%07h answered %0d cycles after it was offered %s, more than %0d", name,
+                         sectors0[i], response_cycle(0, tickets0[i]) - offered, where, QUIET_LIMIT));
+        end
+      end
+      foreach (tickets1[i]) begin
+        if (answered(1, tickets1[i]) && response_cycle(1, tickets1[i]) > offered + 64'(QUIET_LIMIT)) begin
+          fail($sformatf("case %s: channel 1: request for sector 0x%07h answered %0d cycles after it was offered %s, more than %0d", name,
+                         sectors1[i], response_cycle(1, tickets1[i]) - offered, where, QUIET_LIMIT));
+        end
+      end
+      last = '0;
+      count = 0;
+      foreach (tickets0[i]) begin
+        if (answered(0, tickets0[i])) count++;
+        if (answered(0, tickets0[i]) && response_cycle(0, tickets0[i]) > last) last = response_cycle(0, tickets0[i]);
+      end
+      foreach (tickets1[i]) begin
+        if (answered(1, tickets1[i])) count++;
+        if (answered(1, tickets1[i]) && response_cycle(1, tickets1[i]) > last) last = response_cycle(1, tickets1[i]);
+      end
+      $display("[%0d] case %s: %0d of %0d requests answered %s, the last %0d cycles after they were offered", now, name, count,
+               tickets0.size() + tickets1.size(), where, last - offered);
+    endtask
+
+    // With both channels quiet and no burst queued, raise isolation, clear CTRL.ECC_EN under it, and check that bypass requests
+    // still pass on both channels. Isolation rises some cycles after the last response, or in the cycle after it. A full write
+    // is answered ahead of its beat, so that the domain's registered idle flag still shows it busy as isolation rises.
+    task bypass_after_quiet_isolation();
+      string name;
+      string when;
+      logic [28:0] sectors[$];
+      int tickets[$];
+      on_place_t place;
+      logic [63:0] last_answer;
+      int ctrl_ticket;
+      int timing;
+      int ctrl_channel;
+      name = "bypass_after_quiet_isolation";
+      for (int round = 0; round < 6; round++) begin
+        timing = round / 2;
+        ctrl_channel = round % 2;
+        case (timing)
+          0: when = "some cycles after the last response";
+          1: when = "in the cycle after the last response, a read's";
+          default: when = "in the cycle after the last response, a full write's";
+        endcase
+        owed_start(name, $sformatf("round %0d, isolation raised %s, CTRL.ECC_EN cleared through channel %0d under it", round, when,
+                                   ctrl_channel));
+
+        // Write the sectors, then read them, so that no burst is queued once the reads are answered
+        sectors.delete();
+        for (int g = 0; g < QUIET_GROUPS; g++) sectors.push_back({QUIET_BASE + 26'(g), 3'(g)});
+        for (int ch = 0; ch < 2; ch++) begin
+          foreach (sectors[i]) write(ch, sectors[i], random_data());
+        end
+        wait_quiet({"in case ", name});
+        tickets.delete();
+        foreach (sectors[i]) begin
+          tickets.push_back(push(0, read_of(sectors[i])));
+          tickets.push_back(push(1, read_of(sectors[i])));
+        end
+
+        // End with a full write on each channel to a resident line
+        if (timing == 2) begin
+          wait_quiet({"in case ", name});
+          owed_since = now;
+          tickets.delete();
+          tickets.push_back(push(0, write_of(sectors[QUIET_GROUPS - 1])));
+          tickets.push_back(push(1, write_of(sectors[QUIET_GROUPS - 1])));
+        end
+
+        // Raise isolation once no request is outstanding
+        if (timing == 0) begin
+          wait_quiet({"in case ", name});
+          tick(QUIET_SETTLE);
+        end else begin
+          for (int waited = 0; waited < 200 && (fabric_busy(0) || fabric_busy(1)); waited++) tick();
+          last_answer = '0;
+          foreach (tickets[i]) begin
+            if (response_cycle(i % 2, tickets[i]) > last_answer) last_answer = response_cycle(i % 2, tickets[i]);
+          end
+          if (last_answer != now) begin
+            fail($sformatf("case %s: the last request was answered at cycle %0d, not in the cycle before pwr_iso_en rises (cycle %0d), so the case did not arise",
+                           name, last_answer, now));
+          end
+        end
+        pwr_iso_en = 1'b1;
+        $display("[%0d] case %s: pwr_iso_en raised", now, name);
+
+        // The write bursts must have reached the controller, with their beats, by the edge that first samples isolation
+        if (timing == 2) begin
+          tick();
+          place = on_place(sectors[QUIET_GROUPS - 1]);
+          for (int ch = 0; ch < 2; ch++) begin
+            if (logged_at(ch, 1'b1, place.row, place.data_col, owed_since) == '0 || !dram_idle(ch)) begin
+              fail($sformatf("case %s: channel %0d: the last write's command or beat had not reached the controller when isolation took effect, so the case did not arise",
+                             name, ch));
+            end
+          end
+        end
+
+        // Clear ECC_EN under isolation, then offer bypass requests on both channels
+        ctrl_ticket = push(ctrl_channel, request(OP_CFG_WRITE, register_addr(REG_CTRL), '0, '0));
+        for (int waited = 0; waited < 100 && !taken(ctrl_channel, ctrl_ticket); waited++) tick();
+        quiet_bypass(name, "under isolation", ctrl_channel, ctrl_ticket);
+
+        // Drop isolation with no request outstanding; the ports must still take bypass requests
+        for (int waited = 0; waited < QUEUED_LIMIT && (sb.outstanding(0) != 0 || sb.outstanding(1) != 0); waited++) tick();
+        pwr_iso_en = 1'b0;
+        $display("[%0d] case %s: pwr_iso_en dropped", now, name);
+        tick(2);
+        quiet_bypass(name, "after isolation dropped", 0, 0);
+      end
+    endtask
+
+    // Dirty parity lines on channel 0, CMD.FLUSH through channel 1 under isolation or in the cycles before it, then
+    // CTRL.ECC_EN cleared through channel 1 and a bypass write offered on channel 0 at the parity place of one dirty line
+    task flush_under_isolation_bypass();
+      string name;
+      string when;
+      string outcome;
+      stimulus_t stimulus;
+      on_place_t place;
+      off_place_t target;
+      logic [28:0] target_sector;
+      logic [255:0] target_data;
+      logic [255:0] stored;
+      logic [31:0] status;
+      logic [28:0] sectors[$];
+      int tickets[$];
+      logic [63:0] dirtied;
+      logic [63:0] sampled;
+      logic [63:0] dropped;
+      logic [63:0] offered;
+      logic [63:0] accepted;
+      logic [63:0] cycle;
+      logic [63:0] last_writeback;
+      int lead;
+      int cmd_ticket;
+      int ctrl_ticket;
+      int bypass_ticket;
+      int early_writebacks;
+      int late_writebacks;
+      int polls;
+      int position;
+      logic taken_early;
+      name = "flush_under_isolation_bypass";
+
+      // Take the ECC-off place of one line's parity sector
+      place = on_place({WALK_BASE + 26'(WALK_TARGET), 3'd0});
+      target_sector = {place.row[22:0], place.parity_col};
+      target = off_place(target_sector);
+
+      // Round 0 flushes under isolation, rounds 1 to 4 take the CMD write 0 to 3 cycles before the edge that first
+      // samples pwr_iso_en high, and round 5 lets the walk end before isolation
+      for (int round = 0; round < 6; round++) begin
+        lead = round - 1;
+        if (round == 0) when = "4 cycles after the edge that first samples pwr_iso_en high";
+        else if (round == 5) when = "and its walk over before pwr_iso_en rises";
+        else when = $sformatf("%0d cycles before the edge that first samples pwr_iso_en high", lead);
+        owed_start(name, $sformatf("round %0d, CMD.FLUSH taken on channel 1 %s", round, when));
+
+        // Make the lines resident, then dirty them again with full writes
+        sectors.delete();
+        for (int g = 0; g < WALK_GROUPS; g++) begin
+          sectors.push_back({WALK_BASE + 26'(g), 3'd1});
+          write(0, sectors[g], random_data());
+        end
+        wait_written(0, sectors);
+        for (int g = 0; g < WALK_GROUPS; g++) write(0, {WALK_BASE + 26'(g), 3'(g + 2)}, random_data());
+        wait_quiet({"in case ", name});
+        dirtied = now;
+
+        // Line up the CMD write with the edge that first samples pwr_iso_en high
+        if (round == 0) begin
+          pwr_iso_en = 1'b1;
+          sampled = now + 1;
+          tick(4);
+          cmd_ticket = push(1, request(OP_CFG_WRITE, register_addr(REG_CMD), 256'(1), '0));
+        end else if (round == 5) begin
+          cmd_ticket = push(1, request(OP_CFG_WRITE, register_addr(REG_CMD), 256'(1), '0));
+          for (int waited = 0; waited < WALK_CYCLES && !answered(1, cmd_ticket); waited++) tick();
+          while (now < accept_cycle(1, cmd_ticket) + 64'(WALK_CYCLES)) tick();
+          wait_quiet({"after the flush in case ", name});
+          polls = 0;
+          do begin
+            cfg_read(1, REG_STATUS, status);
+            polls++;
+          end while (status[3:2] != 2'b11 && polls < 50);
+          if (status[3:2] != 2'b11) fail($sformatf("case %s: STATUS 0x%08h does not show both channels clean after the flush", name, status));
+          pwr_iso_en = 1'b1;
+          sampled = now + 1;
+        end else begin
+          cmd_ticket = push(1, request(OP_CFG_WRITE, register_addr(REG_CMD), 256'(1), '0));
+          if (lead > 0) tick(lead);
+          pwr_iso_en = 1'b1;
+          sampled = now + 1;
+        end
+        for (int waited = 0; waited < 20 && !taken(1, cmd_ticket); waited++) tick();
+        if (!taken(1, cmd_ticket)
+            || (round == 0 && accept_cycle(1, cmd_ticket) != sampled + 64'd4)
+            || (round >= 1 && round <= 4 && accept_cycle(1, cmd_ticket) != sampled - 64'(lead))) begin
+          fail($sformatf("case %s: channel 1 took the CMD write at cycle %0d, pwr_iso_en first sampled high at cycle %0d, so the round did not arise",
+                         name, accept_cycle(1, cmd_ticket), sampled));
+        end
+        $display("[%0d] case %s: CMD.FLUSH taken at cycle %0d, pwr_iso_en first sampled high at cycle %0d", now, name,
+                 accept_cycle(1, cmd_ticket), sampled);
+
+        // Let the walk end under isolation, so that the write-backs are queued before ECC_EN is cleared
+        if (round != 5) begin
+          while (now < accept_cycle(1, cmd_ticket) + 64'(WALK_CYCLES)) tick();
+        end else begin
+          tick(4);
+        end
+
+        // Clear ECC_EN through channel 1, then offer the bypass write on channel 0
+        ctrl_ticket = push(1, request(OP_CFG_WRITE, register_addr(REG_CTRL), '0, '0));
+        for (int waited = 0; waited < 100 && !taken(1, ctrl_ticket); waited++) tick();
+        stimulus = write_of(target_sector);
+        target_data = stimulus.data;
+        offered = now;
+        bypass_ticket = push(0, stimulus);
+        for (int waited = 0; waited < 100 && !answered(1, ctrl_ticket); waited++) tick();
+        if (!answered(1, ctrl_ticket)) fail($sformatf("case %s: the CTRL write on channel 1 has no response under isolation", name));
+
+        // Hold isolation with the bypass write offered, and wait for its response if the port took it
+        for (int waited = 0; waited < WALK_DRAIN_LIMIT && (now < offered + 64'(WALK_OFFER_CYCLES) || sb.outstanding(0) != 0); waited++) tick();
+        taken_early = taken(0, bypass_ticket);
+
+        // Drop isolation with no request outstanding and let the queued bursts leave
+        pwr_iso_en = 1'b0;
+        dropped = now;
+        tickets.delete();
+        tickets.push_back(bypass_ticket);
+        sectors.delete();
+        sectors.push_back(target_sector);
+        wait_answered(0, tickets, sectors, WALK_DRAIN_LIMIT, {"after isolation dropped in case ", name});
+        tickets.delete();
+        tickets.push_back(cmd_ticket);
+        tickets.push_back(ctrl_ticket);
+        sectors.push_back('0);
+        wait_answered(1, tickets, sectors, WALK_DRAIN_LIMIT, {"after isolation dropped in case ", name});
+        wait_quiet({"in case ", name});
+        accepted = accept_cycle(0, bypass_ticket);
+
+        // Every dirty line must be written back, and ahead of the bypass write
+        early_writebacks = 0;
+        late_writebacks = 0;
+        last_writeback = '0;
+        for (int g = 0; g < WALK_GROUPS; g++) begin
+          place = on_place({WALK_BASE + 26'(g), 3'd0});
+
+          // Find the line's write-back in the write log, passing over the bypass write
+          position = dram0.logged_write(place.row, place.parity_col, dirtied);
+          while (position >= 0 && dram0.written_data(position) == target_data) begin
+            position = dram0.logged_write(place.row, place.parity_col, dram0.written_cycle(position));
+          end
+          if (position < 0) begin
+            fail($sformatf("case %s: the dirty line of group 0x%07h was never written back to row 0x%06h column %0d", name,
+                           WALK_BASE + 26'(g), place.row, place.parity_col));
+          end else if (dram0.written_cycle(position) > dropped) begin
+            late_writebacks++;
+          end else begin
+            early_writebacks++;
+          end
+
+          // The first write command at the place must come ahead of the bypass write
+          cycle = logged_at(0, 1'b1, place.row, place.parity_col, dirtied);
+          if (cycle > last_writeback) last_writeback = cycle;
+          if (taken(0, bypass_ticket) && cycle >= accepted) begin
+            fail($sformatf("case %s: the first write to row 0x%06h column %0d (group 0x%07h) reached the controller at cycle %0d, not before channel 0 accepted the bypass write at cycle %0d",
+                           name, place.row, place.parity_col, WALK_BASE + 26'(g), cycle, accepted));
+          end
+        end
+
+        // The flush of rounds 0 to 4 leaves its write-backs queued under isolation, which closes the port, and the walk of
+        // round 5 ends before isolation, which leaves the port open
+        if (round != 5 && taken_early) begin
+          fail($sformatf("case %s: channel 0 accepted the bypass write at cycle %0d under isolation, with the flush's write-backs queued in the ECC domain",
+                         name, accepted));
+        end
+        if (round == 5 && early_writebacks != WALK_GROUPS) begin
+          fail($sformatf("case %s: only %0d write-backs reached the controller before isolation, so the round did not arise", name, early_writebacks));
+        end
+        if (round == 5 && (!taken_early || accepted > offered + 64'(WALK_LIMIT))) begin
+          fail($sformatf("case %s: with no write-back waiting, channel 0 took the bypass write %0d cycles after it was offered under isolation, more than %0d",
+                         name, taken(0, bypass_ticket) ? accepted - offered : now - offered, WALK_LIMIT));
+        end
+
+        // The place must keep the bypass write's data
+        stored = dram_peek(0, target.row, target.col);
+        if (stored != target_data) begin
+          fail($sformatf("case %s: row 0x%06h column %0d holds low word 0x%016h once every burst has left, not the bypass write's 0x%016h", name,
+                         target.row, target.col, stored[63:0], target_data[63:0]));
+        end
+        outcome = taken_early ? $sformatf("under isolation, %0d cycles after it was offered", accepted - offered)
+                              : $sformatf("%0d cycles after isolation dropped", accepted - dropped);
+        $display("[%0d] case %s: round %0d, CMD answered at cycle %0d, isolation dropped at cycle %0d, %0d write-backs before it and %0d after, the last at cycle %0d, bypass write of row 0x%06h column %0d accepted at cycle %0d, %s",
+                 now, name, round, response_cycle(1, cmd_ticket), dropped + 64'd1, early_writebacks, late_writebacks, last_writeback,
+                 target.row, target.col, accepted, outcome);
+      end
+    endtask
+
     // Run the cases of isolation over owed bursts, or the one that only names
     task isolation_cases(string only);
       if (!(only inside {"", "beats_under_isolation", "bypass_after_beats", "commands_under_isolation", "bypass_after_commands",
-                         "reset_after_beats", "reset_after_commands"})) begin
+                         "reset_after_beats", "reset_after_commands", "bypass_behind_queued_bursts", "bypass_after_quiet_isolation",
+                         "flush_under_isolation_bypass"})) begin
         fail($sformatf("unknown case %s", only));
       end
       if (only == "" || only == "beats_under_isolation") beats_under_isolation(1'b0);
@@ -3904,6 +4407,9 @@ module iecc_tb;
         reset_under_isolation(1'b1, 3, OWED_LATENCY, 1'b1);
         reset_under_isolation(1'b1, 4, OWED_SLOW_LATENCY, 1'b0);
       end
+      if (only == "" || only == "bypass_behind_queued_bursts") bypass_behind_queued_bursts();
+      if (only == "" || only == "bypass_after_quiet_isolation") bypass_after_quiet_isolation();
+      if (only == "" || only == "flush_under_isolation_bypass") flush_under_isolation_bypass();
     endtask
 
     task test_isolation();
