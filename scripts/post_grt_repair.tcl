@@ -21,8 +21,18 @@ estimate_parasitics -global_routing
 set post_grt_before [sta::max_slew_violation_count]
 repair_design_helper
 set post_grt_between [sta::max_slew_violation_count]
+
+# Judge the long nets against a tighter limit where the level sets one, because extraction after
+# detailed routing can find more slew than the global routes' estimate (run T9)
+if {[info exists ::env(POST_GRT_SLEW_TARGET)]} {
+    set_max_transition $::env(POST_GRT_SLEW_TARGET) [current_design]
+    puts "post_grt_repair: long nets judged against $::env(POST_GRT_SLEW_TARGET) ps, [sta::max_slew_violation_count] misses"
+}
 lassign [slew_nets_repair post_grt [lindex [get_lib_cells */$::env(POST_GRT_BUFFER_CELL)] 0] \
              $::env(POST_GRT_BUFFER_FRACTION)] post_grt_resized post_grt_buffers
+if {[info exists ::env(POST_GRT_SLEW_TARGET)]} {
+    set_max_transition $::env(POST_GRT_SLEW_LIMIT) [current_design]
+}
 detailed_placement
 check_placement -verbose
 # On T6 the incremental global route left local overflow around the resized drivers, which it

@@ -44,6 +44,13 @@ export PLACE_DENSITY = 0.60
 # and free branches of the tree.
 export MAX_REPAIR_BUFFER_PERCENT = 40
 
+# global route
+# The top's last slew miss (run T9) was a two-pin net of 172 um that the global routes' estimate
+# put under the limit and extraction put at 336 ps against 320 ps, so the long nets of the top are
+# repaired to 288 ps, 10% inside the limit, and the limit is then set back.
+export POST_GRT_SLEW_TARGET = 288
+export POST_GRT_SLEW_LIMIT = 320
+
 # finishing
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/scripts/final_report_rc.tcl
 
