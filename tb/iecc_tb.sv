@@ -85,6 +85,12 @@ module iecc_tb;
   localparam int WALK_OFFER_CYCLES = 24;
   localparam int WALK_LIMIT = 20;
   localparam int WALK_DRAIN_LIMIT = 400;
+  localparam int TRANSFER_FIRST_OFFSET = -1;
+  localparam int TRANSFER_LAST_OFFSET = 5;
+  localparam int TRANSFER_SETTLE = 20;
+  localparam int TRANSFER_OPEN_DELAY = 20;
+  localparam int TRANSFER_ISOLATION_CYCLES = 60;
+  localparam int TRANSFER_LIMIT = 400;
 
   typedef struct packed {
     logic [1:0] op;
@@ -4388,11 +4394,178 @@ module iecc_tb;
       end
     endtask
 
+    // Raise isolation offset edges after a held controller port of channel 0 opens, while the ECC domain passes the
+    // write commands (or beats) of six answered writes into the shell, and return how many it had passed by that edge
+    task transfer_round(logic beats, int offset, output int passed_commands, output int passed_beats);
+      string name;
+      string burst;
+      string port;
+      logic [2:0] slots[6] = '{3'd2, 3'd3, 3'd5, 3'd6, 3'd2, 3'd4};
+      logic [28:0] sectors[$];
+      off_place_t place;
+      on_place_t owed_place;
+      logic [63:0] opened;
+      logic [63:0] sampled;
+      logic [63:0] dropped;
+      logic [63:0] cycle;
+      logic [63:0] earliest;
+      int commands_before;
+      int beats_before;
+      int sampled_beats;
+      int bypass_writes;
+      int held_commands;
+      int held_beats;
+      int taken_count;
+      int position;
+      logic owed;
+      name = "isolation_at_transfer";
+      burst = beats ? "beats" : "commands";
+      port = beats ? "write data" : "command";
+      owed_start(name, $sformatf("write %s of the ECC domain, pwr_iso_en first sampled high %0d edges after the %s port opens", burst,
+                                 offset, port));
+
+      // Make the lines resident
+      for (int i = 0; i < HELD_WRITES; i++) begin
+        resident_sectors.push_back({HELD_BASE + 26'(i), 3'd1});
+        write(0, resident_sectors[i], random_data());
+      end
+      wait_written(0, resident_sectors);
+      wait_quiet({"in case ", name});
+
+      // Hold the ports while six writes are answered
+      owed_since = now;
+      commands_before = dram0.write_commands;
+      beats_before = dram0.beats;
+      set_controller(0, beats ? 100 : 0, 0, 100, 10, 10);
+      foreach (slots[i]) owed_write({HELD_BASE + 26'(i), slots[i]});
+      wait_answered(0, owed_tickets, owed_sectors, 100, {"with the controller ports held in case ", name});
+      tick(TRANSFER_SETTLE);
+      if (dram0.write_commands - commands_before != (beats ? HELD_WRITES : 0) || dram0.beats != beats_before) begin
+        fail($sformatf("case %s: %0d write commands and %0d beats taken before the port opens, so the case did not arise", name,
+                       dram0.write_commands - commands_before, dram0.beats - beats_before));
+      end
+
+      // Open the held port, and raise isolation so that the edge that first samples it comes offset edges later
+      if (offset < 0) begin
+        pwr_iso_en = 1'b1;
+        tick(-offset);
+      end
+      set_controller(0, 100, beats ? 100 : 0, 100, 10, 10);
+      opened = now + 1;
+      if (offset > 0) tick(offset);
+      pwr_iso_en = 1'b1;
+      sampled = opened + 64'(offset);
+      while (now < sampled) tick();
+      sampled_beats = dram0.beats;
+
+      // Offer bypass requests from the first cycle of isolation, then open every port under it
+      present_bypass(2, OWED_BYPASS_SECTOR);
+      tick(TRANSFER_OPEN_DELAY);
+      set_controller(0, 100, 100, 100, 10, 10);
+
+      // Wait until no request is outstanding and the port has taken all or none of the offered requests
+      for (int waited = 0; waited < TRANSFER_LIMIT; waited++) begin
+        taken_count = taken(0, status_ticket) ? 1 : 0;
+        foreach (waiting_tickets[i]) begin
+          if (taken(0, waiting_tickets[i])) taken_count++;
+        end
+        if (now >= sampled + 64'(TRANSFER_ISOLATION_CYCLES) && sb.outstanding(0) == 0
+            && (taken_count == 0 || taken_count == waiting_tickets.size() + 1)) begin
+          break;
+        end
+        tick();
+      end
+
+      // Count what the domain had passed into the shell by the edge that first sampled isolation, since the shell's
+      // registers drain under isolation, and what of it reached the controller after that edge
+      passed_commands = 0;
+      held_commands = 0;
+      foreach (owed_sectors[i]) begin
+        owed_place = on_place(owed_sectors[i]);
+        cycle = logged_at(0, 1'b1, owed_place.row, owed_place.data_col, owed_since);
+        if (cycle != '0) passed_commands++;
+        if (cycle > sampled) held_commands++;
+      end
+      place = off_place(waiting_writes[0]);
+      bypass_writes = logged(0, 1'b1, place.row, place.col) ? 1 : 0;
+      passed_beats = dram0.beats - beats_before - bypass_writes;
+      held_beats = dram0.beats - sampled_beats - bypass_writes;
+      owed = passed_commands > passed_beats;
+      pwr_iso_en = 1'b0;
+      dropped = now;
+      $display("[%0d] case %s: port open at cycle %0d, isolation from cycle %0d with %0d commands and %0d beats passed into the shell, %0d and %0d of them taken under isolation, pwr_iso_en dropped",
+               now, name, opened, sampled, passed_commands, passed_beats, held_commands, held_beats);
+
+      // Check that no more than the shell's two entries of each register reach the controller under isolation
+      if (held_commands > 2 || held_beats > 2) begin
+        fail($sformatf("case %s: %0d write commands and %0d beats of the ECC domain reached the controller under isolation, more than the shell's registers hold",
+                       name, held_commands, held_beats));
+      end
+
+      // Check that the port takes nothing under isolation while the domain owes beats
+      wait_answered(0, waiting_tickets, waiting_sectors, TRANSFER_LIMIT, {"after isolation dropped in case ", name});
+      earliest = owed ? dropped + 64'd2 : '0;
+      foreach (waiting_tickets[i]) begin
+        if (taken(0, waiting_tickets[i]) && accept_cycle(0, waiting_tickets[i]) < earliest) begin
+          fail($sformatf("case %s: channel 0 accepted its request for sector 0x%07h at cycle %0d under isolation while its ECC domain owed %0d beats",
+                         name, waiting_sectors[i], accept_cycle(0, waiting_tickets[i]), passed_commands - passed_beats));
+        end
+      end
+      check_status_read(name, earliest);
+      $display("[%0d] case %s: channel 0 took the offered requests at cycles %0d to %0d, with %0d beats owed as isolation rose", now,
+               name, accept_cycle(0, waiting_tickets[0]), accept_cycle(0, status_ticket), passed_commands - passed_beats);
+      wait_quiet({"in case ", name});
+
+      // Check that every write reaches its own place with its own data
+      check_own_writes(name, owed_sectors, owed_data, 1'b1, 0);
+      if (accept_cycle(0, waiting_tickets[0]) <= dropped) begin
+        place = off_place(waiting_writes[0]);
+        position = dram0.logged_write(place.row, place.col, owed_since);
+        if (position < 0 || dram0.written_mask(position) != FULL_MASK || dram0.written_data(position) != waiting_data[0]) begin
+          fail($sformatf("case %s: the bypass write taken under isolation did not reach row 0x%06h column %0d with its own data", name,
+                         place.row, place.col));
+        end
+      end else begin
+        check_own_writes(name, waiting_writes, waiting_data, 1'b1, 0);
+      end
+
+      // Read the written sectors back with ECC on
+      sectors = resident_sectors;
+      foreach (owed_sectors[i]) sectors.push_back(owed_sectors[i]);
+      read_back(name, sectors);
+    endtask
+
+    // Sweep the edge of isolation over the domain's command and beat transfers
+    task isolation_at_transfer();
+      int passed_commands;
+      int passed_beats;
+      int passed;
+      int fewest;
+      int most;
+      string burst;
+      for (int beats = 0; beats < 2; beats++) begin
+        burst = beats == 1 ? "beats" : "commands";
+        fewest = HELD_WRITES;
+        most = 0;
+        for (int offset = TRANSFER_FIRST_OFFSET; offset <= TRANSFER_LAST_OFFSET; offset++) begin
+          transfer_round(beats == 1, offset, passed_commands, passed_beats);
+          passed = beats == 1 ? passed_beats : passed_commands;
+          if (passed < fewest) fewest = passed;
+          if (passed > most) most = passed;
+        end
+        if (most - fewest < 2) begin
+          fail($sformatf("case isolation_at_transfer: isolation found the ECC domain with %0d to %0d write %s passed into the shell, so the case did not arise",
+                         fewest, most, burst));
+        end
+      end
+      flush_and_check();
+    endtask
+
     // Run the cases of isolation over owed bursts, or the one that only names
     task isolation_cases(string only);
       if (!(only inside {"", "beats_under_isolation", "bypass_after_beats", "commands_under_isolation", "bypass_after_commands",
                          "reset_after_beats", "reset_after_commands", "bypass_behind_queued_bursts", "bypass_after_quiet_isolation",
-                         "flush_under_isolation_bypass"})) begin
+                         "flush_under_isolation_bypass", "isolation_at_transfer"})) begin
         fail($sformatf("unknown case %s", only));
       end
       if (only == "" || only == "beats_under_isolation") beats_under_isolation(1'b0);
@@ -4410,6 +4583,7 @@ module iecc_tb;
       if (only == "" || only == "bypass_behind_queued_bursts") bypass_behind_queued_bursts();
       if (only == "" || only == "bypass_after_quiet_isolation") bypass_after_quiet_isolation();
       if (only == "" || only == "flush_under_isolation_bypass") flush_under_isolation_bypass();
+      if (only == "" || only == "isolation_at_transfer") isolation_at_transfer();
     endtask
 
     task test_isolation();
