@@ -316,3 +316,23 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0 router violations after iteration 6 (11,243 after iteration 0); ``signoff`` DRC and LVS pass; one pin over the slew limit at SS (``SIGNOFF OPEN``)
      - die 69,938 um2, utilization 49.0%, SLVT 14.0% of cells by ``make measure``'s script
      - Top level rebuilt on the revised partition
+   * - P11
+     - ``iecc_ecc``
+     - ``make partition-grt`` from synthesis at commit d6bba70 (the partition's idle flag in the same cycle), twelve threads, on a new build machine; stopped at global route, since its detailed route takes longer than a session
+     - -1.41 at global route (-2.49 after detailed placement; -454 from ``scan_en`` to ``scan_out`` on the flow's constraints)
+     - not read
+     - +8.71 at global route
+     - global route 0 on every layer; 0 slew misses on the global routes
+     - not routed
+     - 28,799 with macros, 49% of the core
+     - Both levels on the revised isolation logic
+   * - T10
+     - ``iecc``
+     - ``make top-route PARTITION_STAGE=4_cts NUM_CORES=12`` from synthesis at commit d6bba70 on P11's tree-stage views, with the long nets repaired to 288 ps after global routing; detailed route (53 min 40 s), fill and the flow's final report; no GDS, since the partition has none
+     - -80.08 at global route from ``scan_en`` (flow's constraints); no failing endpoint at SS in ``ecc_on`` (+3.49) or ``ecc_off`` (+242.80) by ``scripts/timing_paths.tcl``; on the final database's extraction -66.11 in the final report from ``scan_en``, and by OpenSTA with the mode SDCs -13.35 in ``ecc_on`` at ``scan_out[10]`` from the tree-stage view, +191.41 in ``ecc_off``
+     - not read
+     - +10.00 at global route; no violation in the final report
+     - global route 0 on every layer; 0 slew misses on the global routes after the hook (70 before it)
+     - 0 router violations after iteration 6 (11,386 after iteration 0); two slew misses in the final report, 463.9 ps and 327.4 ps at SS; not judged by ``signoff``
+     - not read
+     - Both levels on the revised isolation logic
