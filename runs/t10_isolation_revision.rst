@@ -3,7 +3,7 @@ Both levels on the revised isolation logic
 
 Runs P11 and T10 build both levels from synthesis at commit d6bba70, on a new build machine whose build folder started empty. The commit holds the request port closed with ``ECC_EN`` cleared under isolation while the partition still holds work from before isolation (Design review, R42). The shell judges that work on the partition's idle flag in the last cycle before the clamps close, and that flag now shows the same cycle, so the partition's RTL changed as well, though not its ports. The top's flow also repairs the long nets after global routing to 288 ps, 10% inside the 320 ps slew limit, for the slew miss of run T9.
 
-P11 is the partition from synthesis to global route (``make partition-grt``, twelve threads). Its detailed route takes about eight hours on this machine (run P10: 1 h 14 min to 1 h 39 min for the first iteration, 2 h 30 min for the second, 4 h 17 min for the stepped resume), more than a session, so it was not started. T10 is the top from synthesis to detailed route on P11's tree-stage views (``make views PARTITION_STAGE=4_cts``, then ``make top-route PARTITION_STAGE=4_cts NUM_CORES=12``), to show the revised shell routed, followed by the flow's fill and final report (the flow's ``do-finish``). Its GDS needs the partition's GDS and was not made. Neither level is signed off, and every timing figure below rests on the partition's tree-stage or global-route estimates and on the typical-only SRAM views, so all are estimates.
+P11 is the partition from synthesis to global route (``make partition-grt``, twelve threads). Its detailed route took about eight hours on P10 (1 h 14 min to 1 h 39 min for the first iteration, 2 h 30 min for the second, 4 h 17 min for the stepped resume), more than a session, so it was not started. T10 is the top from synthesis to detailed route on P11's tree-stage views (``make views PARTITION_STAGE=4_cts``, then ``make top-route PARTITION_STAGE=4_cts NUM_CORES=12``), to show the revised shell routed, followed by the flow's fill and final report (the flow's ``do-finish``). Its GDS needs the partition's GDS and was not made. Neither level is signed off, and every timing figure below rests on the partition's tree-stage or global-route estimates and on the typical-only SRAM views, so all are estimates.
 
 Partition to global route (P11)
 -------------------------------
