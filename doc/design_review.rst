@@ -226,6 +226,6 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
      - Ten cases at the end of ``+test=bypass`` (``+test=isolation`` runs them alone). ``beats_under_isolation`` and ``commands_under_isolation`` fail on the RTL before the guard's counts with bypass requests accepted under isolation, a write of the partition applied with the data of the one before it, and bypass reads that get no response. ``bypass_after_beats`` and ``bypass_after_commands`` clear ``ECC_EN`` under isolation and fail there with writes and parity reads of the partition that never reach the controller. ``reset_after_beats`` and ``reset_after_commands`` reset the partition under isolation and fail there with no zero-mask beat for the four owed write commands and bypass reads that get no response. ``bypass_behind_queued_bursts`` fails on the RTL before the mark with the bypass write accepted under isolation and the older partition write applied after it. ``bypass_after_quiet_isolation`` raises isolation over a quiet partition, also in the cycle after the last response, and fails where the port closes for every isolation with ECC on, and, with the mark judged on a registered idle flag, in its rounds after a full write. ``flush_under_isolation_bypass`` sends a flush under isolation and in the cycles before it, and fails in three rounds without the mark's term for a flush under isolation and in one round without its term for a flush in the last cycle before the clamps close. ``isolation_at_transfer`` raises isolation while the partition passes write commands or beats into the shell, and fails where the partition lanes' readies or the port's allow take the isolation register in place of the input that it samples.
    * - R43
      - function
-     - ``STATUS`` can show a channel clean while the always-on shell still holds part of its work, with the partition itself idle: a request held in the request register while the BIST runs, a response held in the response register while the fabric's ready is low, a write-back of a flush held in the command or write-data register or owed to the controller, and, after a partition reset, lost-request answers still owed and reads still outstanding at the controller. Interface (Configuration registers) counts requests and queued bursts in a channel's cleanliness.
-     - Open. No change has been made.
-     - Not covered by the bench. A probe bench that monitored the definition at the ports found each case; it is not part of the repository.
+     - ``STATUS`` can show a channel clean while the always-on shell still holds part of its work, with the partition itself idle: a request held in the request register while the BIST runs, a response held in the response register while the fabric's ready is low, a write-back of a flush held in the command or write-data register or owed to the controller, and, after a partition reset, lost-request answers still owed and reads still outstanding at the controller. The definition of a clean channel in Interface (Configuration registers) counted that work.
+     - The definition is corrected and the design is unchanged. A clean channel is one whose ECC domain has no work left, and Interface (Configuration registers) gives the rule. The shell is always on, so nothing that it holds is lost when the domain is isolated or switched off, and it completes that work without the domain. The switch-off and the BIST start read the bit to learn that the domain's work is done, and that is what the bit shows.
+     - No test, since the design did not change. The probe bench that found the cases is not part of the repository.

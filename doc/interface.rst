@@ -254,7 +254,7 @@ Configuration requests are served in the always-on shell in both modes, also whi
      - see fields
      - bit 0 isolation on; bit 1 ECC domain in reset; bit 2 channel 0 clean; bit 3 channel 1 clean; bit 4 BIST running; bit 5 BIST done; bit 6 BIST failed; bits 25 to 16 the failing macros
 
-A channel is clean when it holds no request, no queued burst, no outstanding read and no dirty parity line. Its bit may still read not clean for up to 2 cycles after the channel becomes clean, and while a flush walk runs. Clean, BIST running, done and failed read as 0 while isolation is on. The failing-macro bits are, from bit 16: channel 0 parity data low, parity data high, parity tags, merge data and merge masks, then the same five of channel 1.
+A channel is clean when its ECC domain holds no request, no queued burst, no outstanding read and no dirty parity line. What the always-on shell still holds or completes for it is not counted: its port registers, and after a reset of the domain the answers it owes and the read data it drops. Its bit may still read not clean for up to 2 cycles after the channel becomes clean, and while a flush walk runs. Clean, BIST running, done and failed read as 0 while isolation is on. The failing-macro bits are, from bit 16: channel 0 parity data low, parity data high, parity tags, merge data and merge masks, then the same five of channel 1.
 
 If both channels write ``CTRL`` at the same edge, the value from channel 1 is kept. Writes of ``CMD`` from both channels at one edge act as one write of the OR of their values.
 
