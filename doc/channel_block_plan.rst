@@ -77,7 +77,7 @@ The partition keeps every part that serves both channels, and its ports keep the
 
 - the memory BIST ``ecc_mbist`` (41 registers), which drives one test bus to both blocks and takes their ten fail flags
 - the reset register ``rst_n_q``, which drives both blocks' ``rst_n``
-- the fan-out of ``ctl_flush`` and ``scan_en``, and the wiring of ``ctl_clean``, ``ctl_idle`` and the scan outputs to its pins
+- the fan-out of ``ctl_flush`` and ``scan_en``, and the wiring of ``ctl_clean``, ``ctl_idle``, ``ctl_work`` and the scan outputs to its pins
 - the head of scan chain 0, which holds the partition's 42 registers
 - the delay buffers that balance its own registers to the blocks' (Clock)
 - the M7 power grid over the whole die, and the M1 to M6 grid of its middle column
@@ -121,10 +121,10 @@ Block ports and pins
      - north, M5
      - ``mcN_rd_*``
    * - control
-     - ``flush`` (in), ``clean``, ``idle`` (out)
-     - 3
+     - ``flush`` (in), ``clean``, ``idle``, ``work`` (out)
+     - 4
      - inner, M4
-     - ``ctl_flush``, ``ctl_clean[N]``, ``ctl_idle[N]``
+     - ``ctl_flush``, ``ctl_clean[N]``, ``ctl_idle[N]``, ``ctl_work[N]``
    * - memory test bus
      - ``bist_en``, ``bist_clear``, ``bist_write``, ``bist_read``, ``bist_addr[7:0]``, ``bist_data``, ``bist_expect`` (in), ``bist_fail[4:0]`` (out)
      - 19
@@ -141,7 +141,7 @@ Block ports and pins
      - inner, M4
      - the partition's scan pins (Scan)
 
-The block has 1,248 pins, of which 1,199 are bus pins. The inner edge is the one that faces the middle column, east in the block's own frame. The mirror turns it west in ``u_ch1``, so the same edge of one layout faces the middle column in both copies. Its 49 pins stand at the north end of that edge, four M4 tracks apart (0.192 um, about 9.4 um in all), with ``clk`` nearest the corner and two free tracks on each side of it.
+The block has 1,249 pins, of which 1,199 are bus pins. The inner edge is the one that faces the middle column, east in the block's own frame. The mirror turns it west in ``u_ch1``, so the same edge of one layout faces the middle column in both copies. Its 50 pins stand at the north end of that edge, four M4 tracks apart (0.192 um, about 9.6 um in all), with ``clk`` nearest the corner and two free tracks on each side of it.
 
 ``ecc_channel`` has no scan ports today, and the partition instantiates it with ``PAIRQ_DEPTH`` passed down. The sign-off command asks for a hardened block's scan ports to be declared in its RTL, so that its LEF and RTL agree, and for the block to be instantiated with no parameter override (``signoff help closing`` and ``levels``). The plan therefore needs two changes to frozen RTL, both at the ports and neither in the logic. ``ecc_channel`` gains ``scan_in[11:0]`` and ``scan_out[11:0]``, with ``scan_out`` tied to 0 as ``iecc_ecc`` ties its own today. ``iecc_ecc`` connects them to its scan ports and drops the override, leaving the default depth of 12. Specification (RTL freeze) requires a reason from a report for such a change, and runs P7, R1 and P8 give it. The equivalence checks of both levels show that the logic is unchanged.
 
@@ -305,7 +305,7 @@ Every delay counts from the mean clock arrival at the block's registers, in ``ec
      - 400 ps
      - 400 ps
      - The shell keeps 390 ps at the partition pin, and the straight M5 wire and the partition's clock balance take 10 ps. The block keeps the 850 ps that the partition has inside today.
-   * - ``flush``, ``clean``, ``idle``
+   * - ``flush``, ``clean``, ``idle``, ``work``
      - 410 ps
      - 410 ps
      - the shell's 390 ps, and 20 ps for the partition's route of up to 16 um from the middle of the edge, with one buffer
@@ -604,7 +604,7 @@ Each finding below is worked from the plan's own figures, the run records, the k
      - Give the partition's core in whole sites and rows, and show that both blocks stand inside it.
    * - F13
      - minor
-     - The floorplan check holds every level to ports on the north edge on M3, M5 or M7 and to ``MAX_ROUTING_LAYER`` M7, and it holds the partition to ten macros and to a utilization with macros counted. The block has 49 M4 pins on its inner edge and routes up to M6. The partition would show two macros and over 96% (56,898 um2 of blocks in a core of 59,081 um2).
+     - The floorplan check holds every level to ports on the north edge on M3, M5 or M7 and to ``MAX_ROUTING_LAYER`` M7, and it holds the partition to ten macros and to a utilization with macros counted. The block has 50 M4 pins on its inner edge and routes up to M6. The partition would show two macros and over 96% (56,898 um2 of blocks in a core of 59,081 um2).
      - List the rules of the check that change at each level, each with a bad input that must fail.
    * - F14
      - minor

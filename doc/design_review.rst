@@ -222,7 +222,7 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
    * - R42
      - function
      - With ECC on, the partition's bursts that cross isolation meet bypass bursts in the shell's controller-side registers. Write commands of the partition that the controller has taken while their beats wait in the isolated partition get the beat of a later bypass write, because the write credit counts the commands of both sources. A partition beat that returns under isolation stays at the head of the read-data register, so bypass reads behind it are never answered. A reset of the partition under isolation neither discards those registers' partition entries nor owes zero-mask beats, because both act only with the ECC path selected. With ``ECC_EN`` cleared under isolation through the other channel, the port takes bypass requests under isolation while the partition still holds data writes that it queued before isolation rose, so a queued write reaches the controller after an answered bypass write to the same place and overwrites it.
-     - The guard counts the partition's write commands that have entered the command register ahead of their beats, and its reads whose data it has not yet taken. While either count is not zero, the request port accepts nothing that would take the bypass path, the partition keeps the channel's lanes once isolation drops, and a partition reset discards the controller-side registers' entries and owes a zero-mask beat for each write command that the controller holds. The shell also marks a partition that holds work with ECC on in the last cycle before the clamps close, or that is sent a flush under isolation with ECC on. While the mark holds, the partition keeps its lanes after isolation drops until it is idle, and with ``ECC_EN`` clear the port accepts nothing, under isolation as well. The channel's idle flag shows the same cycle, because a registered flag still reads busy for a cycle after a quiet partition's last burst has left.
+     - The guard counts the partition's write commands that have entered the command register ahead of their beats, and its reads whose data it has not yet taken. While either count is not zero, the request port accepts nothing that would take the bypass path, the partition keeps the channel's lanes once isolation drops, and a partition reset discards the controller-side registers' entries and owes a zero-mask beat for each write command that the controller holds. The shell also marks a partition whose work flag (``ctl_work``) is high with ECC on in the last cycle before the clamps close, or that is sent a flush under isolation with ECC on, as Specification (Always-on shell) gives. The work flag counts only bursts and work that queues them, so a parity fill alone leaves the mark clear. While the mark holds, the partition keeps its lanes after isolation drops until it is idle, and with ``ECC_EN`` clear the port accepts nothing, under isolation as well. The work and idle flags show the same cycle, because a registered flag still reads busy for a cycle after a quiet partition's last burst has left.
      - Ten cases at the end of ``+test=bypass`` (``+test=isolation`` runs them alone). ``beats_under_isolation`` and ``commands_under_isolation`` fail on the RTL before the guard's counts with bypass requests accepted under isolation, a write of the partition applied with the data of the one before it, and bypass reads that get no response. ``bypass_after_beats`` and ``bypass_after_commands`` clear ``ECC_EN`` under isolation and fail there with writes and parity reads of the partition that never reach the controller. ``reset_after_beats`` and ``reset_after_commands`` reset the partition under isolation and fail there with no zero-mask beat for the four owed write commands and bypass reads that get no response. ``bypass_behind_queued_bursts`` fails on the RTL before the mark with the bypass write accepted under isolation and the older partition write applied after it. ``bypass_after_quiet_isolation`` raises isolation over a quiet partition, also in the cycle after the last response, and fails where the port closes for every isolation with ECC on, and, with the mark judged on a registered idle flag, in its rounds after a full write. ``flush_under_isolation_bypass`` sends a flush under isolation and in the cycles before it, and fails in three rounds without the mark's term for a flush under isolation and in one round without its term for a flush in the last cycle before the clamps close. ``isolation_at_transfer`` raises isolation while the partition passes write commands or beats into the shell, and fails where the partition lanes' readies or the port's allow take the isolation register in place of the input that it samples.
    * - R43
      - function

@@ -498,6 +498,8 @@ A ``flush`` pulse starts the flush sequencer. It walks the 256 indices and injec
 
 ``idle`` is high while the channel holds no request in its pipeline, no queued or registered burst, no outstanding read, no merge pending, no fill entry, no data in the return path and no response waiting. It is built from registers by gates, so it shows the same cycle, and it is low in reset and in the first cycle after it. ``clean`` is a register and follows a cycle later.
 
+``work`` is high while the channel holds a burst for the controller, or work that will queue one without a new request. It counts a request in cycle 1 or 2, any operation but a fill in cycles 3 to 5, a queued or registered burst, a partial write from its acceptance until its merged write is queued, and a flush walk while a line is dirty. A parity fill counts only while its read is queued. Once the read has left, the fill queues no burst, and the bursts and partial writes that wait on it are counted on their own. Reads that wait for their data or their response leave ``work`` low as well. Like ``idle``, it shows the same cycle and is low in reset and in the first cycle after it.
+
 Memory test
 -----------
 

@@ -33,7 +33,7 @@ Pins
 
 Every signal pin is on the north edge, in the channel controller's pin order, because the block sits beside that controller as a sidecar and its buses run straight across to it. ``scripts/pin_order.py`` writes the order into ``flow/pin_order.txt`` from the controller's interface, as Specification (Pins) describes. Each line of that file is one slot and names the top-level pin and the partition pin that share it, so the partition's pins stand under the top-level pins they connect to, and each wire runs straight down through the strip.
 
-.. list-table:: North edge, west to east (2,494 slots)
+.. list-table:: North edge, west to east (2,496 slots)
    :header-rows: 1
 
    * - slots
@@ -44,12 +44,12 @@ Every signal pin is on the north edge, in the channel controller's pin order, be
      - channel 0 control: request valid, ready, op, tag, address and mask, response valid, ready, tag and flags, then command valid, ready, write, row, column and tag, write-data valid, ready and mask, and read-data valid, ready and tag
    * - 693 to 1204
      - channel 0, byte lanes 16 to 31
-   * - 1205 to 1288
-     - ``scan_en``, ``clk``, ``rst_n``, ``pwr_iso_en``, ``pwr_ecc_rst_n``, ``scan_in[5:0]``, ``scan_out[5:0]``, ``scan_in[29:6]``, ``scan_out[29:6]``, then 19 slots that only the partition uses (flush, BIST and status pins to the shell)
-   * - 1289 to 2493
+   * - 1205 to 1290
+     - ``scan_en``, ``clk``, ``rst_n``, ``pwr_iso_en``, ``pwr_ecc_rst_n``, ``scan_in[5:0]``, ``scan_out[5:0]``, ``scan_in[29:6]``, ``scan_out[29:6]``, then 21 slots that only the partition uses (flush, BIST and status pins to the shell)
+   * - 1291 to 2495
      - channel 1, mirrored: byte lanes 31 to 16, the control pins in reverse order, and byte lanes 15 to 0 at the east edge
 
-The top level has 2,475 signal pins and the partition 2,468. Bits of a bus rise from west to east in channel 0 and from east to west in channel 1.
+The top level has 2,475 signal pins and the partition 2,470. Bits of a bus rise from west to east in channel 0 and from east to west in channel 1.
 
 The slots are spread evenly over the top's core width less 1 um at each end, a slot pitch of 0.1468 um in the P8 floorplan. The pin layer turns from M3 to M5 to M7 slot by slot, so the pins of one layer stand 0.44 um apart, each on its own layer's track. Each pin is the layer's default width and 0.4 um deep from the die edge. The top's pins are moved 0.432 um west with the partition, whose origin stands on a multiple of the three track pitches (0.576 um) so that both levels use the same tracks. In the P8 floorplan the pins run from about x = 2.73 um to x = 368.58 um, and ``clk`` stands on M3 at about x = 179.7 um.
 

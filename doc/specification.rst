@@ -28,7 +28,7 @@ The block has two levels. Each is hardened and signed off on its own, and the to
 
 VDD_ECC runs at the same voltage as VDD, so no signal needs a level shifter. VSS is common to both domains and is joined in metal at the top level. The partition's outline is its fence, and it has its own power grid.
 
-Isolation is built in the top level from one kit AND gate (``AND2x2_ASAP7_75t_R``) for each clamped bit, placed by the wrapper ``iso_clamp`` so that synthesis keeps every clamp as a gate. The clamps cover 604 outputs of each channel and 41 outputs of channel status, BIST results and scan (2 clean, 2 idle, 3 BIST flags, 10 macro flags and 24 scan outputs), 1,249 bits in all. They hold every partition output at 0 while the isolation-enable register is set and ``scan_en`` is low. Zero is idle on every interface, because every valid bit is active high. The UPF (``upf/iecc.upf``) describes the same intent for the chip's integrator and does not drive the flow.
+Isolation is built in the top level from one kit AND gate (``AND2x2_ASAP7_75t_R``) for each clamped bit, placed by the wrapper ``iso_clamp`` so that synthesis keeps every clamp as a gate. The clamps cover 604 outputs of each channel and 43 outputs of channel status, BIST results and scan (2 clean, 2 idle, 2 work, 3 BIST flags, 10 macro flags and 24 scan outputs), 1,251 bits in all. They hold every partition output at 0 while the isolation-enable register is set and ``scan_en`` is low. Zero is idle on every interface, because every valid bit is active high. The UPF (``upf/iecc.upf``) describes the same intent for the chip's integrator and does not drive the flow.
 
 Besides the channels' bus ports, the partition has the control ports below.
 
@@ -53,6 +53,9 @@ Besides the channels' bus ports, the partition has the control ports below.
    * - ``ctl_idle[1:0]``
      - out
      - the state of each channel in the same cycle, low in reset and in the first cycle after it (ECC channel, Flush, clean and idle)
+   * - ``ctl_work[1:0]``
+     - out
+     - high while a channel holds a burst for the controller or work that will queue one without a new request, shown in the same cycle, low in reset and in the first cycle after it (ECC channel, Flush, clean and idle)
    * - ``ctl_clean[1:0]``
      - out
      - registered, so it shows the state of each channel one cycle late
@@ -159,7 +162,7 @@ Every bus port of both channels has a two-entry register slice (``reg_slice``), 
 
 The bypass multiplexers are AND-OR gates, one a bit. The partition's side is enabled by the channel's partition-lane select, and the bypass side by the valid of the bypass lane, which is never set while the partition has the lanes. The partition has a channel's lanes while isolation is off and ECC is on, and while it still owes bursts (see the channel guard below). The command and write-data registers then take the clamped partition outputs, and otherwise they take the bypass request. Their partition lanes are ready only while isolation is off, so the partition's bursts wait under isolation.
 
-The shell marks a channel's partition as holding work when, with ECC on, its idle flag reads busy in the last cycle before the clamps close, or when a flush is sent to it under isolation with ECC on. A flush sent in the last cycle before the clamps close also counts as work, because the walk starts at the next edge. The mark clears when a partition reset starts, or once isolation is off and the idle flag reads idle. While it is set, the partition keeps the channel's lanes once isolation drops, and with ``ECC_EN`` clear the channel's request port accepts nothing, under isolation as well. A bypass burst therefore never reaches the controller ahead of a burst that the partition queued before ``ECC_EN`` was cleared under isolation, while a partition that was idle as isolation rose leaves the bypass open.
+The shell marks a channel's partition as holding work when, with ECC on, its work flag (``ctl_work``) is high in the last cycle before the clamps close, or when a flush is sent to it under isolation with ECC on. The work flag counts a parity fill only while its read is queued in the channel, so a fill whose read is at the controller, or whose data the channel has taken, does not by itself set the mark. Under isolation the channel guard holds the port while that read is at the controller. A flush sent in the last cycle before the clamps close also counts as work, because the walk starts at the next edge. The mark clears when a partition reset starts, or once isolation is off and the idle flag reads idle. While it is set, the partition keeps the channel's lanes once isolation drops, and with ``ECC_EN`` clear the channel's request port accepts nothing, under isolation as well. A bypass burst therefore never reaches the controller ahead of a burst that the partition queued before ``ECC_EN`` was cleared under isolation, while a partition that was idle as isolation rose leaves the bypass open.
 
 The response merge of each channel keeps a vector of 256 bits, one for each fabric tag. A bit is set when the partition takes a request with that tag and cleared when the partition answers it. After a partition reset, the merge answers every tag still set with the lost-request response of Interface (Resets), one tag at a time, and the partition lane of the request register waits until the vector is empty. Configuration replies and the write acknowledgements of ECC off go through an eight-entry queue, whose entry is reserved when the request is taken. The queue and the lost-request answers take turns with the main source, which is the partition's responses with ECC on and the bypass read data with ECC off.
 
@@ -468,7 +471,7 @@ The partition fills the rest of the core. Channel 0 is in the west half and chan
 Pins
 ~~~~
 
-Every bus pin is on the north edge, because the block sits beside a reused channel controller and follows its pin order. The clock, reset, power-control and scan pins stand on the same edge. The top level has 2,475 signal pins and the partition 2,468 (``flow/pin_order.txt``). The pin order has 2,494 slots, which are spread evenly over the top's core width less 1 um at each end, about 0.147 um apart in the current outline. The pin layer turns from M3 to M5 to M7 slot by slot, so each layer's pins stand about 0.44 um apart.
+Every bus pin is on the north edge, because the block sits beside a reused channel controller and follows its pin order. The clock, reset, power-control and scan pins stand on the same edge. The top level has 2,475 signal pins and the partition 2,470 (``flow/pin_order.txt``). The pin order has 2,496 slots, which are spread evenly over the top's core width less 1 um at each end, about 0.147 um apart in the current outline. The pin layer turns from M3 to M5 to M7 slot by slot, so each layer's pins stand about 0.44 um apart.
 
 Channel 0's pins are in the west half and channel 1's in the east half. Within a channel, each of the 32 byte lanes holds its four data bytes side by side, in the order request data, write data, read data, response data. Address, tag, mask, flags and handshakes stand between the lanes at the middle of each half. The clock, reset, power-control and scan pins stand at the middle of the edge, between the two channels. The partition's north pins line up under the top-level pins they connect to, so each wire runs straight down through the strip.
 
@@ -537,4 +540,4 @@ The project's own checks are the floorplan check (``make check-floorplan``), the
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9896b8c. The changes before it are those that the clock-tree runs called for (run P3) and the qualified write-gate enable that the four-state RTL run called for. A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The changes since the freeze are the request port's stall prediction in the ECC channel, the partition's controller lanes and read-data steering under isolation, the STATUS clean bits, the closed request port and partition reset over bursts that the partition still owes under isolation, and the request port closed with ``ECC_EN`` cleared under isolation while the partition still holds work from before isolation, judged on the channel's idle flag, which now shows the same cycle (Design review, R35 to R38 and R42), each with a testbench case that fails without it.
+The RTL is frozen at commit 9896b8c. The changes before it are those that the clock-tree runs called for (run P3) and the qualified write-gate enable that the four-state RTL run called for. A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The changes since the freeze are the request port's stall prediction in the ECC channel, the partition's controller lanes and read-data steering under isolation, the STATUS clean bits, the closed request port and partition reset over bursts that the partition still owes under isolation, and the request port closed with ``ECC_EN`` cleared under isolation while the partition still holds work from before isolation, judged on the channel's work flag, which shows the same cycle (Design review, R35 to R38 and R42), each with a testbench case that fails without it.

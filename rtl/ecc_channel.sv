@@ -46,6 +46,7 @@ module ecc_channel #(
     input  logic         flush,
     output logic         clean,
     output logic         idle,
+    output logic         work,
 
     // memory test bus of the five macros
     input  logic         bist_en,
@@ -215,6 +216,7 @@ module ecc_channel #(
     logic         dispatch_valid;
     logic [2:0]   dispatch_kind;
     logic         cache_busy;
+    logic         cache_work;
     logic         choose_valid;
     logic [4:0]   choose_entry;
     logic         track_empty;
@@ -680,6 +682,7 @@ module ecc_channel #(
         .fill_free                   (fill_free),
         .flush_active                (flush_active),
         .busy                        (cache_busy),
+        .work                        (cache_work),
         .bist_en                     (bist_en),
         .bist_clear                  (bist_clear),
         .bist_write                  (bist_write),
@@ -941,9 +944,13 @@ module ecc_channel #(
 
     // status
     logic idle_d;
+    logic work_d;
 
     assign idle_d = ~s1_valid & ~s2_valid & ~cache_busy & queue_empty & track_empty & merge_empty
         & ~buffer_valid_q & ~r1_valid & response_empty;
+
+    // Count what holds a burst or queues one without a new request
+    assign work_d = s1_valid | s2_valid | cache_work | ~queue_empty | ~merge_empty;
 
     logic running_q;
 
@@ -957,9 +964,10 @@ module ecc_channel #(
         end
     end
 
-    // Show idle in the same cycle, because the shell judges the channel's work in the last cycle
+    // Show idle and work in the same cycle, because the shell judges the channel in the last cycle
     // before isolation closes the clamps
     assign idle = running_q & idle_d;
+    assign work = running_q & work_d;
 
     assign bist_fail = {merge_fail[1], merge_fail[0], cache_fail[2], cache_fail[1], cache_fail[0]};
 

@@ -120,6 +120,7 @@ module ecc_pcache (
     output logic [3:0]   fill_free,
     output logic         flush_active,
     output logic         busy,
+    output logic         work,
 
     // memory test bus
     input  logic         bist_en,
@@ -1061,6 +1062,11 @@ module ecc_pcache (
 
     assign flush_active = flush_active_q;
     assign busy = s3_valid | s4_valid | s5_valid | (|fill_live) | (|buffer_valid_b) | flush_active_q | drain_valid_q;
+
+    // Count the operations and the walk that can still queue a burst. A fill queues none, and a walk
+    // queues none once no line is dirty.
+    assign work = (s3_valid & (s3_kind != FILL)) | (s4_valid & (s4_kind != FILL)) | (s5_valid & (s5_kind != FILL))
+        | (flush_active_q & dirty_any);
 
     // The in-flight check of a partial write and its hold complete in one cycle
     held_after_check: assert property (@(posedge clk) disable iff (!rst_n)

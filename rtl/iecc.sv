@@ -227,6 +227,7 @@ module iecc (
     logic [1:0]        raw_rd_ready;
     logic [1:0]        raw_clean;
     logic [1:0]        raw_idle;
+    logic [1:0]        raw_work;
     logic              raw_bist_busy;
     logic              raw_bist_done;
     logic              raw_bist_fail;
@@ -589,6 +590,7 @@ module iecc (
     // configuration registers
     logic [1:0] ctl_clean;
     logic [1:0] ctl_idle;
+    logic [1:0] ctl_work;
     logic       bist_busy;
     logic       bist_done;
     logic       bist_fail;
@@ -598,12 +600,12 @@ module iecc (
     logic       ctl_bist;
 
     iso_clamp #(
-        .WIDTH (41)
+        .WIDTH (43)
     ) u_clamp_ctl (
         .clamp (clamp),
-        .in    ({raw_clean, raw_idle, raw_bist_busy, raw_bist_done, raw_bist_fail, raw_bist_macro_fail,
+        .in    ({raw_clean, raw_idle, raw_work, raw_bist_busy, raw_bist_done, raw_bist_fail, raw_bist_macro_fail,
                  raw_scan_out}),
-        .out   ({ctl_clean, ctl_idle, bist_busy, bist_done, bist_fail, bist_macro_fail, ecc_scan_out})
+        .out   ({ctl_clean, ctl_idle, ctl_work, bist_busy, bist_done, bist_fail, bist_macro_fail, ecc_scan_out})
     );
 
     shell_cfg u_cfg (
@@ -633,6 +635,7 @@ module iecc (
         .ecc_req_taken   (ecc_req_taken),
         .ctl_clean       (ctl_clean),
         .ctl_idle        (ctl_idle),
+        .ctl_work        (ctl_work),
         .bist_busy       (bist_busy),
         .bist_done       (bist_done),
         .bist_fail       (bist_fail),
@@ -715,6 +718,7 @@ module iecc (
         .ctl_bist        (ctl_bist),
         .ctl_clean       (raw_clean),
         .ctl_idle        (raw_idle),
+        .ctl_work        (raw_work),
         .bist_busy       (raw_bist_busy),
         .bist_done       (raw_bist_done),
         .bist_fail       (raw_bist_fail),

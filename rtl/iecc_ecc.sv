@@ -83,6 +83,7 @@ module iecc_ecc #(
     input  logic         ctl_bist,
     output logic [1:0]   ctl_clean,
     output logic [1:0]   ctl_idle,
+    output logic [1:0]   ctl_work,
     output logic         bist_busy,
     output logic         bist_done,
     output logic         bist_fail,
@@ -152,6 +153,7 @@ module iecc_ecc #(
         .flush       (ctl_flush),
         .clean       (ctl_clean[0]),
         .idle        (ctl_idle[0]),
+        .work        (ctl_work[0]),
 
         .bist_en     (test_en),
         .bist_clear  (test_clear),
@@ -206,6 +208,7 @@ module iecc_ecc #(
         .flush       (ctl_flush),
         .clean       (ctl_clean[1]),
         .idle        (ctl_idle[1]),
+        .work        (ctl_work[1]),
 
         .bist_en     (test_en),
         .bist_clear  (test_clear),

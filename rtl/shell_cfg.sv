@@ -37,6 +37,7 @@ module shell_cfg (
     input  logic [1:0]       ecc_req_taken,
     input  logic [1:0]       ctl_clean,
     input  logic [1:0]       ctl_idle,
+    input  logic [1:0]       ctl_work,
     input  logic             bist_busy,
     input  logic             bist_done,
     input  logic             bist_fail,
@@ -185,7 +186,7 @@ module shell_cfg (
     // Close the ports with ECC on while the partition is in reset
     assign ecc_block_next = ~iso_q & ecc_en_d & (ecc_in_reset | ecc_reset_next);
 
-    // Mark a partition that holds work with ECC on as the clamps close, or that is sent a flush under
+    // Mark a partition whose work flag is set with ECC on as the clamps close, or that is sent a flush under
     // isolation with ECC on, because the bursts it queues leave only once isolation drops. The mark
     // keeps the partition's lanes after isolation drops until the partition is idle, and with ECC_EN
     // cleared it closes the port, under isolation too, so that no bypass burst passes the partition's.
@@ -202,7 +203,7 @@ module shell_cfg (
             work_q     <= '0;
         end else begin
             iso_last_q <= iso_q;
-            work_q     <= {2{ecc_en_q}} & (~ctl_idle | {2{ctl_flush}});
+            work_q     <= {2{ecc_en_q}} & (ctl_work | {2{ctl_flush}});
         end
     end
 

@@ -58,7 +58,7 @@ def middle():
     pins += [(f"scan_in[{chain + 6}]", f"scan_in[{chain}]") for chain in range(24)]
     pins += [(f"scan_out[{chain + 6}]", f"scan_out[{chain}]") for chain in range(24)]
     partition_only = ["ctl_flush", "ctl_bist", "bist_busy", "bist_done", "bist_fail"]
-    partition_only += bits("ctl_clean", 2) + bits("ctl_idle", 2) + bits("bist_macro_fail", 10)
+    partition_only += bits("ctl_clean", 2) + bits("ctl_idle", 2) + bits("ctl_work", 2) + bits("bist_macro_fail", 10)
     pins += [(None, pin) for pin in partition_only]
     return pins
 
