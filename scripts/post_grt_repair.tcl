@@ -30,7 +30,19 @@ if {[info exists ::env(POST_GRT_SLEW_TARGET)]} {
 }
 lassign [slew_nets_repair post_grt [lindex [get_lib_cells */$::env(POST_GRT_BUFFER_CELL)] 0] \
              $::env(POST_GRT_BUFFER_FRACTION)] post_grt_resized post_grt_buffers
-if {[info exists ::env(POST_GRT_SLEW_TARGET)]} {
+
+# Judge long nets against a tighter limit still, where the level sets one
+set post_grt_long_resized 0
+set post_grt_long_buffers 0
+if {[info exists ::env(POST_GRT_LONG_NET_TARGET)]} {
+    set_max_transition $::env(POST_GRT_LONG_NET_TARGET) [current_design]
+    puts "post_grt_repair: nets of $::env(POST_GRT_LONG_NET_LENGTH) um and more judged against $::env(POST_GRT_LONG_NET_TARGET) ps"
+    lassign [slew_nets_repair post_grt_long [lindex [get_lib_cells */$::env(POST_GRT_BUFFER_CELL)] 0] \
+                 $::env(POST_GRT_BUFFER_FRACTION) $::env(POST_GRT_LONG_NET_LENGTH)] \
+        post_grt_long_resized post_grt_long_buffers
+    puts "post_grt_repair: long nets: $post_grt_long_resized stronger drivers and $post_grt_long_buffers buffers"
+}
+if {[info exists ::env(POST_GRT_SLEW_TARGET)] || [info exists ::env(POST_GRT_LONG_NET_TARGET)]} {
     set_max_transition $::env(POST_GRT_SLEW_LIMIT) [current_design]
 }
 detailed_placement

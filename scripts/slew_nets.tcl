@@ -8,7 +8,8 @@
 # buffer drives the loads that miss (or all loads, where only the driver misses) from a point
 # FRACTION of the way from the driver to their centre. A buffer for every long wire instead
 # (repair_design with a maximum wire length) put 71 buffers on T6, and global routing then ended
-# congested. Used by scripts/post_grt_repair.tcl and scripts/eco_repair.tcl.
+# congested. With MIN_LENGTH, only nets whose farthest missing load lies at least that far from the
+# driver are repaired. Used by scripts/post_grt_repair.tcl and scripts/eco_repair.tcl.
 
 proc slew_nets_pin_xy {pin} {
     set block [ord::get_db_block]
@@ -52,7 +53,7 @@ proc slew_nets_net_misses {net} {
     return [string match "*VIOLATED*" [sta::redirect_string_end]]
 }
 
-proc slew_nets_repair {prefix buffer_cell fraction} {
+proc slew_nets_repair {prefix buffer_cell fraction {min_length 0.0}} {
     set resized 0
     # The pins that miss, read from the timer's own report
     sta::redirect_string_begin
@@ -91,18 +92,6 @@ proc slew_nets_repair {prefix buffer_cell fraction} {
             puts "$prefix: $name is left: [llength $drivers] drivers, [llength $loads] loads"
             continue
         }
-        # A stronger drive of the same cell first: it changes no routing
-        set inst [get_cells -of_objects $drivers]
-        set master [get_property [get_lib_cells -of_objects $inst] name]
-        set stronger [slew_nets_stronger_cell $master]
-        if {$stronger ne ""} {
-            replace_cell $inst $stronger
-            if {![slew_nets_net_misses $net]} {
-                puts "$prefix: $name: driver [get_full_name $inst] $master to [get_property $stronger name]"
-                incr resized
-                continue
-            }
-        }
         set missing {}
         foreach pin [dict get $nets $name] {
             if {[get_property $pin direction] eq "input"} {
@@ -117,6 +106,31 @@ proc slew_nets_repair {prefix buffer_cell fraction} {
             puts "$prefix: $name is left: its driver is not a cell pin"
             continue
         }
+        lassign $start dx dy
+
+        # Keep short nets out where a minimum length is set
+        set reach 0.0
+        foreach pin $missing {
+            lassign [slew_nets_pin_xy $pin] x y
+            set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+        }
+        if {$reach < $min_length} {
+            continue
+        }
+
+        # Try a stronger drive of the same cell first, since it changes no routing
+        set inst [get_cells -of_objects $drivers]
+        set master [get_property [get_lib_cells -of_objects $inst] name]
+        set stronger [slew_nets_stronger_cell $master]
+        if {$stronger ne ""} {
+            replace_cell $inst $stronger
+            if {![slew_nets_net_misses $net]} {
+                puts "$prefix: $name: driver [get_full_name $inst] $master to [get_property $stronger name]"
+                incr resized
+                continue
+            }
+        }
+
         set cx 0.0
         set cy 0.0
         foreach pin $missing {
@@ -124,7 +138,6 @@ proc slew_nets_repair {prefix buffer_cell fraction} {
             set cx [expr {$cx + $x / [llength $missing]}]
             set cy [expr {$cy + $y / [llength $missing]}]
         }
-        lassign $start dx dy
         set x [expr {$dx + $fraction * ($cx - $dx)}]
         set y [expr {$dy + $fraction * ($cy - $dy)}]
         incr added

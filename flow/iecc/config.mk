@@ -51,6 +51,12 @@ export MAX_REPAIR_BUFFER_PERCENT = 40
 export POST_GRT_SLEW_TARGET = 288
 export POST_GRT_SLEW_LIMIT = 320
 
+# Run T10 missed the limit at two pins even so, on two-pin nets of 176 um whose placement estimate
+# read 288 ps and extraction up to 61% more (464 ps). Nets of 100 um and more are therefore judged
+# against 320 ps / 1.61, so that such an error still meets the limit.
+export POST_GRT_LONG_NET_LENGTH = 100
+export POST_GRT_LONG_NET_TARGET = 198
+
 # finishing
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/scripts/final_report_rc.tcl
 
