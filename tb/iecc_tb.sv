@@ -91,6 +91,13 @@ module iecc_tb;
   localparam int TRANSFER_OPEN_DELAY = 20;
   localparam int TRANSFER_ISOLATION_CYCLES = 60;
   localparam int TRANSFER_LIMIT = 400;
+  localparam logic [28:0] AFTER_FILL_SECTOR = 29'h540_0003;
+  localparam int AFTER_FILL_PARITY_LATENCY = 51;
+  localparam int AFTER_FILL_FIRST_DELAY = 1;
+  localparam int AFTER_FILL_LAST_DELAY = 8;
+  localparam int AFTER_FILL_CTRL_DELAY = 4;
+  localparam int AFTER_FILL_LIMIT = 200;
+  localparam logic [28:0] AFTER_FILL_BYPASS_SECTOR = 29'h400_0200;
 
   typedef struct packed {
     logic [1:0] op;
@@ -4561,11 +4568,137 @@ module iecc_tb;
       flush_and_check();
     endtask
 
+    // Let a full write's parity data return to a channel that owes nothing else, raise isolation delay edges after that
+    // data, clear CTRL.ECC_EN through the other channel, and check that the channel takes bypass requests under isolation
+    task fill_round(int ch, int delay);
+      string name;
+      stimulus_t stimulus;
+      on_place_t place;
+      logic [28:0] sectors[$];
+      logic [255:0] written_data[$];
+      int tickets[$];
+      int write_ticket;
+      int ctrl_ticket;
+      int other;
+      int accepted;
+      int answers;
+      logic [63:0] written;
+      logic [63:0] returned;
+      logic [63:0] sampled;
+      logic [63:0] offered;
+      logic [63:0] parity_cycle;
+      logic [63:0] data_cycle;
+      logic [63:0] last_answer;
+      name = "isolation_after_fill";
+      other = 1 - ch;
+
+      // Both channels use one map, so the write misses on cache index 0 of either channel after a block reset
+      place = on_place(AFTER_FILL_SECTOR);
+      owed_start(name, $sformatf("channel %0d, pwr_iso_en first sampled high %0d edges after a fill's parity data, CTRL.ECC_EN cleared through channel %0d",
+                                 ch, delay, other));
+
+      // Take a full write whose parity line is not resident, and hold its parity data at the controller
+      set_parity_latency(AFTER_FILL_PARITY_LATENCY);
+      stimulus = write_of(AFTER_FILL_SECTOR);
+      write_ticket = push(ch, stimulus);
+      for (int waited = 0; waited < AFTER_FILL_LIMIT && !taken(ch, write_ticket); waited++) tick();
+      written = accept_cycle(ch, write_ticket);
+      for (int waited = 0; waited < AFTER_FILL_LIMIT && sb.returned_at(ch, 1'b1, AFTER_FILL_SECTOR) <= written; waited++) tick();
+      returned = sb.returned_at(ch, 1'b1, AFTER_FILL_SECTOR);
+      set_parity_latency(-1);
+
+      // Check that the channel holds no request and owes no burst once the parity data is back
+      parity_cycle = logged_at(ch, 1'b0, place.row, place.parity_col, written);
+      data_cycle = logged_at(ch, 1'b1, place.row, place.data_col, written);
+      $display("[%0d] case %s: write of 0x%09h taken at cycle %0d, answered %0d cycles later, parity read of row 0x%06h column %0d and data write of column %0d at %0d and %0d, parity data at %0d",
+               now, name, sector_addr(AFTER_FILL_SECTOR), written, response_cycle(ch, write_ticket) - written, place.row,
+               place.parity_col, place.data_col, parity_cycle - written, data_cycle - written, returned - written);
+      if (returned <= written || now != returned || !answered(ch, write_ticket) || parity_cycle == '0 || data_cycle == '0
+          || !dram_idle(ch) || sb.outstanding(ch) != 0 || queued(ch) != 0) begin
+        fail($sformatf("case %s: channel %0d still holds a request, burst or read when the parity data returns, so the case did not arise",
+                       name, ch));
+      end
+
+      // Raise isolation so that the edge delay edges after the parity data samples it first
+      if (delay > 1) tick(delay - 1);
+      pwr_iso_en = 1'b1;
+      sampled = now + 1;
+      tick(AFTER_FILL_CTRL_DELAY);
+
+      // Clear ECC_EN through the other channel
+      ctrl_ticket = push(other, request(OP_CFG_WRITE, register_addr(REG_CTRL), '0, '0));
+      for (int waited = 0; waited < AFTER_FILL_LIMIT && !answered(other, ctrl_ticket); waited++) tick();
+      if (!answered(other, ctrl_ticket)) begin
+        fail($sformatf("case %s: the CTRL write on channel %0d has no response %0d cycles after it was offered under isolation", name, other,
+                       AFTER_FILL_LIMIT));
+      end
+
+      // Offer a bypass write and read of two sectors under isolation
+      offered = now;
+      for (int i = 0; i < 2; i++) begin
+        stimulus = write_of(AFTER_FILL_BYPASS_SECTOR + 29'(i));
+        written_data.push_back(stimulus.data);
+        tickets.push_back(push(ch, stimulus));
+        tickets.push_back(push(ch, read_of(AFTER_FILL_BYPASS_SECTOR + 29'(i))));
+        repeat (2) sectors.push_back(AFTER_FILL_BYPASS_SECTOR + 29'(i));
+      end
+      for (int waited = 0; waited < AFTER_FILL_LIMIT; waited++) begin
+        answers = 0;
+        foreach (tickets[i]) begin
+          if (answered(ch, tickets[i])) answers++;
+        end
+        if (answers == tickets.size()) break;
+        tick();
+      end
+
+      // Every bypass request must be taken and answered under isolation, and each read must return its write's data
+      accepted = 0;
+      answers = 0;
+      last_answer = '0;
+      foreach (tickets[i]) begin
+        if (taken(ch, tickets[i])) accepted++;
+        if (answered(ch, tickets[i])) answers++;
+        if (answered(ch, tickets[i]) && response_cycle(ch, tickets[i]) > last_answer) last_answer = response_cycle(ch, tickets[i]);
+      end
+      if (answers != tickets.size()) begin
+        fail($sformatf("case %s: channel %0d took %0d and answered %0d of %0d bypass requests in the %0d cycles after they were offered under isolation, although it held no request and owed no burst once its parity data returned at cycle %0d (pwr_iso_en first sampled high at cycle %0d)",
+                       name, ch, accepted, answers, tickets.size(), AFTER_FILL_LIMIT, returned, sampled));
+      end else begin
+        for (int i = 0; i < 2; i++) begin
+          if (response_data(ch, tickets[2 * i + 1]) != written_data[i]) begin
+            fail($sformatf("case %s: channel %0d: the bypass read of sector 0x%07h under isolation returned low word 0x%016h, not the written 0x%016h",
+                           name, ch, sectors[2 * i], response_data(ch, tickets[2 * i + 1])[63:0], written_data[i][63:0]));
+          end
+        end
+        $display("[%0d] case %s: channel %0d answered %0d bypass requests under isolation, the last %0d cycles after they were offered", now,
+                 name, ch, answers, last_answer - offered);
+      end
+
+      // Drop isolation with no request outstanding, then read the write back with ECC on
+      for (int waited = 0; waited < QUEUED_LIMIT && sb.outstanding(ch) != 0; waited++) tick();
+      pwr_iso_en = 1'b0;
+      $display("[%0d] case %s: pwr_iso_en dropped", now, name);
+      wait_answered(ch, tickets, sectors, QUEUED_LIMIT, {"after isolation dropped in case ", name});
+      wait_quiet({"in case ", name});
+      enable_ecc(1'b1);
+      sectors.delete();
+      sectors.push_back(AFTER_FILL_SECTOR);
+      read_back(name, sectors, ch);
+    endtask
+
+    // Sweep the edge of isolation after the parity data on both channels
+    task isolation_after_fill();
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int delay = AFTER_FILL_FIRST_DELAY; delay <= AFTER_FILL_LAST_DELAY; delay++) fill_round(ch, delay);
+      end
+      flush_and_check();
+    endtask
+
     // Run the cases of isolation over owed bursts, or the one that only names
     task isolation_cases(string only);
       if (!(only inside {"", "beats_under_isolation", "bypass_after_beats", "commands_under_isolation", "bypass_after_commands",
                          "reset_after_beats", "reset_after_commands", "bypass_behind_queued_bursts", "bypass_after_quiet_isolation",
-                         "flush_under_isolation_bypass", "isolation_at_transfer"})) begin
+                         "flush_under_isolation_bypass", "isolation_at_transfer", "isolation_after_fill"})) begin
         fail($sformatf("unknown case %s", only));
       end
       if (only == "" || only == "beats_under_isolation") beats_under_isolation(1'b0);
@@ -4584,6 +4717,7 @@ module iecc_tb;
       if (only == "" || only == "bypass_after_quiet_isolation") bypass_after_quiet_isolation();
       if (only == "" || only == "flush_under_isolation_bypass") flush_under_isolation_bypass();
       if (only == "" || only == "isolation_at_transfer") isolation_at_transfer();
+      if (only == "" || only == "isolation_after_fill") isolation_after_fill();
     endtask
 
     task test_isolation();
