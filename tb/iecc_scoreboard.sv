@@ -488,6 +488,25 @@ module iecc_scoreboard
     burst_order[key].delete(found);
   endfunction
 
+  // Hold a bypass burst behind the ECC-on bursts still owed at its place, where either burst is a write. An ECC-on
+  // request is taken only once every bypass request before it has been answered, so every burst still owed there is older.
+  function automatic void check_bypass_order(int ch, logic [23:0] row, logic [5:0] col, bit write);
+    int unsigned group;
+    logic [29:0] key;
+    if (!order_on[ch] || col == 6'd63 || col % 9 == 8) return;
+    group = place_group(row, col);
+    if (group >= GROUP_LIMIT) return;
+    key = sector_key(ch, {group[25:0], 3'(col % 9)});
+    if (!burst_order.exists(key)) return;
+    foreach (burst_order[key][i]) begin
+      if (burst_order[key][i] || write) begin
+        fail($sformatf("channel %0d: bypass %s burst at row 0x%06h column %0d passes the ECC-on %s of sector 0x%07h, accepted before it",
+                       ch, write ? "write" : "read", row, col, burst_order[key][i] ? "write" : "read", {group[25:0], 3'(col % 9)}));
+        return;
+      end
+    end
+  endfunction
+
   // Return the edge at which the last read data of a sector or of a group's parity arrived, or 0
   function automatic logic [63:0] returned_at(int ch, logic parity, logic [28:0] sector);
     logic [30:0] key;
@@ -790,6 +809,7 @@ module iecc_scoreboard
       end
       bypass_credits[ch].delete(found);
       bypass_bursts[ch]++;
+      check_bypass_order(ch, credit.row, credit.col, credit.write);
       if (pending[ch][credit.tag].burst_done) fail($sformatf("channel %0d: second burst for bypass request tag %0d", ch, credit.tag));
       pending[ch][credit.tag].burst_done = 1'b1;
       if (cmd_write[ch]) begin

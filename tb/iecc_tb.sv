@@ -98,6 +98,11 @@ module iecc_tb;
   localparam int AFTER_FILL_CTRL_DELAY = 4;
   localparam int AFTER_FILL_LIMIT = 200;
   localparam logic [28:0] AFTER_FILL_BYPASS_SECTOR = 29'h400_0200;
+  localparam logic [28:0] PIPELINE_SECTOR = 29'hB80_0203;
+  localparam int PIPELINE_LAST_OFFSET = 3;
+  localparam int PIPELINE_OFFER_CYCLES = 40;
+  localparam int PIPELINE_HOLD_CYCLES = 10;
+  localparam int PIPELINE_LIMIT = 400;
 
   typedef struct packed {
     logic [1:0] op;
@@ -4694,11 +4699,215 @@ module iecc_tb;
       flush_and_check();
     endtask
 
+    // Take an ECC-on write of a sector whose parity line is resident, raise isolation offset edges after the edge that
+    // transfers its response, clear CTRL.ECC_EN through the other channel, and offer a bypass write and read at the
+    // write's data column. With held set, the controller holds its command port while two full writes of the same
+    // group fill the shell's command register, so the write's burst is still queued in the partition as isolation rises.
+    task pipeline_round(int ch, logic partial, logic held, int offset);
+      string name;
+      string kind;
+      string outcome;
+      stimulus_t stimulus;
+      on_place_t place;
+      on_place_t filler_place;
+      off_place_t target;
+      logic [28:0] target_sector;
+      logic [28:0] sectors[$];
+      logic [28:0] fillers[$];
+      logic [255:0] old_data;
+      logic [255:0] expected;
+      logic [255:0] bypass_data;
+      logic [255:0] stored;
+      logic [255:0] applied;
+      logic [31:0] applied_mask;
+      logic [63:0] since;
+      logic [63:0] written;
+      logic [63:0] answered_at;
+      logic [63:0] sampled;
+      logic [63:0] offered;
+      logic [63:0] dropped;
+      logic [63:0] command_cycle;
+      logic [63:0] applied_at;
+      int tickets[$];
+      int write_ticket;
+      int ctrl_ticket;
+      int bypass_ticket;
+      int read_ticket;
+      int other;
+      int position;
+      int passed;
+      logic left;
+      logic taken_early;
+      name = "isolation_in_pipeline";
+      kind = partial ? "partial" : "full";
+      other = 1 - ch;
+      place = on_place(PIPELINE_SECTOR);
+      target_sector = {place.row[22:0], place.data_col};
+      target = off_place(target_sector);
+      fillers.push_back({PIPELINE_SECTOR[28:3], 3'd5});
+      fillers.push_back({PIPELINE_SECTOR[28:3], 3'd6});
+      owed_start(name, $sformatf("channel %0d, a %s write%s, pwr_iso_en first sampled high %0d edges after its response, CTRL.ECC_EN cleared through channel %0d",
+                                 ch, kind, held ? " queued behind a held command port" : "", offset, other));
+
+      // Write the sector whole, so that its line is resident and its old data known
+      stimulus = write_of(PIPELINE_SECTOR);
+      old_data = stimulus.data;
+      sectors.push_back(PIPELINE_SECTOR);
+      void'(push(ch, stimulus));
+      wait_written(ch, sectors);
+      wait_quiet({"in case ", name});
+
+      // Take the write, behind two full writes that fill the shell's command register if held. A partial write's
+      // old-sector read must reach the controller first, or the write could not be answered.
+      since = now;
+      stimulus = partial ? partial_of(PIPELINE_SECTOR) : write_of(PIPELINE_SECTOR);
+      expected = (old_data & ~mask_bits(stimulus.mask)) | (stimulus.data & mask_bits(stimulus.mask));
+      if (held && !partial) begin
+        set_controller(ch, 0, 100, 100, 10, 10);
+        foreach (fillers[i]) void'(push(ch, write_of(fillers[i])));
+      end
+      write_ticket = push(ch, stimulus);
+      if (held && partial) begin
+        for (int waited = 0; waited < PIPELINE_LIMIT && logged_at(ch, 1'b0, place.row, place.data_col, since) == '0; waited++) tick();
+        set_controller(ch, 0, 100, 100, 10, 10);
+        foreach (fillers[i]) void'(push(ch, write_of(fillers[i])));
+      end
+
+      // Raise isolation offset edges after the write's response, with no request outstanding
+      for (int waited = 0; waited < PIPELINE_LIMIT && (!answered(ch, write_ticket) || queued(ch) != 0); waited++) tick();
+      written = accept_cycle(ch, write_ticket);
+      answered_at = response_cycle(ch, write_ticket);
+      while (now < answered_at + 64'(offset) - 1) tick();
+      if (!answered(ch, write_ticket) || now != answered_at + 64'(offset) - 1 || sb.outstanding(0) != 0 || sb.outstanding(1) != 0) begin
+        fail($sformatf("case %s: a request is still outstanding at cycle %0d, so pwr_iso_en may not rise and the round did not arise", name, now));
+      end
+      pwr_iso_en = 1'b1;
+      sampled = now + 1;
+      tick();
+
+      // Note whether the write's command and beat had reached the controller by the edge that first samples isolation
+      command_cycle = logged_at(ch, 1'b1, place.row, place.data_col, since);
+      left = command_cycle != '0 && dram_idle(ch);
+      tick();
+
+      // Open the held port under isolation, so that the shell's command register drains and the write stays in the partition
+      if (held) begin
+        tick(PIPELINE_HOLD_CYCLES);
+        set_controller(ch, 100, 100, 100, 10, 10);
+        passed = 0;
+        for (int waited = 0; waited < PIPELINE_LIMIT && passed < fillers.size(); waited++) begin
+          tick();
+          passed = 0;
+          foreach (fillers[i]) begin
+            filler_place = on_place(fillers[i]);
+            if (logged_at(ch, 1'b1, filler_place.row, filler_place.data_col, since) != '0) passed++;
+          end
+        end
+        tick(PIPELINE_HOLD_CYCLES);
+        if (passed != fillers.size() || logged_at(ch, 1'b1, place.row, place.data_col, since) != '0) begin
+          fail($sformatf("case %s: channel %0d: %0d of the two earlier writes reached the controller under isolation, and the %s write's command %s, so the round did not arise",
+                         name, ch, passed, kind, logged_at(ch, 1'b1, place.row, place.data_col, since) != '0 ? "did too" : "did not"));
+        end
+      end
+
+      // Clear ECC_EN through the other channel, then offer a bypass write and read at the write's data column
+      ctrl_ticket = push(other, request(OP_CFG_WRITE, register_addr(REG_CTRL), '0, '0));
+      for (int waited = 0; waited < PIPELINE_LIMIT && !taken(other, ctrl_ticket); waited++) tick();
+      stimulus = write_of(target_sector);
+      bypass_data = stimulus.data;
+      offered = now;
+      bypass_ticket = push(ch, stimulus);
+      read_ticket = push(ch, read_of(target_sector));
+
+      // Hold isolation until the bypass requests are answered or the limit passes, and drop it with none outstanding
+      for (int waited = 0; waited < PIPELINE_LIMIT; waited++) begin
+        if (answered(other, ctrl_ticket) && answered(ch, bypass_ticket) && answered(ch, read_ticket)) break;
+        if (now >= offered + 64'(PIPELINE_OFFER_CYCLES) && sb.outstanding(0) == 0 && sb.outstanding(1) == 0) break;
+        tick();
+      end
+      if (!answered(other, ctrl_ticket)) fail($sformatf("case %s: the CTRL write on channel %0d has no response under isolation", name, other));
+      taken_early = taken(ch, bypass_ticket);
+      pwr_iso_en = 1'b0;
+      dropped = now;
+      tickets.push_back(bypass_ticket);
+      tickets.push_back(read_ticket);
+      sectors.delete();
+      repeat (2) sectors.push_back(target_sector);
+      wait_answered(ch, tickets, sectors, PIPELINE_LIMIT, {"after isolation dropped in case ", name});
+      wait_quiet({"in case ", name});
+
+      // The write must reach its data column with its own data, and its command no later than the port takes the bypass write
+      command_cycle = logged_at(ch, 1'b1, place.row, place.data_col, since);
+      position = ch == 0 ? dram0.logged_write(place.row, place.data_col, since) : dram1.logged_write(place.row, place.data_col, since);
+      applied_at = '0;
+      while (position >= 0 && applied_at == '0) begin
+        applied = ch == 0 ? dram0.written_data(position) : dram1.written_data(position);
+        applied_mask = ch == 0 ? dram0.written_mask(position) : dram1.written_mask(position);
+        if (applied == expected && applied_mask == FULL_MASK) begin
+          applied_at = ch == 0 ? dram0.written_cycle(position) : dram1.written_cycle(position);
+        end else begin
+          position = ch == 0 ? dram0.logged_write(place.row, place.data_col, dram0.written_cycle(position))
+                             : dram1.logged_write(place.row, place.data_col, dram1.written_cycle(position));
+        end
+      end
+      if (applied_at == '0) begin
+        fail($sformatf("case %s: channel %0d: the %s write of sector 0x%07h never reached row 0x%06h column %0d with its own data", name, ch,
+                       kind, PIPELINE_SECTOR, place.row, place.data_col));
+      end
+      if (taken(ch, bypass_ticket) && (command_cycle == '0 || command_cycle > accept_cycle(ch, bypass_ticket))) begin
+        fail($sformatf("case %s: channel %0d accepted the bypass write at cycle %0d, and the first write command at row 0x%06h column %0d after the %s write came at cycle %0d",
+                       name, ch, accept_cycle(ch, bypass_ticket), place.row, place.data_col, kind, command_cycle));
+      end
+
+      // A burst queued in the partition as the clamps close keeps the port shut under isolation. With the write's command
+      // and beat at the controller by then, the partition holds no work and the port must stay open.
+      if (held && taken_early) begin
+        fail($sformatf("case %s: channel %0d accepted the bypass write at cycle %0d under isolation, with the %s write's burst queued in the ECC domain",
+                       name, ch, accept_cycle(ch, bypass_ticket), kind));
+      end
+      if (left && !taken_early) begin
+        fail($sformatf("case %s: channel %0d took the bypass write only after isolation dropped, although the %s write's command and beat had reached the controller by the edge that first sampled pwr_iso_en high (cycle %0d)",
+                       name, ch, kind, sampled));
+      end
+
+      // The place must end with the bypass write's data, and an ECC-off read after isolation must return it
+      stored = dram_peek(ch, target.row, target.col);
+      if (stored != bypass_data) begin
+        fail($sformatf("case %s: channel %0d: row 0x%06h column %0d holds low word 0x%016h once every burst has left, not the bypass write's 0x%016h",
+                       name, ch, target.row, target.col, stored[63:0], bypass_data[63:0]));
+      end
+      tickets.delete();
+      tickets.push_back(push(ch, read_of(target_sector)));
+      sectors.delete();
+      sectors.push_back(target_sector);
+      wait_answered(ch, tickets, sectors, PIPELINE_LIMIT, {"reading back case ", name});
+      if (answered(ch, tickets[0]) && response_data(ch, tickets[0]) != bypass_data) begin
+        fail($sformatf("case %s: channel %0d: the ECC-off read after isolation returned low word 0x%016h, not the bypass write's 0x%016h", name,
+                       ch, response_data(ch, tickets[0])[63:0], bypass_data[63:0]));
+      end
+      outcome = taken_early ? $sformatf("under isolation, %0d cycles after it was offered", accept_cycle(ch, bypass_ticket) - offered)
+                            : $sformatf("%0d cycles after isolation dropped", accept_cycle(ch, bypass_ticket) - dropped);
+      $display("[%0d] case %s: channel %0d, %s write taken at cycle %0d and answered %0d cycles later, isolation from %0d cycles after it was taken, its data written %0d cycles after it was taken, bypass write accepted at cycle %0d, %s",
+               now, name, ch, kind, written, answered_at - written, sampled - written, applied_at - written,
+               accept_cycle(ch, bypass_ticket), outcome);
+    endtask
+
+    // Sweep the edge of isolation after full and partial writes on both channels, and raise it once over a queued burst
+    task isolation_in_pipeline();
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int partial = 0; partial < 2; partial++) begin
+          for (int offset = 1; offset <= PIPELINE_LAST_OFFSET; offset++) pipeline_round(ch, partial == 1, 1'b0, offset);
+          pipeline_round(ch, partial == 1, 1'b1, 1);
+        end
+      end
+    endtask
+
     // Run the cases of isolation over owed bursts, or the one that only names
     task isolation_cases(string only);
       if (!(only inside {"", "beats_under_isolation", "bypass_after_beats", "commands_under_isolation", "bypass_after_commands",
                          "reset_after_beats", "reset_after_commands", "bypass_behind_queued_bursts", "bypass_after_quiet_isolation",
-                         "flush_under_isolation_bypass", "isolation_at_transfer", "isolation_after_fill"})) begin
+                         "flush_under_isolation_bypass", "isolation_at_transfer", "isolation_after_fill",
+                         "isolation_in_pipeline"})) begin
         fail($sformatf("unknown case %s", only));
       end
       if (only == "" || only == "beats_under_isolation") beats_under_isolation(1'b0);
@@ -4718,6 +4927,7 @@ module iecc_tb;
       if (only == "" || only == "flush_under_isolation_bypass") flush_under_isolation_bypass();
       if (only == "" || only == "isolation_at_transfer") isolation_at_transfer();
       if (only == "" || only == "isolation_after_fill") isolation_after_fill();
+      if (only == "" || only == "isolation_in_pipeline") isolation_in_pipeline();
     endtask
 
     task test_isolation();
