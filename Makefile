@@ -350,6 +350,11 @@ flat-timing:
 # (scripts/macro_checks.tcl). It reports the derated library checks; sign-off's slack judges them.
 MACRO_CHECK_SPEF_DIR ?= build/signoff/iecc_ecc/parasitics
 MACRO_CHECK_ARGS = RUN_SCRIPT=$(CURDIR)/scripts/macro_checks.tcl MACRO_CHECK_SDC=$(CURDIR)/constraints/iecc_ecc_ecc_on.sdc
+# The top's long nets on its final database: load slew on the placement estimate and on extraction
+.PHONY: long-nets-top
+long-nets-top:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/long_nets.tcl LONG_NETS_LENGTH=100 RUN_LOG_NAME_STEM=long_nets
+
 .PHONY: macro-checks
 macro-checks:
 	$(PARTITION_FLOW) run $(MACRO_CHECK_ARGS) CORNERS=slow MACRO_CHECK_CORNER=slow MACRO_CHECK_SPEF=$(CURDIR)/$(MACRO_CHECK_SPEF_DIR)/SS.spef RUN_LOG_NAME_STEM=macro_checks_slow
