@@ -260,7 +260,7 @@ If both channels write ``CTRL`` at the same edge, the value from channel 1 is ke
 
 A write of ``CTRL`` is held until neither channel has a request waiting for its response and both ECC channels hold nothing in flight (the ECC channels are not waited for while isolation is on). A request waits for its response until the fabric has taken it. Bursts that have moved on to the shell's command and write-data registers are not waited for, and they reach the controller ahead of every later burst. While it is held, neither request port accepts. It then takes effect for every later request. A request that the other channel accepts at the same edge as the ``CTRL`` write still uses the old setting. DRAM contents written under one setting are not readable under the other, because the maps differ.
 
-The ECC path is used while ``ECC_EN`` is 1 and isolation is off. Otherwise every request takes the bypass path.
+The ECC path is used while ``ECC_EN`` is 1 and isolation is off. Otherwise every request takes the bypass path. A request takes the path that holds after the edge that accepts it, so a request accepted at the edge that first samples ``pwr_iso_en`` high takes the bypass path, and one accepted at the edge that first samples it low takes the ECC path.
 
 Bypass path
 -----------

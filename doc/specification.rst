@@ -379,7 +379,7 @@ Each level is timed in the modes below. The partition has only ``ecc_on`` and ``
      - ``scan_en`` 1
      - scan shift
 
-The isolation-enable and ECC-enable registers change while ``clk`` runs at its functional period, because ``pwr_iso_en`` is sampled every cycle and a ``CTRL`` write takes effect for the next request. ``ecc_on`` therefore leaves both registers free, and their fan-out to the clamps and the bypass multiplexers is timed at that period. The constant of ``ecc_off`` sits on the output of the isolation-enable register, not on ``pwr_iso_en``, so the path from ``pwr_iso_en`` to its register stays timed in both functional modes and the port's 680 ps budget is checked. The bypass is selected while the isolation-enable register is set or ``CTRL.ECC_EN`` is clear.
+The isolation-enable and ECC-enable registers change while ``clk`` runs at its functional period, because ``pwr_iso_en`` is sampled every cycle and a ``CTRL`` write takes effect for the next request. ``ecc_on`` therefore leaves both registers free, and their fan-out to the clamps and the bypass multiplexers is timed at that period. The constant of ``ecc_off`` sits on the output of the isolation-enable register, not on ``pwr_iso_en``, so the path from ``pwr_iso_en`` to its register stays timed in both functional modes and the port's 680 ps budget is checked. The bypass is selected while the isolation-enable register is set or ``CTRL.ECC_EN`` is clear. The request register sorts a request by the value that the isolation-enable register takes at the edge that accepts it, so ``pwr_iso_en`` also reaches the lanes of the request register in the same cycle.
 
 Switching ECC off and on
 ------------------------

@@ -95,6 +95,7 @@ module iecc (
     logic iso_next;
     logic ecc_en_q;
     logic ecc_path;
+    logic req_ecc_path;
     logic ecc_in_reset;
     logic ecc_reset_next;
     logic bist_hold;
@@ -121,6 +122,10 @@ module iecc (
     assign ecc_in_reset   = ~ecc_domain_rst_n_q;
     assign ecc_reset_next = ~(rst_q & ecc_rst_q);
     assign ecc_path       = ~iso_q & ecc_en_q;
+
+    // Sort a request by the isolation after the edge that takes it, because the shell acts on
+    // pwr_iso_en from the edge that first samples it
+    assign req_ecc_path   = ~iso_next & ecc_en_q;
 
     // Hold the clamps open during scan shift, because iso_q is itself in a chain
     assign clamp = iso_q & ~scan_en;
@@ -344,7 +349,7 @@ module iecc (
             .clk            (clk),
             .rst_n          (shell_rst_n_q),
             .scan_en        (scan_en),
-            .ecc_path       (ecc_path),
+            .req_ecc_path   (req_ecc_path),
             .ecc_lanes      (ecc_lanes[channel]),
             .ecc_flush      (ecc_flush),
             .fab_req_valid  (fab_req_valid[channel]),

@@ -183,8 +183,8 @@ module shell_cfg (
     // request ports
     logic ecc_block_next;
 
-    // Close the ports with ECC on while the partition is in reset
-    assign ecc_block_next = ~iso_q & ecc_en_d & (ecc_in_reset | ecc_reset_next);
+    // Close the ports with ECC on while the partition is in reset, judged like the request's path
+    assign ecc_block_next = ~iso_next & ecc_en_d & (ecc_in_reset | ecc_reset_next);
 
     // Mark a partition whose work flag is set with ECC on as the clamps close, or that is sent a flush under
     // isolation with ECC on, because the bursts it queues leave only once isolation drops. The mark

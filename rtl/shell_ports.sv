@@ -4,7 +4,7 @@ module shell_ports (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
-    input  logic         ecc_path,
+    input  logic         req_ecc_path,
     input  logic         ecc_lanes,
     input  logic         ecc_flush,
 
@@ -115,8 +115,8 @@ module shell_ports (
     assign req_push = fab_req_valid & fab_req_ready;
 
     assign req_lane[0] = fab_req_op[1];
-    assign req_lane[1] = ~fab_req_op[1] & ~ecc_path;
-    assign req_lane[2] = ~fab_req_op[1] & ecc_path;
+    assign req_lane[1] = ~fab_req_op[1] & ~req_ecc_path;
+    assign req_lane[2] = ~fab_req_op[1] & req_ecc_path;
 
     assign req_accept     = req_push;
     assign req_ctrl_write = req_push & (fab_req_op == 2'd2) & (fab_req_addr[7:2] == 6'd1);
