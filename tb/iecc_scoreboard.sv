@@ -138,6 +138,8 @@ module iecc_scoreboard
   int data_bursts[2];
   int parity_bursts[2];
   int bypass_bursts[2];
+  logic [63:0] last_accept_edge[2];
+  logic last_accept_ecc[2];
   int hit_latency_max;
   int hit_latency_count;
   int checked_reads;
@@ -282,6 +284,8 @@ module iecc_scoreboard
       data_bursts[ch] = 0;
       parity_bursts[ch] = 0;
       bypass_bursts[ch] = 0;
+      last_accept_edge[ch] = '0;
+      last_accept_ecc[ch] = 1'b0;
       rsp_waiting[ch] = 1'b0;
       rsp_payload[ch] = '0;
       cmd_waiting[ch] = 1'b0;
@@ -590,6 +594,8 @@ module iecc_scoreboard
     entry.data_care = '1;
     entry.err_care = '1;
     accepted[ch]++;
+    last_accept_edge[ch] = edge_number;
+    last_accept_ecc[ch] = ecc_path && !req_op[ch][1];
     if (hold_count > 0) fail($sformatf("channel %0d: request accepted while a CTRL write is held", ch));
 
     case (req_op[ch])

@@ -103,6 +103,9 @@ module iecc_tb;
   localparam int PIPELINE_OFFER_CYCLES = 40;
   localparam int PIPELINE_HOLD_CYCLES = 10;
   localparam int PIPELINE_LIMIT = 400;
+  localparam logic [28:0] EDGE_SECTOR = 29'hA40_0305;
+  localparam int EDGE_SETTLE = 8;
+  localparam int EDGE_LIMIT = 60;
 
   typedef struct packed {
     logic [1:0] op;
@@ -4902,12 +4905,234 @@ module iecc_tb;
       end
     endtask
 
+    // Read a sector on one channel and check that the response carries the expected data
+    task edge_read(string name, string round, int ch, logic [255:0] expected, string what);
+      int tickets[$];
+      logic [28:0] sectors[$];
+      tickets.push_back(push(ch, read_of(EDGE_SECTOR)));
+      sectors.push_back(EDGE_SECTOR);
+      wait_answered(ch, tickets, sectors, EDGE_LIMIT, {"reading back case ", name});
+      if (answered(ch, tickets[0]) && response_data(ch, tickets[0]) != expected) begin
+        fail($sformatf("case %s, %s: %s returned low word 0x%016h, not 0x%016h", name, round, what, response_data(ch, tickets[0])[63:0],
+                       expected[63:0]));
+      end
+    endtask
+
+    // Take a read or write of a sector that holds other data under each map, with its transfer at the edge that first
+    // samples a change of pwr_iso_en, or offset edges from it. A request taken at an edge after which isolation is on
+    // takes the bypass, and one taken with isolation off after its edge takes the ECC path.
+    task edge_round(int number, int ch, logic drop, logic read_request, int offset);
+      string name;
+      string round;
+      string kind;
+      string level;
+      string position_text;
+      string path;
+      string place_text;
+      stimulus_t stimulus;
+      on_place_t on;
+      off_place_t off;
+      logic [28:0] sectors[$];
+      logic [255:0] on_data;
+      logic [255:0] off_data;
+      logic [255:0] request_data;
+      logic [63:0] since;
+      logic [63:0] sampled;
+      logic [63:0] accepted;
+      logic [63:0] on_cycle;
+      logic [63:0] off_cycle;
+      logic [23:0] written_row;
+      logic [5:0] written_col;
+      int tickets[$];
+      int ticket;
+      int ctrl_ticket;
+      int other;
+      int position;
+      int bypass_before;
+      logic bypass;
+      name = "request_at_isolation_edge";
+      kind = read_request ? "read" : "write";
+      other = 1 - ch;
+      on = on_place(EDGE_SECTOR);
+      off = off_place(EDGE_SECTOR);
+      bypass = drop ? offset < 0 : offset >= 0;
+      path = bypass ? "bypass" : "ECC path";
+      level = drop ? "low" : "high";
+      position_text = "at";
+      if (offset < 0) position_text = "1 edge before";
+      if (offset > 0) position_text = "1 edge after";
+      round = $sformatf("round %0d (channel %0d, %s taken %s the edge that first samples pwr_iso_en %s)", number, ch, kind,
+                        position_text, level);
+      owed_start(name, round);
+
+      // Write the sector under each map with its own data
+      stimulus = write_of(EDGE_SECTOR);
+      on_data = stimulus.data;
+      sectors.push_back(EDGE_SECTOR);
+      tickets.push_back(push(ch, stimulus));
+      wait_answered(ch, tickets, sectors, EDGE_LIMIT, {"writing the sector with ECC on in case ", name});
+      cfg_write(ch, REG_CTRL, 32'h0);
+      stimulus = write_of(EDGE_SECTOR);
+      off_data = stimulus.data;
+      tickets.delete();
+      tickets.push_back(push(ch, stimulus));
+      wait_answered(ch, tickets, sectors, EDGE_LIMIT, {"writing the sector with ECC off in case ", name});
+      cfg_write(ch, REG_CTRL, 32'h1);
+      wait_quiet({"in case ", name});
+
+      // Raise isolation over the quiet domain for a drop
+      if (drop) begin
+        pwr_iso_en = 1'b1;
+        tick(EDGE_SETTLE);
+      end
+
+      // Present the request so that its transfer comes offset edges after the edge that first samples the change
+      since = now;
+      bypass_before = sb.bypass_bursts[ch];
+      stimulus = read_request ? read_of(EDGE_SECTOR) : write_of(EDGE_SECTOR);
+      request_data = stimulus.data;
+      if (offset > 0) begin
+        pwr_iso_en = !drop;
+        sampled = now + 1;
+        tick();
+      end
+      ticket = push(ch, stimulus);
+      if (offset < 0) tick();
+      if (offset <= 0) begin
+        pwr_iso_en = !drop;
+        sampled = now + 1;
+      end
+      for (int waited = 0; waited < EDGE_LIMIT && !taken(ch, ticket); waited++) tick();
+      accepted = accept_cycle(ch, ticket);
+      if (!taken(ch, ticket) || accepted != sampled + 64'(offset)) begin
+        fail($sformatf("case %s, %s: the %s was taken at cycle %0d, not at cycle %0d, so the round did not arise", name, round, kind,
+                       accepted, sampled + 64'(offset)));
+      end else if (sb.last_accept_edge[ch] != accepted || sb.last_accept_ecc[ch] == bypass) begin
+        fail($sformatf("case %s, %s: the scoreboard predicted the other path than the %s for the %s taken at cycle %0d", name, round, path,
+                       kind, accepted));
+      end
+
+      // Wait for the response, under isolation after a rise
+      for (int waited = 0; waited < EDGE_LIMIT && !answered(ch, ticket); waited++) tick();
+      if (!drop && !bypass) begin
+        // Only the domain answers a request of the ECC path, and its outputs are held idle under isolation
+        off_cycle = logged_at(ch, !read_request, off.row, off.col, since);
+        if (answered(ch, ticket)) begin
+          fail($sformatf("case %s, %s: the %s taken at cycle %0d on the ECC path was answered at cycle %0d under isolation", name, round,
+                         kind, accepted, response_cycle(ch, ticket)));
+        end
+        if (off_cycle != '0) begin
+          fail($sformatf("case %s, %s: the %s taken at cycle %0d on the ECC path made a command at its ECC-off place (row 0x%06h column %0d) at cycle %0d",
+                         name, round, kind, accepted, off.row, off.col, off_cycle));
+        end
+
+        // Drop isolation with the request outstanding, which Interface (Power sequence) does not allow in use. Its
+        // response may be lost, and the scoreboard checks one that comes against the ECC path.
+        pwr_iso_en = 1'b0;
+        for (int waited = 0; waited < EDGE_LIMIT && !answered(ch, ticket); waited++) tick();
+      end else if (!answered(ch, ticket)) begin
+        fail($sformatf("case %s, %s: the %s taken at cycle %0d has no response %0d cycles later, with pwr_iso_en first sampled %s at cycle %0d",
+                       name, round, kind, accepted, now - accepted, level, sampled));
+      end
+
+      // Clear ECC_EN through the other channel under isolation, so that a bypass write can be read back with ECC off
+      if (!drop && !read_request && bypass) begin
+        ctrl_ticket = push(other, request(OP_CFG_WRITE, register_addr(REG_CTRL), '0, '0));
+        for (int waited = 0; waited < EDGE_LIMIT && !answered(other, ctrl_ticket); waited++) tick();
+        if (!answered(other, ctrl_ticket)) begin
+          fail($sformatf("case %s, %s: the CTRL write on channel %0d has no response %0d cycles after it was offered under isolation", name,
+                         round, other, EDGE_LIMIT));
+        end
+      end
+
+      // End the round with a block reset under isolation when a request is left unanswered, because isolation may drop
+      // only while none is outstanding
+      if (sb.outstanding(0) != 0 || sb.outstanding(1) != 0) begin
+        $display("[%0d] case %s, %s: requests still outstanding, block reset under isolation", now, name, round);
+        pwr_iso_en = 1'b1;
+        pulse_reset(1'b1, 1'b0, 2);
+        tick(4);
+        pwr_iso_en = 1'b0;
+        tick(4);
+        return;
+      end
+      wait_quiet({"in case ", name});
+
+      // Check the request's burst: at the ECC-off place on the bypass, at the data column on the ECC path
+      on_cycle = logged_at(ch, !read_request, on.row, on.data_col, since);
+      off_cycle = logged_at(ch, !read_request, off.row, off.col, since);
+      if (bypass) begin
+        written_row = off.row;
+        written_col = off.col;
+        place_text = "ECC-off place";
+      end else begin
+        written_row = on.row;
+        written_col = on.data_col;
+        place_text = "data column";
+      end
+      if ((bypass ? off_cycle : on_cycle) == '0) begin
+        fail($sformatf("case %s, %s: the %s taken at cycle %0d should take the %s, and no %s command reached its %s (row 0x%06h column %0d)",
+                       name, round, kind, accepted, path, kind, place_text, written_row, written_col));
+      end
+      if (bypass && on_cycle != '0) begin
+        fail($sformatf("case %s, %s: the %s taken at cycle %0d should take the bypass, and a %s command reached its data column (row 0x%06h column %0d) at cycle %0d",
+                       name, round, kind, accepted, kind, on.row, on.data_col, on_cycle));
+      end
+      if (!bypass && off_cycle != '0) begin
+        fail($sformatf("case %s, %s: the %s taken at cycle %0d should take the ECC path, and a %s command reached its ECC-off place (row 0x%06h column %0d) at cycle %0d",
+                       name, round, kind, accepted, kind, off.row, off.col, off_cycle));
+      end
+      if (bypass && sb.bypass_bursts[ch] - bypass_before != 1) begin
+        fail($sformatf("case %s, %s: the scoreboard matched %0d bypass bursts to the %s taken at cycle %0d, not one", name, round,
+                       sb.bypass_bursts[ch] - bypass_before, kind, accepted));
+      end
+      if (!read_request) begin
+        position = ch == 0 ? dram0.logged_write(written_row, written_col, since) : dram1.logged_write(written_row, written_col, since);
+        if (position < 0 || (ch == 0 ? dram0.written_data(position) : dram1.written_data(position)) != request_data
+            || (ch == 0 ? dram0.written_mask(position) : dram1.written_mask(position)) != FULL_MASK) begin
+          fail($sformatf("case %s, %s: the write taken at cycle %0d did not reach its %s with its own data and a full mask", name, round,
+                         accepted, place_text));
+        end
+      end else if (response_data(ch, ticket) != (bypass ? off_data : on_data)) begin
+        fail($sformatf("case %s, %s: the read taken at cycle %0d returned low word 0x%016h, not 0x%016h of its %s", name, round, accepted,
+                       response_data(ch, ticket)[63:0], bypass ? off_data[63:0] : on_data[63:0], place_text));
+      end
+
+      // Drop isolation with nothing outstanding, then read the sector back under each map
+      pwr_iso_en = 1'b0;
+      tick(EDGE_SETTLE);
+      if (!drop && !read_request && bypass) begin
+        edge_read(name, round, ch, request_data, "the ECC-off read of the write after isolation");
+        cfg_write(ch, REG_CTRL, 32'h1);
+      end
+      edge_read(name, round, ch, !read_request && !bypass ? request_data : on_data, "the ECC-on read after the round");
+      if (dram_peek(ch, off.row, off.col) != (!read_request && bypass ? request_data : off_data)) begin
+        fail($sformatf("case %s, %s: the ECC-off place (row 0x%06h column %0d) holds low word 0x%016h at the end of the round", name, round,
+                       off.row, off.col, dram_peek(ch, off.row, off.col)[63:0]));
+      end
+      $display("[%0d] case %s, %s: taken at cycle %0d, pwr_iso_en first sampled %s at cycle %0d, answered %0d cycles later by the %s",
+               now, name, round, accepted, level, sampled, response_cycle(ch, ticket) - accepted, path);
+    endtask
+
+    // Take requests at each edge of isolation, and one edge before and after it, on both channels
+    task request_at_isolation_edge();
+      int number;
+      number = 0;
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int read_request = 0; read_request < 2; read_request++) begin
+          for (int offset = -1; offset <= 1; offset++) edge_round(number++, ch, 1'b0, read_request == 1, offset);
+        end
+        for (int offset = -1; offset <= 1; offset++) edge_round(number++, ch, 1'b1, 1'b0, offset);
+      end
+      flush_and_check();
+    endtask
+
     // Run the cases of isolation over owed bursts, or the one that only names
     task isolation_cases(string only);
       if (!(only inside {"", "beats_under_isolation", "bypass_after_beats", "commands_under_isolation", "bypass_after_commands",
                          "reset_after_beats", "reset_after_commands", "bypass_behind_queued_bursts", "bypass_after_quiet_isolation",
                          "flush_under_isolation_bypass", "isolation_at_transfer", "isolation_after_fill",
-                         "isolation_in_pipeline"})) begin
+                         "isolation_in_pipeline", "request_at_isolation_edge"})) begin
         fail($sformatf("unknown case %s", only));
       end
       if (only == "" || only == "beats_under_isolation") beats_under_isolation(1'b0);
@@ -4928,6 +5153,7 @@ module iecc_tb;
       if (only == "" || only == "isolation_at_transfer") isolation_at_transfer();
       if (only == "" || only == "isolation_after_fill") isolation_after_fill();
       if (only == "" || only == "isolation_in_pipeline") isolation_in_pipeline();
+      if (only == "" || only == "request_at_isolation_edge") request_at_isolation_edge();
     endtask
 
     task test_isolation();
