@@ -3,7 +3,7 @@ Design review
 
 The plan in Specification was checked against the requirements before any design work. Each finding below was shown with a concrete case, and each has a fix in the plan and a test or run that covers it. The fixes are given as they were built.
 
-A run named ``+test=...`` is a run of the testbench, and a case named after a finding (case R1, for example) is the part of the run that prints that name. The message model is ``models/iecc_messages.m`` and the pipeline model is ``models/iecc_pipeline.m``, both run by ``make model``. The scan flush simulation is ``make scan-flush`` (``tests/netlist/scan_flush.sh``) and the four-state switch-off simulation of the final netlist is ``make xprop-netlist`` (``tests/xprop/run_switch_off.sh``). The early IR estimate and the early sign-off checks are flow runs at placement. The full sign-off checks run on the routed levels, which ``make signoff`` rebuilds to GDS. The figures of every run stand in the run records, not here. Rows R17 to R21 come from a second check of the plan, R22 from reading the pairing queue's RTL against the models, R23 to R32 from reading the first pass of both levels to GDS (runs P7 and T5), R33 from reading the slew misses of runs P8 and T6, R34 from reading the clock arrivals of runs E1 and T6, R35 to R41 from reading the signed-off design of runs P9 and T7 against Interface and the sign-off configuration, and R42 from reading the shell's RTL after the fix of R36 and from an input that lost an answered bypass write across isolation, and R43 from a probe of the ``STATUS`` clean bits against Interface.
+A run named ``+test=...`` is a run of the testbench, and a case named after a finding (case R1, for example) is the part of the run that prints that name. The message model is ``models/iecc_messages.m`` and the pipeline model is ``models/iecc_pipeline.m``, both run by ``make model``. The scan flush simulation is ``make scan-flush`` (``tests/netlist/scan_flush.sh``) and the four-state switch-off simulation of the final netlist is ``make xprop-netlist`` (``tests/xprop/run_switch_off.sh``). The early IR estimate and the early sign-off checks are flow runs at placement. The full sign-off checks run on the routed levels, which ``make signoff`` rebuilds to GDS. The figures of every run stand in the run records, not here. Rows R17 to R21 come from a second check of the plan, R22 from reading the pairing queue's RTL against the models, R23 to R32 from reading the first pass of both levels to GDS (runs P7 and T5), R33 from reading the slew misses of runs P8 and T6, R34 from reading the clock arrivals of runs E1 and T6, R35 to R41 from reading the signed-off design of runs P9 and T7 against Interface and the sign-off configuration, R42 from reading the shell's RTL after the fix of R36 and from an input that lost an answered bypass write across isolation, R43 from a probe of the ``STATUS`` clean bits against Interface, and R44 from a sweep of requests around the edges at which isolation changes.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -223,9 +223,14 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
      - function
      - With ECC on, the partition's bursts that cross isolation meet bypass bursts in the shell's controller-side registers. Write commands of the partition that the controller has taken while their beats wait in the isolated partition get the beat of a later bypass write, because the write credit counts the commands of both sources. A partition beat that returns under isolation stays at the head of the read-data register, so bypass reads behind it are never answered. A reset of the partition under isolation neither discards those registers' partition entries nor owes zero-mask beats, because both act only with the ECC path selected. With ``ECC_EN`` cleared under isolation through the other channel, the port takes bypass requests under isolation while the partition still holds data writes that it queued before isolation rose, so a queued write reaches the controller after an answered bypass write to the same place and overwrites it.
      - The guard counts the partition's write commands that have entered the command register ahead of their beats, and its reads whose data it has not yet taken. While either count is not zero, the request port accepts nothing that would take the bypass path, the partition keeps the channel's lanes once isolation drops, and a partition reset discards the controller-side registers' entries and owes a zero-mask beat for each write command that the controller holds. The shell also marks a partition whose work flag (``ctl_work``) is high with ECC on in the last cycle before the clamps close, or that is sent a flush under isolation with ECC on, as Specification (Always-on shell) gives. The work flag counts only bursts and work that queues them, so a parity fill alone leaves the mark clear. While the mark holds, the partition keeps its lanes after isolation drops until it is idle, and with ``ECC_EN`` clear the port accepts nothing, under isolation as well. The work and idle flags show the same cycle, because a registered flag still reads busy for a cycle after a quiet partition's last burst has left.
-     - Ten cases at the end of ``+test=bypass`` (``+test=isolation`` runs them alone). ``beats_under_isolation`` and ``commands_under_isolation`` fail on the RTL before the guard's counts with bypass requests accepted under isolation, a write of the partition applied with the data of the one before it, and bypass reads that get no response. ``bypass_after_beats`` and ``bypass_after_commands`` clear ``ECC_EN`` under isolation and fail there with writes and parity reads of the partition that never reach the controller. ``reset_after_beats`` and ``reset_after_commands`` reset the partition under isolation and fail there with no zero-mask beat for the four owed write commands and bypass reads that get no response. ``bypass_behind_queued_bursts`` fails on the RTL before the mark with the bypass write accepted under isolation and the older partition write applied after it. ``bypass_after_quiet_isolation`` raises isolation over a quiet partition, also in the cycle after the last response, and fails where the port closes for every isolation with ECC on, and, with the mark judged on a registered idle flag, in its rounds after a full write. ``flush_under_isolation_bypass`` sends a flush under isolation and in the cycles before it, and fails in three rounds without the mark's term for a flush under isolation and in one round without its term for a flush in the last cycle before the clamps close. ``isolation_at_transfer`` raises isolation while the partition passes write commands or beats into the shell, and fails where the partition lanes' readies or the port's allow take the isolation register in place of the input that it samples.
+     - Twelve cases at the end of ``+test=bypass`` (``+test=isolation`` runs them alone). ``beats_under_isolation`` and ``commands_under_isolation`` fail on the RTL before the guard's counts with bypass requests accepted under isolation, a write of the partition applied with the data of the one before it, and bypass reads that get no response. ``bypass_after_beats`` and ``bypass_after_commands`` clear ``ECC_EN`` under isolation and fail there with writes and parity reads of the partition that never reach the controller. ``reset_after_beats`` and ``reset_after_commands`` reset the partition under isolation and fail there with no zero-mask beat for the four owed write commands and bypass reads that get no response. ``bypass_behind_queued_bursts`` fails on the RTL before the mark with the bypass write accepted under isolation and the older partition write applied after it. ``bypass_after_quiet_isolation`` raises isolation over a quiet partition, also in the cycle after the last response, and fails where the port closes for every isolation with ECC on, and, with the mark judged on a registered idle flag, in its rounds after a full write. ``flush_under_isolation_bypass`` sends a flush under isolation and in the cycles before it, and fails in three rounds without the mark's term for a flush under isolation and in one round without its term for a flush in the last cycle before the clamps close. ``isolation_at_transfer`` raises isolation while the partition passes write commands or beats into the shell, and fails where the partition lanes' readies or the port's allow take the isolation register in place of the input that it samples. ``isolation_after_fill`` raises isolation 1 to 8 edges after a fill's parity data has returned on a channel that owes nothing, and fails on the RTL that judged the mark on the idle flag, in the rounds at 1 to 6 edges on both channels, with no bypass request taken under isolation. ``isolation_in_pipeline`` raises isolation just after the response of a full or partial write, also with the write still queued behind a held command port, and fails without the work flag's term for queued bursts. Without its terms for a request in cycle 1 or 2, an operation in cycles 3 to 5 or a pending merge, every case passes. These terms are high only while a request is unanswered, and a ``CTRL`` write takes effect only once every request of both channels is answered, so no input within Interface (Power sequence) can clear ``ECC_EN`` while one of them alone has set the mark. This rests on reading the RTL and on traces of copies of the RTL, not on a proof.
    * - R43
      - function
      - ``STATUS`` can show a channel clean while the always-on shell still holds part of its work, with the partition itself idle: a request held in the request register while the BIST runs, a response held in the response register while the fabric's ready is low, a write-back of a flush held in the command or write-data register or owed to the controller, and, after a partition reset, lost-request answers still owed and reads still outstanding at the controller. The definition of a clean channel in Interface (Configuration registers) counted that work.
      - The definition is corrected and the design is unchanged. A clean channel is one whose ECC domain has no work left, and Interface (Configuration registers) gives the rule. The shell is always on, so nothing that it holds is lost when the domain is isolated or switched off, and it completes that work without the domain. The switch-off and the BIST start read the bit to learn that the domain's work is done, and that is what the bit shows.
      - No test, since the design did not change. The probe bench that found the cases is not part of the repository.
+   * - R44
+     - function
+     - A request accepted at the edge that first samples ``pwr_iso_en`` high took the ECC path, because the request register sorted it by the isolation register's value before the edge. It then waited in the shell under isolation with no response and held every ``CTRL`` write behind it, so isolation could not drop within Interface (Power sequence). A write accepted at the edge that first samples ``pwr_iso_en`` low, with ``ECC_EN`` set, was never answered either. The partition's inputs from the shell are not clamped, so under isolation the partition takes a read beat that the shell holds for it once in every cycle of its own view. In ``fill_under_isolation`` it took one parity beat 1,471 times, and that run passes.
+     - The request register sorts a request by the isolation that holds after the edge that accepts it, and the ports' close while the partition is in reset is judged the same way (Interface, Configuration registers). The repeated read beat under isolation is open. No change has been made for it, and it has not been analysed beyond that run.
+     - Case ``request_at_isolation_edge`` at the end of ``+test=bypass`` takes a write or a read one edge before, at and one edge after the edge that first samples ``pwr_iso_en`` high, and a write around the edge that first samples it low, on both channels. It fails on the RTL before the change with 8 errors: the requests at both edges get no response, and the ``CTRL`` write is never answered. The rounds one edge before a change are outside Interface (Power sequence) and check only the path that the request was sorted onto.

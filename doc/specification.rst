@@ -540,4 +540,4 @@ The project's own checks are the floorplan check (``make check-floorplan``), the
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9896b8c. The changes before it are those that the clock-tree runs called for (run P3) and the qualified write-gate enable that the four-state RTL run called for. A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The changes since the freeze are the request port's stall prediction in the ECC channel, the partition's controller lanes and read-data steering under isolation, the STATUS clean bits, the closed request port and partition reset over bursts that the partition still owes under isolation, and the request port closed with ``ECC_EN`` cleared under isolation while the partition still holds work from before isolation, judged on the channel's work flag, which shows the same cycle (Design review, R35 to R38 and R42), each with a testbench case that fails without it.
+The RTL is frozen at commit 9896b8c. The changes before it are those that the clock-tree runs called for (run P3) and the qualified write-gate enable that the four-state RTL run called for. A later RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The changes since the freeze are the request port's stall prediction in the ECC channel, the partition's controller lanes and read-data steering under isolation, the STATUS clean bits, the closed request port and partition reset over bursts that the partition still owes under isolation, and the request port closed with ``ECC_EN`` cleared under isolation while the partition still holds work from before isolation, judged on the channel's work flag, which shows the same cycle, and the request register's sort by the isolation after the edge that accepts a request (Design review, R35 to R38, R42 and R44), each with a testbench case that fails without it.
