@@ -63,6 +63,10 @@ proc slew_nets_repair {prefix buffer_cell fraction {min_length 0.0}} {
     foreach line [split $report "\n"] {
         if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
             set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            # Take a bus pin of a block by its plain name, since its index is not part of its name
+            if {[llength $pin] != 1} {
+                set pin [get_pins -quiet $name]
+            }
             if {[llength $pin] != 1} {
                 error "$prefix: the slew report names $name, which is not one pin"
             }
