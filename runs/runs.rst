@@ -336,3 +336,23 @@ Each row is one flow run that decided something. Timing is setup at the slow cor
      - 0 router violations after iteration 6 (11,386 after iteration 0); two slew misses in the final report, 463.9 ps and 327.4 ps at SS; not judged by ``signoff``
      - not read
      - Both levels on the revised isolation logic
+   * - P12
+     - ``iecc_ecc``
+     - ``make partition-grt`` from synthesis at commit 26e442a (the work flag ``ctl_work``), twelve threads, on a new build machine; stopped at global route, since its detailed route takes longer than a session
+     - -5.72 in the global-route report before the slew hook, -28.36 after it (path not read in the flow's session)
+     - -0.016 before the hook
+     - +9.10 after the hook
+     - global route 0 on every layer; 0 slew misses on the global routes after the hook (171 before it)
+     - not routed
+     - 28,789 with macros, 49% of the core
+     - Both levels on the work flag and the request sort
+   * - T11
+     - ``iecc``
+     - ``make top-route PARTITION_STAGE=4_cts NUM_CORES=12`` from synthesis at commit 0d0141d on P12's tree-stage views, with nets of 100 um and more repaired to 198 ps after global routing; detailed route (1 h 45 min 48 s), fill and the flow's final report; no GDS, since the partition has none
+     - -56.05 at global route from ``scan_en`` (flow's constraints); on the final database's extraction -44.30 in the final report from ``scan_en``, and by OpenSTA with the mode SDCs +13.73 in ``ecc_on`` and ``ecc_off`` from ``pwr_iso_en``, +8,757.95 in ``shift``
+     - -1.531 in the final report (flow's constraints)
+     - +10.01 at global route; no violation in the final report
+     - global route 0 on every layer; 0 slew misses on the global routes after the hook (319 before it), 16 long nets buffered
+     - 0 router violations after iteration 6 (11,097 after iteration 0); no slew miss in the final report (worst 286.4 ps at SS); not judged by ``signoff``
+     - 64,041 with the partition's block
+     - Both levels on the work flag and the request sort

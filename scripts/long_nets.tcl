@@ -2,16 +2,14 @@
 #
 # Prints, for every signal net whose farthest load lies LONG_NETS_LENGTH um or more from its driver,
 # the worst load slew on the flow's placement estimate and on the flow's extracted parasitics
-# (6_final.spef), and its routed length. Run through the flow's run target on a level
-# with a final database (make long-nets-top). Used for the slew misses of the top's long nets.
+# (6_final.spef). Run through the flow's run target on a level with a final database (make
+# long-nets-top). Used for the slew misses of the top's long nets.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source [file join [file dirname [info script]] slew_nets.tcl]
 
 set length_limit $::env(LONG_NETS_LENGTH)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Collect the long nets
 set long_nets {}
@@ -76,14 +74,12 @@ foreach entry $long_nets {
     lassign $entry net db_net loads reach
     set name [get_full_name $net]
     set extracted [long_nets_worst_slew $loads]
-    set wire [$db_net getWire]
-    set routed [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]
-    lappend rows [list $extracted [dict get $estimate $name] $reach $routed [llength $loads] $name]
+    lappend rows [list $extracted [dict get $estimate $name] $reach [llength $loads] $name]
 }
 
 # Print the worst first
-puts [format "%-9s %-9s %-6s %-7s %-5s %s" extract estimate reach routed loads net]
+puts [format "%-9s %-9s %-6s %-5s %s" extract estimate reach loads net]
 foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 29] {
-    lassign $row extracted estimated reach routed count name
-    puts [format "%9.1f %9.1f %6.0f %7.0f %5d %s" $extracted $estimated $reach $routed $count $name]
+    lassign $row extracted estimated reach count name
+    puts [format "%9.1f %9.1f %6.0f %5d %s" $extracted $estimated $reach $count $name]
 }
