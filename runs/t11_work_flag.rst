@@ -127,7 +127,7 @@ The router ended with no violations after iteration 6 (11,097, 1,907, 1,597, 69,
         215.2     154.6    108     1 g_channel[1].u_rsp/net4836
         165.2     261.3    166     1 g_channel[1].u_rsp/_2245_
 
-The nets named ``net48..`` and ``net49..`` are the second halves of the buffered nets. OpenSTA on the final database with the extracted parasitics, the propagated tree and each of sign-off's mode SDCs at SS gives setup +13.73 ps in ``ecc_on`` and ``ecc_off``, from ``pwr_iso_en`` through the request sort into channel 0's request register (``u_req/out_valid[2]``), the path that the sort by the isolation after the edge adds, and +8,757.95 ps in ``shift``. T10's worst, -13.35 ps in ``ecc_on`` at ``scan_out[10]``, does not appear. These figures rest on the partition's tree-stage view.
+The nets named ``net48..`` and ``net49..`` are the second halves of the buffered nets. The script fails where it finds no long net, and it did so with a length of 100,000 um. OpenSTA on the final database with the extracted parasitics, the propagated tree and each of sign-off's mode SDCs at SS gives setup +13.73 ps in ``ecc_on`` and ``ecc_off``, from ``pwr_iso_en`` through the request sort into channel 0's request register (``u_req/out_valid[2]``), the path that the sort by the isolation after the edge adds, and +8,757.95 ps in ``shift``. T10's worst, -13.35 ps in ``ecc_on`` at ``scan_out[10]``, does not appear. These figures rest on the partition's tree-stage view.
 
 .. image:: pictures/t11_iecc_route.png
 
