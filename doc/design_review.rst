@@ -223,7 +223,7 @@ A run named ``+test=...`` is a run of the testbench, and a case named after a fi
      - function
      - With ECC on, the partition's bursts that cross isolation meet bypass bursts in the shell's controller-side registers. Write commands of the partition that the controller has taken while their beats wait in the isolated partition get the beat of a later bypass write, because the write credit counts the commands of both sources. A partition beat that returns under isolation stays at the head of the read-data register, so bypass reads behind it are never answered. A reset of the partition under isolation neither discards those registers' partition entries nor owes zero-mask beats, because both act only with the ECC path selected. With ``ECC_EN`` cleared under isolation through the other channel, the port takes bypass requests under isolation while the partition still holds data writes that it queued before isolation rose, so a queued write reaches the controller after an answered bypass write to the same place and overwrites it.
      - The guard counts the partition's write commands that have entered the command register ahead of their beats, and its reads whose data it has not yet taken. While either count is not zero, the request port accepts nothing that would take the bypass path, the partition keeps the channel's lanes once isolation drops, and a partition reset discards the controller-side registers' entries and owes a zero-mask beat for each write command that the controller holds. The shell also marks a partition whose work flag (``ctl_work``) is high with ECC on in the last cycle before the clamps close, or that is sent a flush under isolation with ECC on, as Specification (Always-on shell) gives. The work flag counts only bursts and work that queues them, so a parity fill alone leaves the mark clear. While the mark holds, the partition keeps its lanes after isolation drops until it is idle, and with ``ECC_EN`` clear the port accepts nothing, under isolation as well. The work and idle flags show the same cycle, because a registered flag still reads busy for a cycle after a quiet partition's last burst has left.
-     - Twelve cases at the end of ``+test=bypass`` (``+test=isolation`` runs them alone). ``beats_under_isolation`` and ``commands_under_isolation`` fail on the RTL before the guard's counts with bypass requests accepted under isolation, a write of the partition applied with the data of the one before it, and bypass reads that get no response. ``bypass_after_beats`` and ``bypass_after_commands`` clear ``ECC_EN`` under isolation and fail there with writes and parity reads of the partition that never reach the controller. ``reset_after_beats`` and ``reset_after_commands`` reset the partition under isolation and fail there with no zero-mask beat for the four owed write commands and bypass reads that get no response. ``bypass_behind_queued_bursts`` fails on the RTL before the mark with the bypass write accepted under isolation and the older partition write applied after it. ``bypass_after_quiet_isolation`` raises isolation over a quiet partition, also in the cycle after the last response, and fails where the port closes for every isolation with ECC on, and, with the mark judged on a registered idle flag, in its rounds after a full write. ``flush_under_isolation_bypass`` sends a flush under isolation and in the cycles before it, and fails in three rounds without the mark's term for a flush under isolation and in one round without its term for a flush in the last cycle before the clamps close. ``isolation_at_transfer`` raises isolation while the partition passes write commands or beats into the shell, and fails where the partition lanes' readies or the port's allow take the isolation register in place of the input that it samples. ``isolation_after_fill`` raises isolation 1 to 8 edges after a fill's parity data has returned on a channel that owes nothing, and fails on the RTL that judged the mark on the idle flag, in the rounds at 1 to 6 edges on both channels, with no bypass request taken under isolation. ``isolation_in_pipeline`` raises isolation just after the response of a full or partial write, also with the write still queued behind a held command port, and fails without the work flag's term for queued bursts. Without its terms for a request in cycle 1 or 2, an operation in cycles 3 to 5 or a pending merge, every case passes. These terms are high only while a request is unanswered, and a ``CTRL`` write takes effect only once every request of both channels is answered, so no input within Interface (Power sequence) can clear ``ECC_EN`` while one of them alone has set the mark. This rests on reading the RTL and on traces of copies of the RTL, not on a proof.
+     - Twelve of the cases at the end of ``+test=bypass`` (``+test=isolation`` runs them alone). ``beats_under_isolation`` and ``commands_under_isolation`` fail on the RTL before the guard's counts with bypass requests accepted under isolation, a write of the partition applied with the data of the one before it, and bypass reads that get no response. ``bypass_after_beats`` and ``bypass_after_commands`` clear ``ECC_EN`` under isolation and fail there with writes and parity reads of the partition that never reach the controller. ``reset_after_beats`` and ``reset_after_commands`` reset the partition under isolation and fail there with no zero-mask beat for the four owed write commands and bypass reads that get no response. ``bypass_behind_queued_bursts`` fails on the RTL before the mark with the bypass write accepted under isolation and the older partition write applied after it. ``bypass_after_quiet_isolation`` raises isolation over a quiet partition, also in the cycle after the last response, and fails where the port closes for every isolation with ECC on, and, with the mark judged on a registered idle flag, in its rounds after a full write. ``flush_under_isolation_bypass`` sends a flush under isolation and in the cycles before it, and fails in three rounds without the mark's term for a flush under isolation and in one round without its term for a flush in the last cycle before the clamps close. ``isolation_at_transfer`` raises isolation while the partition passes write commands or beats into the shell, and fails where the partition lanes' readies or the port's allow take the isolation register in place of the input that it samples. ``isolation_after_fill`` raises isolation 1 to 8 edges after a fill's parity data has returned on a channel that owes nothing, and fails on the RTL that judged the mark on the idle flag, in the rounds at 1 to 6 edges on both channels, with no bypass request taken under isolation. ``isolation_in_pipeline`` raises isolation just after the response of a full or partial write, also with the write still queued behind a held command port, and fails without the work flag's term for queued bursts. Without its terms for a request in cycle 1 or 2, an operation in cycles 3 to 5 or a pending merge, every case passes. These terms are high only while a request is unanswered, and a ``CTRL`` write takes effect only once every request of both channels is answered, so no input within Interface (Power sequence) can clear ``ECC_EN`` while one of them alone has set the mark. This rests on reading the RTL and on traces of copies of the RTL, not on a proof.
    * - R43
      - function
      - ``STATUS`` can show a channel clean while the always-on shell still holds part of its work, with the partition itself idle: a request held in the request register while the BIST runs, a response held in the response register while the fabric's ready is low, a write-back of a flush held in the command or write-data register or owed to the controller, and, after a partition reset, lost-request answers still owed and reads still outstanding at the controller. The definition of a clean channel in Interface (Configuration registers) counted that work.
