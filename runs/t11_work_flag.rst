@@ -47,7 +47,15 @@ The global route has 1,320,192 um of wire. The tree stage found 4,579 endpoints 
     worst slack max -28.36
     worst slack min 9.10
 
-That is 8 ps outside the gate for detailed routing that P10 and P11 met (no overflow, setup no worse than -20 ps, hold met). The worst path after the hook was not read in the flow's own session. A session of its own on the database, with the flow's constraints, the built tree and the global routes' guides, puts the new flag's paths well inside their budget: ``dirty_q`` to ``ctl_work[0]`` meets by 119.1 ps and ``fill_waiters_q`` to ``ctl_idle[0]`` by 207.8 ps. Its worst paths run from ``scan_en`` to ``scan_out`` (-315.87 ps), which the flow's constraints leave free and sign-off holds constant, and its figures differ from the flow's (hold -43.03 ps against the flow's +9.10 ps), so it does not name the flow's -28.36 ps path either. Before a detailed route of the partition, that path is to be read in the flow's own session.
+That is 8 ps outside the gate for detailed routing that P10 and P11 met (no overflow, setup no worse than -20 ps, hold met). A session of its own on the database, with the flow's loading, layer adjustments, pin access and a new global route (the estimate of that route, not the hook's), reads setup -24.80 ps and hold -1.80 ps. Its worst paths are the stage report's: from ``mc1_cmd_ready`` into the write-data register of channel 1's pairing queue (``u_pairq/wd_data``), whose ten worst endpoints lie between -24.80 and -17.16 ps. The input reaches its first buffer at 181 ps of slew (90.8 ps on 22.3 fF), and the select then fans out through a ``BUFx24`` to 47 and another to 100 loads of the 256-bit multiplexer::
+
+    400.0  868.0 ^ input external delay
+     90.8  958.8 ^ mc1_cmd_ready (in)
+     52.1 1314.6 v u_ch1/u_pairq/place15899/Y (BUFx24_ASAP7_75t_SL)
+     69.2 1383.7 v u_ch1/u_pairq/wire26830/Y (BUFx24_ASAP7_75t_R)
+           -24.8   slack (VIOLATED)
+
+The new flag's paths meet: a session with the flow's constraints and the global routes' guides puts ``dirty_q`` to ``ctl_work[0]`` at +119.1 ps and ``fill_waiters_q`` to ``ctl_idle[0]`` at +207.8 ps. The miss is in logic that the work flag did not change. P10's route began from -4.93 ps, on a path from the dirty bits to the request port's ready. Before a detailed route of the partition, the input's first buffer and the select's fan-out are to be looked at, since the router and the extraction only lengthen such a path.
 
 .. image:: pictures/p12_iecc_ecc_grt.png
 
